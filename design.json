@@ -1,0 +1,50 @@
+{
+  "top": "aic_top",
+  "files": [
+    "rtl/aic_pkg.sv",
+    "rtl/aic_clock_gate.sv",
+    "rtl/aic_sync.sv",
+    "rtl/aic_reset_sync.sv",
+    "rtl/aic_sram_256x64.sv",
+    "rtl/aic_sram_256x128.sv",
+    "rtl/aic_tile_coef_rf.sv",
+    "rtl/aic_tile_lane.sv",
+    "rtl/aic_tile_field.sv",
+    "rtl/aic_tile_power.sv",
+    "rtl/aic_tile_chain.sv",
+    "rtl/aic_tile.sv",
+    "rtl/aic_input_stage.sv",
+    "rtl/aic_line_buffers.sv",
+    "rtl/aic_window.sv",
+    "rtl/aic_sequencer.sv",
+    "rtl/aic_set_loader.sv",
+    "rtl/aic_output_stage.sv",
+    "rtl/aic_reg_port.sv",
+    "rtl/aic_reg_core.sv",
+    "rtl/aic_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "reg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "aic_top_tb",
+    "files": ["tb/aic_top_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/aic_model.py",
+  "macros": ["fakeram_256x64", "fakeram_256x128", "aic_tile"],
+  "platform": "asap7",
+  "flow": {"config": "flow/aic_top.cfg.tcl", "sdc": ["constraints/aic_top.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

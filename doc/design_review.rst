@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by reviewers who had no part in
+it and who worked concrete cases through it. Each row gives the failing case,
+its severity, the fix that the design carries and the bench run or flow run
+that covers it. Bench runs are named by their plusargs (``test=NAME``); flow
+runs are make targets and their records under ``runs/``.
+
+Findings of the plan's review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A registered ``img_ready`` lets a value taken in one cycle be shown again
+       in the next, so the comparator takes it twice.
+     - serious
+     - ``img_ready`` loads the output register and pops the FIFO directly. The
+       pixel side is a skid buffer behind a registered ``pix_ready``.
+     - bench ``test=backpressure`` (ready held high, toggled every cycle and
+       random, each value counted once)
+   * - 2
+     - A line buffer freed only at the end of a row stalls the first slot of
+       the next row, giving 16.17 cycles a pixel at W = 16.
+     - serious
+     - Buffers are released word by word and reads of the receiving row follow
+       its written-word count. The figure is measured from the first to the
+       last value of a swath.
+     - bench ``test=workload`` and ``test=widths`` (exactly 16 cycles between
+       values)
+   * - 3
+     - Three pixels of each line-buffer word have nowhere to live, since the
+       SRAM output is valid for one cycle.
+     - serious
+     - One 64-bit staging register per row in the window loader. Bank read
+       data is registered before it crosses to ``reg_clk``.
+     - bench ``test=random`` (bit-exact swaths) and the bank read during
+       streaming in ``test=regport``
+   * - 4
+     - At W = 4n + 2 a plain packer puts the first pixels of a row into the
+       previous row's last word.
+     - serious
+     - Every row starts at word 0 and a row of 4n + 2 pixels ends with a
+       half-filled word.
+     - bench ``test=widths`` (W = 18 and 1,022)
+   * - 5
+     - LANES below 4 misses the locked 16 cycles a pixel, and LANES = 3 gives no
+       whole slot.
+     - serious
+     - LANES is 2 or 4. It is 4, chosen at first synthesis (``runs/``, the
+       LANES record).
+     - sign-off goal ``bench_cycles_per_pixel`` from ``test=workload``
+   * - 6
+     - A core reset during a register read clears the read-data register before
+       the port samples it, so ``reg_ack`` comes with 0.
+     - serious
+     - The read-data hold register has no reset and its gate opens only on a
+       load.
+     - bench ``test=reset_core`` (``rst_n`` in each ``clk`` cycle around a read,
+       at its minimum length)
+   * - 7
+     - A register-port reset while a bank write waits behind a set load lets
+       the late acknowledge of the write complete the next request.
+     - serious
+     - The core returns busy from capture until it has seen the request fall,
+       and the port waits for busy to fall after its reset.
+     - bench ``test=reset_reg``
+   * - 8
+     - A synchronous reset never reaches registers behind a closed clock gate,
+       so a gated valid bit keeps a random value through reset.
+     - serious
+     - Every gate whose registers have a reset has its enable ORed with the
+       reset, and the minimum reset length counts those edges.
+     - sign-off gate-level simulation from random and all-ones starts; the
+       four-state Icarus run after reset; bench ``test=reset_both``
+   * - 9
+     - The first floorplan leaves the top's logic regions at about 14% instead
+       of 52%.
+     - serious
+     - The strips are sized from the SRAM footprints and the top's cell area
+       at 52%, and the tile aspect brings the die to 2:1.
+     - floorplan check in CI (utilization of top and tile)
+   * - 10
+     - IR drop over the line-buffer columns exceeds the top's share.
+     - serious
+     - The 3% limit is split as 0.5% in the tile and 2.5% at the top, the mesh
+       is denser over the SRAM columns, the columns are apart, and each bump is
+       modelled by feed points under its pad.
+     - sign-off ``ir`` at both levels
+   * - 11
+     - The locked cell counts are twice the estimates.
+     - judged, no change
+     - The limit is a ceiling on the synthesized netlist. The estimate is held
+       by the choice of LANES and by the size report of placed cells.
+     - size report at every flow run (``runs/``)
+   * - 12
+     - The top clock tree estimate is optimistic.
+     - minor
+     - The top tree is budgeted at 320 ps and a tile's at 150 ps.
+     - the project's clock insertion and skew script on flat timing
+
+Cases settled in the specification
+----------------------------------
+
+These cases were left open by the plan's review or found in a later reading of
+the plan. Each is now a rule of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - A write of W = 512 while a swath runs at output column 600 lets the row
+       end never come, and a new SHIFT changes the scale partway.
+     - serious
+     - An accepted start takes working copies of W, H, SHIFT and the set. Later
+       writes apply to the next start.
+     - bench ``test=regport`` (writes during a running swath)
+   * - 14
+     - A set rewritten in the banks and started again with the same set number
+       keeps the old kernels if the copy runs only on a change of set, and a
+       core reset leaves the tiles' coefficients undefined.
+     - serious
+     - Every accepted start copies the selected set, and the first slot waits
+       for the copy.
+     - bench ``test=sets`` (same set rewritten between swaths) and
+       ``test=reset_core`` (swath after a core reset)
+   * - 15
+     - Opening every gate in reset reloads the crossing's address, data and
+       read-data registers from the idle port.
+     - serious
+     - Registers without reset, the crossing's among them, have gates that open
+       only on a real load.
+     - bench ``test=reset_reg`` and ``test=reset_core``
+   * - 16
+     - A start held through a core reset runs with W = 0 and H = 0, which wrap.
+     - serious
+     - A start is accepted only when W and H were written legally since the
+       core reset and no swath runs. Otherwise it is acknowledged,
+       ``START_REFUSED`` is set and nothing starts.
+     - bench ``test=reset_core`` (start held through the reset)
+   * - 17
+     - When a swath ends relative to the pipeline draining was not defined.
+     - minor
+     - A swath ends when its last value is taken, and ``RUNNING`` falls in the
+       next cycle.
+     - bench ``test=regport`` (``STATUS`` polled at the end of a swath)

@@ -1,0 +1,319 @@
+Dungun-AIC specification
+========================
+
+Dungun-AIC forms the partially coherent aerial image of a rendered mask swath
+as a sum of coherent systems. For every output position it correlates the
+8 x 8 mask window with twelve complex eigenkernels, takes the squared magnitude
+of each field, weights it and sums the twelve results. It is an ASAP7 hard
+macro with a core clock of 1.06 GHz (943 ps). The block has two levels: the
+tile ``aic_tile``, hardened once and placed twelve times, and the top
+``aic_top``, which holds the tiles, ten SRAMs and the control logic.
+
+The ports, the register map, the handshakes and the resets as seen from
+outside are given in the interface description. This document gives the
+function, the arithmetic, the schedule, the floorplan and the clocking, and
+settles the behaviour that the interface description relies on.
+
+Function
+--------
+
+A swath is ``W`` pixels wide and ``H`` rows high. Pixel ``m(r, c)`` of row
+``r`` and column ``c`` is complex, with signed 8-bit real and imaginary parts.
+Kernel ``k`` (0 to 11) has 64 complex coefficients ``h(k, i, j)``, ``i`` and
+``j`` from 0 to 7, with signed 8-bit parts, and an unsigned 16-bit weight
+``w(k)``. For every position ``(x, y)`` with ``0 <= x <= W - 8`` and
+``0 <= y <= H - 8`` the block computes
+
+.. code-block:: text
+
+   F(k, x, y) = sum over i, j of h(k, i, j) * m(y + i, x + j)
+   I(x, y)    = sum over k of w(k) * |round7(F(k, x, y))|^2
+   out(x, y)  = min(65535, round_shift(I(x, y), SHIFT))
+
+The window is correlated, not flipped. Coefficient ``h(k, i, j)`` is stored at
+entry ``8i + j`` of tile ``k``. Outputs leave in raster order, ``x`` fastest.
+
+Arithmetic
+----------
+
+Every product and sum is exact. Rounding happens at two places only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Width
+     - Rule
+   * - product, real ``ac - bd`` and imaginary ``ad + bc``
+     - 17 bits signed
+     - exact; ``ad + bc`` reaches +32,768 at ``a = b = c = d = -128``
+   * - field ``F``, real and imaginary
+     - 23 bits signed
+     - exact sum of 64 products
+   * - rounded field ``round7(F)``
+     - 16 bits signed
+     - ``F / 128`` rounded to the nearest integer, ties to even
+   * - power
+     - 29 bits unsigned
+     - ``re^2 + im^2`` of the rounded field, at most 534,777,856
+   * - weighted term
+     - 45 bits unsigned
+     - power times ``w(k)``
+   * - running sum ``I``
+     - 49 bits unsigned
+     - sum of the twelve terms
+   * - output
+     - 16 bits unsigned
+     - ``round_shift(I, SHIFT)`` is ``I / 2^SHIFT`` rounded to the nearest
+       integer, ties to even, then saturated to 65,535
+
+``round7`` cannot overflow. The largest field magnitude is 64 x 32,768 =
+2,097,152, which rounds to 16,384. For ``round_shift`` with ``SHIFT = 0`` the
+sum passes unchanged. The rounding bit is bit ``SHIFT - 1`` of ``I`` and the
+sticky bits are the bits below it. The result is incremented when the
+rounding bit is 1 and either a sticky bit or the lowest kept bit is 1.
+
+The Python model ``model/aic_model.py`` is the bit-exact reference of these
+rules, and its self-test holds worked cases of both roundings and of
+saturation.
+
+Schedule
+--------
+
+Slot
+   The tiles compute one output position in a slot of 64/LANES cycles. LANES
+   is 4, so a slot is 16 cycles and the block delivers one value every 16
+   cycles. LANES = 2 would give 32 cycles and was not chosen (see Sizes).
+   Slots run back to back while the window is ready and the output FIFO has
+   room for every value in flight.
+
+Window register file
+   The top holds the 8 x 8 window as 64 pixels of 16 bits in flip-flops. Physical
+   row ``r`` holds image rows with ``row mod 8 = r``, and physical column ``c``
+   holds image columns with ``column mod 8 = c``. The window of position
+   ``(x, y)`` therefore has its oldest row at ``row_head = y mod 8`` and its
+   oldest column at ``col_head = x mod 8``. A step to the next column writes one
+   new column and moves nothing.
+
+Broadcast
+   In cycle ``t`` of a slot, lane ``l`` receives physical pixel
+   ``p = LANES t + l``, at ``prow = p / 8`` and ``pcol = p mod 8``, together with
+   its coefficient entry
+   ``8 ((prow - row_head) mod 8) + ((pcol - col_head) mod 8)``. Physical row
+   ``r`` is therefore read in cycles ``2r`` and ``2r + 1`` of a slot, and may be
+   rewritten from cycle ``2r + 2`` on. The pixels, the entries and the slot
+   control reach every tile from one set of top registers.
+
+Line buffers
+   Eight line buffers of 256 words by 64 bits form a circle of rows. Row ``r``
+   is kept in buffer ``r mod 8``, four pixels a word, pixel ``c`` of the row in
+   word ``c / 4`` at bits ``[16 (c mod 4) + 15 : 16 (c mod 4)]``. Every row
+   starts at word 0, so a row of ``4n + 2`` pixels ends with a half-filled word.
+   Row ``y + 8`` is written into the buffer of row ``y`` word by word. Word
+   ``w`` of the receiving row is written only after the window loader has read
+   word ``w`` of row ``y``, and the loader reads a word of the receiving row only
+   after it has been written. Each row is received once, and the seven other
+   rows of a window are reused from the buffers.
+
+Window loader
+   The SRAM's read data is valid for one cycle only, so the loader keeps one
+   64-bit staging register per row and reads one word per row every four
+   columns. At a row change the whole window is rewritten row by row, each row
+   as soon as the lanes have read it, so no slot is lost. Line-buffer reads
+   for the window take priority over input writes.
+
+Running sum
+   Tile ``k`` applies kernel ``k``. The running sum passes from tile 0 to tile
+   11 with a valid bit, one hop a cycle. A tile holds its term for a whole slot,
+   which is longer than the twelve hops. The top offers tile 0 a sum of 0 with
+   a one-cycle valid pulse ``TERM_LATENCY`` (12) cycles after the slot's last
+   cycle reaches the tiles, so tile ``k`` adds its term ``k`` cycles later, well
+   inside the 16 cycles that the term is held.
+
+Output stage
+   The sum from tile 11 is shifted, rounded and saturated in a short pipeline
+   and written to the output FIFO. ``img_valid`` and ``img_data`` come from the
+   output register, and ``img_ready`` loads that register and pops the FIFO in
+   the same cycle, so a value is never offered twice. A slot starts only when
+   the FIFO can take every value in flight, so the tiles never stall and no
+   stall signal reaches them.
+
+Throughput
+   With ``pix_valid`` and ``img_ready`` held high, the values of a swath leave
+   exactly 16 cycles apart from the first to the last. The measure excludes the
+   filling of the first eight rows and the kernel-set copy, which come before
+   the first value.
+
+Tile pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Content
+   * - S0
+     - broadcast inputs registered: read-address registers (replicated per data
+       slice), pixels, slot control
+   * - S1
+     - four 64-entry read selections of the coefficient register file into the
+       lane operand registers; pixel operand registers
+   * - S2
+     - the complex products of each lane
+   * - S3
+     - lane sum and accumulation into the two 23-bit field registers, cleared by
+       the first cycle of a slot
+   * - S4 and later
+     - rounding, two squarers, weight multiply and the 45-bit term register
+   * - chain
+     - ``sum_out <= sum_in + term`` when ``sum_in_valid`` is high, 49 bits, one
+       cycle
+
+The coefficient read (S0 to S1) and the chain hop are single-cycle paths by
+requirement and may not be split.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - line buffers 0 to 7
+     - ``fakeram_256x64``
+     - one image row each, up to 1,024 pixels
+   * - kernel banks 0 and 1
+     - ``fakeram_256x128``
+     - four kernel sets; bank 0 holds kernels 0 to 5 and bank 1 kernels 6 to 11
+
+The bank layout is in the interface description, section Kernel banks. A set
+occupies 49 words of each bank: 48 kernel rows and one word of six weights.
+Every SRAM sits behind a wrapper (``aic_sram_256x64``, ``aic_sram_256x128``).
+
+Set copy
+   Every accepted start copies the selected set from both banks into the
+   tiles over the shared load bus: 768 coefficients and 12 weights, one a cycle,
+   with one load strobe for each tile. The copy takes about 800 cycles, and the
+   first slot of the swath waits until it is complete. Copying at every start,
+   rather than only when the selected set changes, is what makes a rewritten
+   set take effect for a swath that uses the same set number, and it restores
+   the tiles' coefficients after a core reset. Register-port access to a bank
+   waits while the copy runs.
+
+Control
+-------
+
+Working copies
+   An accepted start copies ``WIDTH``, ``HEIGHT``, ``SHIFT`` and ``KERNEL_SET``
+   into working registers, and the swath uses only those. Writes during a swath
+   are taken if legal and apply from the next accepted start, so the row
+   lengths of input and output always agree within a swath and the scale never
+   changes partway through an image.
+
+Start
+   A start is accepted only when no swath is running and both ``WIDTH`` and
+   ``HEIGHT`` have been written with legal values since the last core reset.
+   Their reset values (0) are illegal, so a start that waited through a core
+   reset is refused and reported with ``START_REFUSED`` rather than run with an
+   unprogrammed size.
+
+End of a swath
+   A swath ends when its last value has been taken on the ``img`` stream.
+   ``RUNNING`` falls in the next cycle. The input stage stops taking beats after
+   the swath's ``W * H / 2``-th beat.
+
+Register port and crossing
+--------------------------
+
+One request at a time crosses from ``reg_clk`` to ``clk`` by a four-phase
+handshake of level signals through two-flop synchronizers. The port captures
+the address, write data and write flag into holding registers when it takes a
+request, and holds them until the request is finished (a qualified crossing).
+The core reads them only after its synchronized request level has risen. The
+core writes read data into a hold register and raises its acknowledge level;
+the port samples the hold register after its synchronized acknowledge has
+risen, drives ``reg_ack`` and ``reg_rdata`` for one cycle and lowers its request.
+
+The core also returns a busy level, high from the capture of a request until
+it has finished it and seen the request fall. After a register-port reset the
+port takes no new request until busy is low, so a late acknowledge of an old
+request can never complete a new one.
+
+The holding registers and the read-data hold register have no reset, and their
+clock gates open only on a real load. If reset opened them, a register-port
+reset during a waiting bank write would reload the address and data from the
+idle port, and a core reset would overwrite the data of a finished read before
+the port sampled it.
+
+Resets
+------
+
+Each reset is an asynchronous input. It passes a two-flop synchronizer in its
+own domain, on assertion as well as on release, because no scan flip-flop of
+the library has an asynchronous reset. Control flip-flops reset synchronously.
+In test mode the synchronizer is bypassed. The core reset then passes a
+pipeline of two more registers to the tiles, which the tiles register once more.
+
+The enable of every clock gate whose registers have a reset is ORed with that
+domain's reset, so the gated registers see clock edges during reset. Gates of
+registers without reset open only on real loads.
+
+Minimum lengths
+   ``rst_n`` must stay low for at least 32 cycles of ``clk`` and 4 cycles of
+   ``reg_clk``. The synchronizer and the tile pipeline take 4 cycles before the
+   tiles' reset is asserted, and the tiles then need 16 cycles of reset, which
+   leaves margin for the gated datapath to clear its valid bits. The
+   ``reg_clk`` count covers the case where the core had raised its acknowledge
+   just before the reset: the port may still see it and lower its request, and
+   that request level must reach the core before the core leaves reset.
+
+   ``reg_rst_n`` must stay low for at least 8 cycles of ``reg_clk`` and 32
+   cycles of ``clk``. A request raised just before the reset can still be
+   captured by the core. Its busy level must return through the synchronizer
+   before the port leaves reset (about 1 cycle of ``reg_clk``, 4 cycles of
+   ``clk`` and 2 cycles of ``reg_clk``, plus 2 cycles for the port's own reset
+   synchronizer), so the port then waits for it to fall.
+
+Core reset alone
+   The swath is dropped, the line-buffer pointers, the window, the FIFO and
+   the tiles' pipelines are cleared, and all registers of the map return to 0.
+   The banks keep their contents. A request that arrives during the reset waits
+   and is carried out against the reset values. A read that the core finished
+   before its reset still returns its data, because the read-data hold register
+   has no reset.
+
+Register-port reset alone
+   The port forgets its request, gives no ``reg_ack`` for it, and waits for busy
+   to fall before it takes the next one. The core finishes whatever it had
+   captured. Swaths are undisturbed.
+
+Clocks, modes and scan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``clk``
+     - 943 ps
+     - 10 ns
+   * - ``reg_clk``
+     - 4.0 ns, asynchronous to ``clk``
+     - 10 ns
+
+There are no multicycle paths. The only timing exceptions are the bounds on
+the crossings between ``clk`` and ``reg_clk`` (a maximum delay with the hold
+check removed) and the asynchronous reset inputs.
+
+Every flip-flop is a scan flip-flop. The top has 14 chains. Chain ``k`` (0 to
+11) runs from ``scan_in[k]`` through tile ``k``'s two chains to
+``scan_out[k]``. Chains 12 and 13 hold the top's own flip-flops. Every chain
+has one clock and at most about 2,000 flip-flops, and none ends on a
+synchronizer's first stage. Clock gates are ``ICGx*_ASAP7_75t_L`` cells behind
+``aic_clock_gate``, with their test enable on ``scan_en``. They gate each
+coefficient entry, the weight, the tile datapath between swaths, each window
+column, the staging registers and the configuration registers.
