@@ -39,36 +39,36 @@ module aic_tile #(
   localparam int POWER_STAGES = 6;
   localparam int TERM_LOAD = aic_pkg::TERM_LATENCY - 2;
 
-  logic                valid_s0;
-  logic                valid_s1;
-  logic                valid_s2;
-  logic                valid_s3;
-  logic                first_s0;
-  logic                first_s1;
-  logic                first_s2;
-  logic                first_s3;
+  logic                   valid_s0;
+  logic                   valid_s1;
+  logic                   valid_s2;
+  logic                   valid_s3;
+  logic                   first_s0;
+  logic                   first_s1;
+  logic                   first_s2;
+  logic                   first_s3;
   logic [DONE_STAGES-1:0] slot_done;
-  logic                bc_clk;
+  logic                   bc_clk;
   logic [LANES-1:0][15:0] pixel_s0;
-  logic [15:0]         coef_read [LANES];
-  logic signed [16:0]  product_re [LANES];
-  logic signed [16:0]  product_im [LANES];
-  logic signed [22:0]  field_re;
-  logic signed [22:0]  field_im;
-  logic                load_we;
-  logic                load_clk;
-  logic [6:0]          load_addr;
-  logic [15:0]         load_data;
-  logic                weight_clk;
-  logic [1:0][15:0]    weight;
-  logic [44:0]         term;
+  logic [15:0]            coef_read [LANES];
+  logic signed [16:0]     product_re [LANES];
+  logic signed [16:0]     product_im [LANES];
+  logic signed [22:0]     field_re;
+  logic signed [22:0]     field_im;
+  logic                   load_we;
+  logic                   load_clk;
+  logic [6:0]             load_addr;
+  logic [15:0]            load_data;
+  logic                   weight_clk;
+  logic [1:0][15:0]       weight;
+  logic [44:0]            term;
 
   // The power pipeline must end before the term register loads
   if (FIELD_DONE + POWER_STAGES > TERM_LOAD) begin : g_latency_check
     $error("power pipeline is longer than TERM_LATENCY allows");
   end
 
-  // Slot control
+  // Pipe the slot control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_s0 <= 1'b0;
@@ -93,7 +93,7 @@ module aic_tile #(
     end
   end
 
-  // Broadcast pixels
+  // Register the broadcast pixels
   aic_clock_gate u_bc_gate (
     .clk(clk),
     .enable(bc_valid),
@@ -107,7 +107,7 @@ module aic_tile #(
     end
   end
 
-  // Load registers
+  // Register the load inputs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_we <= 1'b0;
@@ -128,7 +128,7 @@ module aic_tile #(
     load_data <= ld_data;
   end
 
-  // Coefficients
+  // Store the coefficients
   aic_tile_coef_rf #(
     .READ_PORTS(LANES)
   ) u_coef_rf (
@@ -142,7 +142,7 @@ module aic_tile #(
     .read_data(coef_read)
   );
 
-  // Weight
+  // Store the weight
   aic_clock_gate u_weight_gate (
     .clk(clk),
     .enable(load_we && load_addr == 7'(aic_pkg::WEIGHT_ENTRY)),
@@ -159,7 +159,7 @@ module aic_tile #(
     end
   end
 
-  // Lanes
+  // Multiply in the lanes
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     aic_tile_lane u_lane (
       .clk(clk),
@@ -173,7 +173,7 @@ module aic_tile #(
     );
   end
 
-  // Field
+  // Accumulate the field
   aic_tile_field #(
     .LANES(LANES)
   ) u_field (
@@ -188,7 +188,7 @@ module aic_tile #(
     .field_im(field_im)
   );
 
-  // Term
+  // Form the term
   aic_tile_power u_power (
     .clk(clk),
     .scan_en(scan_en),
@@ -200,7 +200,7 @@ module aic_tile #(
     .term(term)
   );
 
-  // Chain hop
+  // Add the term to the running sum
   aic_tile_chain u_chain (
     .clk(clk),
     .rst_n(rst_n),
@@ -212,7 +212,7 @@ module aic_tile #(
     .sum_out(sum_out)
   );
 
-  // Chains are stitched after synthesis
+  // Tie off scan, since the chains are stitched after synthesis
   assign scan_out = 2'b00;
 
 endmodule

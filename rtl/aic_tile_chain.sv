@@ -13,7 +13,7 @@ module aic_tile_chain (
 
   logic sum_clk;
 
-  // Valid
+  // Pass the valid bit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_out_valid <= 1'b0;
@@ -22,7 +22,7 @@ module aic_tile_chain (
     end
   end
 
-  // Sum, one cycle from the previous tile's register to this one
+  // Add the term, one cycle from the previous tile's register to this one
   aic_clock_gate u_sum_gate (
     .clk(clk),
     .enable(sum_in_valid),

@@ -25,12 +25,13 @@ module aic_tile_coef_rf #(
   localparam int SLICE_WIDTH = 4;
   localparam int SLICES = 16 / SLICE_WIDTH;
 
-  logic [ENTRIES-1:0] entry_clk;
-  logic [ENTRIES-1:0][15:0] entry;
-  logic               addr_clk;
+  logic [ENTRIES-1:0]                     entry_clk;
+  logic [ENTRIES-1:0][15:0]               entry;
+  logic [SLICES-1:0][ENTRIES*SLICE_WIDTH-1:0] column;
+  logic                                   addr_clk;
   logic [READ_PORTS-1:0][SLICES-1:0][5:0] addr_copy;
 
-  // Entry storage, one clock gate per entry
+  // Store each entry behind its own clock gate
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     aic_clock_gate u_entry_gate (
       .clk(clk),
@@ -48,13 +49,20 @@ module aic_tile_coef_rf #(
     assign entry[e] = value;
   end
 
-  // Read-address registers
+  // Register the read addresses
   aic_clock_gate u_addr_gate (
     .clk(clk),
     .enable(read_enable),
     .scan_en(scan_en),
     .gated_clk(addr_clk)
   );
+
+  // Gather each data slice of all entries into one vector
+  for (genvar s = 0; s < SLICES; s++) begin : g_column
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_column_entry
+      assign column[s][SLICE_WIDTH*e +: SLICE_WIDTH] = entry[e][SLICE_WIDTH*s +: SLICE_WIDTH];
+    end
+  end
 
   for (genvar p = 0; p < READ_PORTS; p++) begin : g_port
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
@@ -64,7 +72,7 @@ module aic_tile_coef_rf #(
       end
 
       // Select one slice of the addressed entry
-      assign read_data[p][SLICE_WIDTH*s +: SLICE_WIDTH] = entry[addr_copy[p][s]][SLICE_WIDTH*s +: SLICE_WIDTH];
+      assign read_data[p][SLICE_WIDTH*s +: SLICE_WIDTH] = column[s][SLICE_WIDTH*addr_copy[p][s] +: SLICE_WIDTH];
     end
   end
 

@@ -20,14 +20,14 @@ module aic_tile_field #(
 
   localparam int SUM_WIDTH = 17 + $clog2(LANES);
 
-  logic                       sum_clk;
-  logic                       field_clk;
+  logic                        sum_clk;
+  logic                        field_clk;
   logic signed [SUM_WIDTH-1:0] lane_sum_re;
   logic signed [SUM_WIDTH-1:0] lane_sum_im;
   logic signed [SUM_WIDTH-1:0] sum_re;
   logic signed [SUM_WIDTH-1:0] sum_im;
 
-  // Lane sum
+  // Sum the lanes
   always_comb begin
     lane_sum_re = '0;
     lane_sum_im = '0;

@@ -15,18 +15,18 @@ module aic_tile_lane (
   output logic signed [16:0] product_im
 );
 
-  logic                    operand_clk;
-  logic                    product_clk;
-  logic signed [7:0]       pixel_re;
-  logic signed [7:0]       pixel_im;
-  logic signed [7:0]       coef_re;
-  logic signed [7:0]       coef_im;
-  logic signed [15:0]      product_ac;
-  logic signed [15:0]      product_bd;
-  logic signed [15:0]      product_ad;
-  logic signed [15:0]      product_bc;
+  logic               operand_clk;
+  logic               product_clk;
+  logic signed [7:0]  pixel_re;
+  logic signed [7:0]  pixel_im;
+  logic signed [7:0]  coef_re;
+  logic signed [7:0]  coef_im;
+  logic signed [15:0] product_ac;
+  logic signed [15:0] product_bd;
+  logic signed [15:0] product_ad;
+  logic signed [15:0] product_bc;
 
-  // Operand registers
+  // Register the operands
   aic_clock_gate u_operand_gate (
     .clk(clk),
     .enable(operand_enable),
@@ -41,7 +41,7 @@ module aic_tile_lane (
     coef_im <= coef[15:8];
   end
 
-  // Real products
+  // Form the real products
   aic_clock_gate u_product_gate (
     .clk(clk),
     .enable(product_enable),
@@ -56,7 +56,7 @@ module aic_tile_lane (
     product_bc <= pixel_im * coef_re;
   end
 
-  // Complex product
+  // Combine into the complex product
   assign product_re = 17'(product_ac) - 17'(product_bd);
   assign product_im = 17'(product_ad) + 17'(product_bc);
 
