@@ -319,6 +319,14 @@ Register-port reset alone
 An access in the first cycle after a reset ends is legal. It waits until the
 logic behind the port is ready.
 
+Because each reset passes a synchronizer and the outputs come from registers,
+the ports may still change for 6 cycles of ``clk`` after ``rst_n`` falls and for
+4 cycles of ``reg_clk`` after ``reg_rst_n`` falls. From then on until the reset
+is released, ``pix_ready``, ``img_valid`` and ``reg_ack`` are low. ``pix_ready``
+falls in the cycle after the last beat of a swath is taken. The staging
+register of the banks is undefined after either reset, so rewrite parts 0 to 2
+before part 3.
+
 Where requests meet
 -------------------
 
@@ -447,6 +455,10 @@ a tile placed R0.
      - north
      - two scan chains
 
+The widths and the slot length above are those of LANES = 4. In general
+``bc_pix`` is ``16 LANES`` bits, ``bc_addr`` is ``6 LANES`` bits and a slot is
+``64 / LANES`` cycles.
+
 Slot
    A slot is 16 consecutive cycles with ``bc_valid`` high, ``bc_first`` high in
    the first and ``bc_last`` high in the last. Slots may follow back to back.
@@ -473,7 +485,10 @@ Chain
 Load
    In a cycle with ``ld_we`` high the tile writes ``ld_data`` to coefficient
    entry ``ld_addr`` (0 to 63) or to its weight (64). Other addresses are
-   ignored. The top loads only between swaths, never during a slot.
+   ignored. The top loads only between swaths, never during a slot. A load
+   must wait until the last slot's term is held (cycle ``c + 12``), because the
+   weight is read until then. The first slot may start in the cycle after the
+   last load.
 
 Reset
    ``rst_n`` clears the slot control and both valid bits. The coefficients,

@@ -152,22 +152,48 @@ Tile pipeline
 
    * - Stage
      - Content
+     - Last data of a slot held in cycle
    * - S0
-     - broadcast inputs registered: read-address registers (replicated per data
-       slice), pixels, slot control
+     - broadcast inputs registered: four copies of each read-address register
+       (one per 4-bit data slice), pixels, slot control, load registers
+     - c + 1
    * - S1
      - four 64-entry read selections of the coefficient register file into the
        lane operand registers; pixel operand registers
+     - c + 2
    * - S2
-     - the complex products of each lane
+     - the four real products ``ac``, ``bd``, ``ad``, ``bc`` of each lane
+     - c + 3
    * - S3
-     - lane sum and accumulation into the two 23-bit field registers, cleared by
-       the first cycle of a slot
-   * - S4 and later
-     - rounding, two squarers, weight multiply and the 45-bit term register
+     - lane sums of the complex products, real and imaginary, 19 bits
+     - c + 4
+   * - S4
+     - the two 23-bit field registers, restarted by the first cycle of a slot
+     - c + 5
+   * - S5
+     - rounded field, 16 bits, round half to even
+     - c + 6
+   * - S6 to S8
+     - byte products, squares of each part, power (29 bits)
+     - c + 7 to c + 9
+   * - S9 and S10
+     - power times the weight, in byte products and two 37-bit partial sums
+     - c + 10 and c + 11
+   * - S11
+     - term register, 45 bits
+     - c + 12
    * - chain
      - ``sum_out <= sum_in + term`` when ``sum_in_valid`` is high, 49 bits, one
        cycle
+     -
+
+Here ``c`` is the cycle in which ``bc_last`` is at the tile's inputs. The lane
+sum and the accumulation have their own stages because a nine-operand 23-bit
+sum in one cycle came to 750 to 875 ps at the slow corner in trial synthesis,
+and the power path is cut into 8 x 8 pieces so that no stage is slower than
+the lane products. A shift register of ``bc_last`` with a reset drives the load
+strobes of S5 to S11, so each data stage loads once a slot and holds until the
+next.
 
 The coefficient read (S0 to S1) and the chain hop are single-cycle paths by
 requirement and may not be split.
@@ -316,4 +342,4 @@ has one clock and at most about 2,000 flip-flops, and none ends on a
 synchronizer's first stage. Clock gates are ``ICGx*_ASAP7_75t_L`` cells behind
 ``aic_clock_gate``, with their test enable on ``scan_en``. They gate each
 coefficient entry, the weight, the tile datapath between swaths, each window
-column, the staging registers and the configuration registers.
+entry, the staging registers and the configuration registers.

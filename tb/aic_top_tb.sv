@@ -1,0 +1,860 @@
+// Dungun-AIC top testbench
+
+`timescale 1ns / 1ps
+
+module aic_top_tb;
+
+  // Vector memory sizes
+  localparam int SCRIPT_DEPTH = 4096;
+  localparam int SWATH_DEPTH = 1 + 4 * 128;
+  localparam int BEAT_DEPTH = 16384;
+  localparam int EXPECT_DEPTH = 8192;
+
+  // Script operations
+  localparam logic [3:0] OP_WRITE = 4'h0;
+  localparam logic [3:0] OP_READ = 4'h1;
+  localparam logic [3:0] OP_START = 4'h2;
+  localparam logic [3:0] OP_WAIT_END = 4'h3;
+  localparam logic [3:0] OP_FLOW = 4'h4;
+  localparam logic [3:0] OP_WAIT = 4'h5;
+  localparam logic [3:0] OP_SPECIAL = 4'h6;
+  localparam logic [3:0] OP_MISSING = 4'hE;
+  localparam logic [3:0] OP_END = 4'hF;
+
+  // Special sequences
+  localparam int SP_CORE_READ_SWEEP = 1;
+  localparam int SP_CORE_RESET_SWATH = 2;
+  localparam int SP_START_THROUGH_RESET = 3;
+  localparam int SP_PORT_RESET_HELD_WRITE = 4;
+  localparam int SP_READ_EITHER = 5;
+  localparam int SP_PORT_RESET_SWEEP = 6;
+  localparam int SP_BOTH_RESET = 7;
+  localparam int SP_MEASURE = 8;
+
+  // Flow modes
+  localparam int IMG_HIGH = 0;
+  localparam int IMG_TOGGLE = 1;
+  localparam int IMG_RANDOM = 2;
+  localparam int IMG_SPARSE = 3;
+  localparam int IMG_LOW = 4;
+  localparam int PIX_HIGH = 0;
+  localparam int PIX_RANDOM = 1;
+  localparam int PIX_TOGGLE = 2;
+  localparam int PIX_SPARSE = 3;
+  localparam int PIX_TRICKLE = 4;
+
+  // Registers
+  localparam logic [11:0] CONTROL = 12'h000;
+  localparam logic [11:0] WIDTH = 12'h004;
+
+  // Minimum reset lengths
+  localparam longint CORE_RESET_CLK = 32;
+  localparam longint CORE_RESET_REG = 4;
+  localparam longint PORT_RESET_CLK = 32;
+  localparam longint PORT_RESET_REG = 8;
+
+  // Cycles after a reset falls before the port behind it must be quiet
+  localparam int CORE_MARGIN = 6;
+  localparam int PORT_MARGIN = 4;
+
+  localparam int SLOT = 16;
+  localparam longint REG_TIMEOUT = 1000;
+  localparam longint STALL_LIMIT = 5000;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic pix_valid = 1'b0;
+  logic pix_ready;
+  logic [31:0] pix_data = '0;
+  logic img_valid;
+  logic img_ready = 1'b0;
+  logic [15:0] img_data;
+  logic reg_clk = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [13:0] scan_in = '0;
+  logic [13:0] scan_out;
+
+  aic_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pix_valid(pix_valid),
+    .pix_ready(pix_ready),
+    .pix_data(pix_data),
+    .img_valid(img_valid),
+    .img_ready(img_ready),
+    .img_data(img_data),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  string case_name;
+  int seed = 1;
+  int phase_ps = 0;
+  int timeout_us = 150;
+  real period_ns = 0.943;
+  real reg_period_ns = 4.0;
+
+  // Vectors
+  logic [111:0] script_mem [SCRIPT_DEPTH];
+  logic [31:0] swath_mem [SWATH_DEPTH];
+  logic [31:0] beat_mem [BEAT_DEPTH];
+  logic [15:0] expect_mem [EXPECT_DEPTH];
+  int start_swath [SCRIPT_DEPTH];
+  int swath_count;
+
+  // Bench state
+  int errors = 0;
+  bit checks_on = 1'b0;
+  longint clk_cycle = 0;
+  longint reg_cycle = 0;
+
+  // Error reporting
+  function automatic void finish_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("[%0.3f us] ERROR %s", $realtime / 1000.0, message);
+    if (errors >= 8) begin
+      finish_bench();
+    end
+  endfunction
+
+  function automatic void progress(string message);
+    $display("[%0.3f us] %s", $realtime / 1000.0, message);
+  endfunction
+
+  // Clocks
+  always @(posedge clk) clk_cycle <= clk_cycle + 1;
+  always @(posedge reg_clk) reg_cycle <= reg_cycle + 1;
+
+  task automatic run_core_clock();
+    real edge_time;
+    edge_time = 0.0;
+    forever begin
+      edge_time += period_ns / 2.0;
+      #(edge_time - $realtime);
+      clk = ~clk;
+    end
+  endtask
+
+  task automatic run_reg_clock();
+    real edge_time;
+    edge_time = phase_ps / 1000.0;
+    forever begin
+      edge_time += reg_period_ns / 2.0;
+      #(edge_time - $realtime);
+      reg_clk = ~reg_clk;
+    end
+  endtask
+
+  // Streams
+  int img_mode = IMG_HIGH;
+  int pix_mode = PIX_HIGH;
+  bit preoffer = 1'b0;
+
+  bit pix_armed = 1'b0;
+  bit pix_closed = 1'b1;
+  int beat_base = 0;
+  int beat_count = 0;
+  int beat_index = 0;
+  int next_beat_base = -1;
+
+  bit out_armed = 1'b0;
+  int out_swath = 0;
+  int out_width = 0;
+  int out_base = 0;
+  int out_count = 0;
+  int out_index = 0;
+  bit full_flow = 1'b0;
+  longint first_cycle = 0;
+  longint last_cycle = 0;
+  longint min_gap = 0;
+  longint max_gap = 0;
+  real last_cycles_per_pixel = 0.0;
+  bit hold_pending = 1'b0;
+  logic [15:0] hold_data = '0;
+
+  bit core_margin = 1'b0;
+  bit core_quiet = 1'b0;
+  bit port_margin = 1'b0;
+  bit port_quiet = 1'b0;
+
+  // Pixel stream source and checks
+  always @(posedge clk) begin
+    bit offer;
+    if (checks_on && !core_margin) begin
+      if (pix_ready && core_quiet) begin
+        fail("pix_ready high after a core reset and before a START");
+      end else if (pix_ready && pix_closed) begin
+        fail("pix_ready high while no swath is running");
+      end
+      if (pix_valid && pix_ready) begin
+        if (!pix_armed) begin
+          fail("pixel beat taken while no swath is running");
+        end else begin
+          beat_index++;
+          if (beat_index == beat_count) begin
+            pix_armed = 1'b0;
+            pix_closed = 1'b1;
+          end
+        end
+      end
+    end
+
+    case (pix_mode)
+      PIX_RANDOM: offer = ($urandom % 4) != 0;
+      PIX_TOGGLE: offer = !pix_valid;
+      PIX_SPARSE: offer = ($urandom % 4) == 0;
+      PIX_TRICKLE: offer = ($urandom % 32) == 0;
+      default: offer = 1'b1;
+    endcase
+    if (pix_armed) begin
+      pix_valid <= offer;
+      pix_data <= beat_mem[beat_base + beat_index];
+    end else if (preoffer && next_beat_base >= 0) begin
+      pix_valid <= 1'b1;
+      pix_data <= beat_mem[next_beat_base];
+    end else begin
+      pix_valid <= 1'b0;
+      pix_data <= $urandom;
+    end
+  end
+
+  // Intensity stream sink and checks
+  always @(posedge clk) begin
+    longint gap;
+    logic [15:0] expected;
+    if (checks_on && !core_margin) begin
+      if (img_valid && core_quiet) begin
+        fail("img_valid high after a core reset and before a START");
+      end
+      if (hold_pending && (!img_valid || img_data !== hold_data)) begin
+        fail($sformatf("img_data or img_valid changed while img_ready was low (%04h to %04h, valid %b)",
+                       hold_data, img_data, img_valid));
+      end
+      if (img_valid && img_ready) begin
+        if (!out_armed || out_index >= out_count) begin
+          fail($sformatf("intensity %04h taken while no value is due", img_data));
+        end else begin
+          expected = expect_mem[out_base + out_index];
+          if (img_data !== expected) begin
+            fail($sformatf("swath %0d value %0d (x %0d, y %0d): got %04h, expected %04h", out_swath, out_index,
+                           out_index % (out_width - 7), out_index / (out_width - 7), img_data, expected));
+          end
+          if (out_index == 0) begin
+            first_cycle = clk_cycle;
+          end else begin
+            gap = clk_cycle - last_cycle;
+            if (out_index == 1 || gap < min_gap) min_gap = gap;
+            if (out_index == 1 || gap > max_gap) max_gap = gap;
+          end
+          last_cycle = clk_cycle;
+          out_index++;
+        end
+      end
+      if (out_armed && (img_mode != IMG_HIGH || pix_mode != PIX_HIGH)) begin
+        full_flow = 1'b0;
+      end
+    end
+    hold_pending = checks_on && !core_margin && img_valid && !img_ready;
+    hold_data = img_data;
+
+    case (img_mode)
+      IMG_TOGGLE: img_ready <= !img_ready;
+      IMG_RANDOM: img_ready <= ($urandom % 2) == 0;
+      IMG_SPARSE: img_ready <= ($urandom % 4) == 0;
+      IMG_LOW: img_ready <= 1'b0;
+      default: img_ready <= 1'b1;
+    endcase
+  end
+
+  // Register port checks
+  bit ack_last = 1'b0;
+  logic ack_sample = 1'b0;
+  logic [31:0] rdata_sample = '0;
+  event reg_edge;
+
+  // Sample the port in an always block, because a task resumed by the clock edge may see the values after it.
+  always @(posedge reg_clk) begin
+    ack_sample = reg_ack;
+    rdata_sample = reg_rdata;
+    if (checks_on && !port_margin && reg_ack) begin
+      if (ack_last) begin
+        fail("reg_ack high for more than one cycle");
+      end
+      if (port_quiet) begin
+        fail("reg_ack while no request is due after a register-port reset");
+      end else if (!reg_req) begin
+        fail("reg_ack without a request");
+      end
+    end
+    ack_last = reg_ack;
+    -> reg_edge;
+  end
+
+  // Register host
+  localparam int RAISE_AT_EDGE = 0;
+  localparam int RAISE_NOW = 1;
+
+  int raise_mode = RAISE_AT_EDGE;
+  realtime last_ack_time = -1.0;
+  bit host_abandon = 1'b0;
+  bit host_acked = 1'b0;
+  logic [31:0] host_rdata = '0;
+  longint request_clk = 0;
+  longint request_reg = 0;
+  realtime ack_time = 0.0;
+  int read_clk_cycles = 24;
+  int read_reg_cycles = 6;
+
+  task automatic reg_access(input bit we, input logic [11:0] address, input logic [31:0] wdata);
+    longint limit;
+    string kind;
+    kind = we ? "write" : "read";
+    host_abandon = 1'b0;
+    host_acked = 1'b0;
+    if (raise_mode == RAISE_NOW) begin
+      raise_mode = RAISE_AT_EDGE;
+      reg_req = 1'b1;
+      reg_we = we;
+      reg_addr = address;
+      reg_wdata = wdata;
+    end else begin
+      if ($realtime != last_ack_time) @(reg_edge);
+      reg_req <= 1'b1;
+      reg_we <= we;
+      reg_addr <= address;
+      reg_wdata <= wdata;
+    end
+    port_quiet = 1'b0;
+    request_clk = clk_cycle;
+    request_reg = reg_cycle;
+    limit = reg_cycle + REG_TIMEOUT;
+    forever begin
+      @(reg_edge);
+      if (host_abandon) return;
+      if (ack_sample && !port_margin) break;
+      if (reg_cycle > limit) begin
+        fail($sformatf("no reg_ack for the %s of %03h", kind, address));
+        finish_bench();
+      end
+    end
+    host_rdata = rdata_sample;
+    host_acked = 1'b1;
+    ack_time = $realtime;
+    last_ack_time = $realtime;
+    reg_req <= 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    reg_access(1'b1, address, data);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, '0);
+    data = host_rdata;
+  endtask
+
+  // Resets
+  realtime core_release_time = 0.0;
+  bit core_low = 1'b0;
+  int core_pulses = 0;
+
+  task automatic drop_swath();
+    pix_armed = 1'b0;
+    pix_closed = 1'b0;
+    out_armed = 1'b0;
+    hold_pending = 1'b0;
+  endtask
+
+  task automatic quiet_after(input bit core);
+    if (core) begin
+      repeat (CORE_MARGIN) @(posedge clk);
+      core_margin = 1'b0;
+      core_quiet = 1'b1;
+    end else begin
+      repeat (PORT_MARGIN) @(posedge reg_clk);
+      port_margin = 1'b0;
+      port_quiet = 1'b1;
+    end
+  endtask
+
+  // Hold one reset for its minimum, in edges of both clocks and in time
+  task automatic hold_reset(input bit core, input longint clk_start, input longint reg_start, input realtime start);
+    longint clk_need;
+    longint reg_need;
+    real time_need;
+    clk_need = core ? CORE_RESET_CLK : PORT_RESET_CLK;
+    reg_need = core ? CORE_RESET_REG : PORT_RESET_REG;
+    time_need = clk_need * period_ns;
+    if (reg_need * reg_period_ns > time_need) time_need = reg_need * reg_period_ns;
+    while (clk_cycle - clk_start < clk_need || reg_cycle - reg_start < reg_need) begin
+      @(posedge clk or posedge reg_clk);
+      #0.1;
+    end
+    if ($realtime < start + time_need) #(start + time_need - $realtime);
+    if (core) begin
+      rst_n = 1'b1;
+      core_low = 1'b0;
+      core_release_time = $realtime;
+      core_pulses++;
+    end else begin
+      reg_rst_n = 1'b1;
+    end
+  endtask
+
+  // Pulse either reset or both at their minimum lengths
+  task automatic reset_pulse(input bit core, input bit port);
+    longint clk_start;
+    longint reg_start;
+    realtime start;
+    clk_start = clk_cycle;
+    reg_start = reg_cycle;
+    start = $realtime;
+    if (core) begin
+      rst_n = 1'b0;
+      core_low = 1'b1;
+      core_margin = 1'b1;
+      core_quiet = 1'b0;
+      drop_swath();
+      fork
+        quiet_after(1'b1);
+      join_none
+    end
+    if (port) begin
+      reg_rst_n = 1'b0;
+      port_margin = 1'b1;
+      host_abandon = 1'b1;
+      reg_req = 1'b0;
+      fork
+        quiet_after(1'b0);
+      join_none
+    end
+    fork
+      if (core) hold_reset(1'b1, clk_start, reg_start, start);
+      if (port) hold_reset(1'b0, clk_start, reg_start, start);
+    join
+  endtask
+
+  // Swaths
+  int swath_width [SWATH_DEPTH];
+  int swath_height [SWATH_DEPTH];
+  int swath_beat_base [SWATH_DEPTH];
+  int swath_expect_base [SWATH_DEPTH];
+
+  function automatic int following_swath(input int pc);
+    for (int next = pc + 1; next < SCRIPT_DEPTH; next++) begin
+      if (start_swath[next] >= 0) return start_swath[next];
+      if (script_mem[next][111:108] == OP_END) return -1;
+    end
+    return -1;
+  endfunction
+
+  task automatic arm_swath(input int index, input int pc);
+    int next;
+    beat_base = swath_beat_base[index];
+    beat_count = swath_width[index] * swath_height[index] / 2;
+    beat_index = 0;
+    out_swath = index;
+    out_width = swath_width[index];
+    out_base = swath_expect_base[index];
+    out_count = (swath_width[index] - 7) * (swath_height[index] - 7);
+    out_index = 0;
+    full_flow = img_mode == IMG_HIGH && pix_mode == PIX_HIGH;
+    next = following_swath(pc);
+    next_beat_base = next >= 0 ? swath_beat_base[next] : -1;
+    core_quiet = 1'b0;
+    pix_closed = 1'b0;
+    pix_armed = 1'b1;
+    out_armed = 1'b1;
+  endtask
+
+  task automatic wait_swath_end();
+    longint begin_cycle;
+    longint progress_cycle;
+    int seen_values;
+    int seen_beats;
+    string flow_note;
+    begin_cycle = clk_cycle;
+    progress_cycle = clk_cycle;
+    seen_values = out_index;
+    seen_beats = beat_index;
+    while (out_armed && out_index < out_count) begin
+      @(posedge clk);
+      if (out_index != seen_values || beat_index != seen_beats || img_mode == IMG_LOW) begin
+        progress_cycle = clk_cycle;
+        seen_values = out_index;
+        seen_beats = beat_index;
+      end
+      if (clk_cycle - progress_cycle > STALL_LIMIT) begin
+        fail($sformatf("swath %0d stalled: %0d of %0d values and %0d of %0d pixel beats after %0d cycles", out_swath,
+                       out_index, out_count, pix_armed ? beat_index : beat_count, beat_count, clk_cycle - begin_cycle));
+        finish_bench();
+      end
+    end
+    if (!out_armed) begin
+      fail($sformatf("swath %0d was dropped before its end", out_swath));
+      return;
+    end
+    @(posedge clk);
+    if (pix_armed) begin
+      fail($sformatf("swath %0d: last value given before the last pixel beat", out_swath));
+    end
+    out_armed = 1'b0;
+    if (out_count > 1) begin
+      last_cycles_per_pixel = real'(last_cycle - first_cycle) / real'(out_count - 1);
+    end
+    flow_note = full_flow ? ", full flow" : "";
+    progress($sformatf("swath %0d done: %0d x %0d, %0d values, gaps %0d to %0d cycles%s", out_swath,
+                       swath_width[out_swath], swath_height[out_swath], out_count, min_gap, max_gap,
+                       flow_note));
+    if (full_flow && out_count > 1 && (min_gap != longint'(SLOT) || max_gap != longint'(SLOT))) begin
+      fail($sformatf("swath %0d: values %0d to %0d cycles apart under full flow, expected %0d", out_swath,
+                     min_gap, max_gap, SLOT));
+    end
+  endtask
+
+  // Special sequences
+  task automatic measure_read(input logic [11:0] address);
+    reg_access(1'b0, address, '0);
+    read_clk_cycles = int'(clk_cycle - request_clk);
+    read_reg_cycles = int'(reg_cycle - request_reg);
+    progress($sformatf("undisturbed read: %0d clk cycles, %0d reg_clk cycles", read_clk_cycles, read_reg_cycles));
+  endtask
+
+  // Assert rst_n at each clk cycle around a read of WIDTH that holds a known value
+  task automatic core_read_sweep(input logic [31:0] value, input int late, input int early);
+    int last;
+    last = read_clk_cycles + late;
+    progress($sformatf("core reset around a read, offsets %0d to %0d clk cycles", -early, last));
+    for (int offset = -early; offset <= last; offset++) begin
+      int pulses;
+      pulses = core_pulses + 1;
+      reg_write(WIDTH, value);
+      if (offset < 0) begin
+        @(posedge clk);
+        #0.1;
+        fork
+          reset_pulse(1'b1, 1'b0);
+        join_none
+        repeat (-offset) @(posedge clk);
+        reg_access(1'b0, WIDTH, '0);
+        if (host_rdata != 0) begin
+          fail($sformatf("read of WIDTH made during a core reset returned %08h, expected 0", host_rdata));
+        end
+        if (ack_time < core_release_time || core_low) begin
+          fail("reg_ack for a request made during a core reset came before the reset ended");
+        end
+      end else begin
+        @(reg_edge);
+        fork
+          begin
+            repeat (offset) @(posedge clk);
+            #0.1;
+            reset_pulse(1'b1, 1'b0);
+          end
+        join_none
+        raise_mode = RAISE_AT_EDGE;
+        last_ack_time = $realtime;
+        reg_access(1'b0, WIDTH, '0);
+        if (host_rdata != value && host_rdata != 0) begin
+          fail($sformatf("read of WIDTH around a core reset at offset %0d returned %08h, expected %08h or 0",
+                         offset, host_rdata, value));
+        end
+        if (host_rdata != value && (core_low || ack_time < core_release_time + reg_period_ns)) begin
+          fail($sformatf("read of WIDTH at core reset offset %0d acknowledged during the reset with %08h, expected %08h",
+                         offset, host_rdata, value));
+        end
+      end
+      wait (core_pulses >= pulses);
+    end
+    raise_mode = RAISE_NOW;
+  endtask
+
+  // Drop the running swath by a core reset
+  task automatic core_reset_swath(input int outputs, input int extra);
+    longint limit;
+    limit = clk_cycle + 4 * STALL_LIMIT;
+    while (out_armed && out_index < outputs && clk_cycle < limit) @(posedge clk);
+    repeat (extra) @(posedge clk);
+    progress($sformatf("core reset after %0d values of swath %0d", out_index, out_swath));
+    #0.1;
+    reset_pulse(1'b1, 1'b0);
+    raise_mode = RAISE_NOW;
+  endtask
+
+  // Request START one reg_clk cycle into a core reset and hold it through the reset
+  task automatic start_through_reset();
+    progress("START held through a core reset");
+    @(posedge clk);
+    #0.1;
+    fork
+      reset_pulse(1'b1, 1'b0);
+    join_none
+    @(reg_edge);
+    raise_mode = RAISE_AT_EDGE;
+    last_ack_time = $realtime;
+    reg_access(1'b1, CONTROL, 32'h1);
+    if (core_low || ack_time < core_release_time) begin
+      fail("reg_ack for a START made during a core reset came before the reset ended");
+    end
+  endtask
+
+  // Reset the port while a bank write waits behind the set copy
+  task automatic port_reset_held_write(input logic [31:0] data, input logic [11:0] address, input int cycles);
+    progress($sformatf("bank write to %03h held behind the copy, register-port reset after %0d cycles", address, cycles));
+    fork
+      reg_access(1'b1, address, data);
+      begin
+        repeat (cycles) @(reg_edge);
+        #0.3;
+        if (host_acked) begin
+          fail("bank write completed during the set copy");
+        end
+        reset_pulse(1'b0, 1'b1);
+      end
+    join
+    if (host_acked) begin
+      fail("bank write acknowledged although the register port was reset");
+    end
+    raise_mode = RAISE_NOW;
+  endtask
+
+  // Assert reg_rst_n at each reg_clk cycle of a read while the swath streams
+  task automatic port_reset_sweep(input logic [11:0] address, input logic [31:0] value, input int extra);
+    int last;
+    last = read_reg_cycles + extra;
+    progress($sformatf("register-port reset around a read, offsets 0 to %0d reg_clk cycles", last));
+    for (int offset = 0; offset <= last; offset++) begin
+      @(reg_edge);
+      raise_mode = RAISE_AT_EDGE;
+      last_ack_time = $realtime;
+      fork
+        reg_access(1'b0, address, '0);
+        begin
+          repeat (offset) @(reg_edge);
+          #(0.1 + ($urandom % 3800) / 1000.0);
+          reset_pulse(1'b0, 1'b1);
+        end
+      join
+      if (host_acked && host_rdata != value) begin
+        fail($sformatf("read of %03h before a register-port reset returned %08h, expected %08h", address,
+                       host_rdata, value));
+      end
+      raise_mode = RAISE_NOW;
+      reg_access(1'b0, address, '0);
+      if (host_rdata != value) begin
+        fail($sformatf("first read of %03h after a register-port reset returned %08h, expected %08h", address,
+                       host_rdata, value));
+      end
+    end
+    raise_mode = RAISE_NOW;
+  endtask
+
+  // Assert both resets at a cycle of a read, from random traffic
+  task automatic both_reset(input logic [11:0] address, input int offset, input int delay);
+    repeat (delay) @(posedge clk);
+    @(reg_edge);
+    raise_mode = RAISE_AT_EDGE;
+    last_ack_time = $realtime;
+    progress($sformatf("both resets %0d reg_clk cycles into a read of %03h", offset, address));
+    fork
+      reg_access(1'b0, address, '0);
+      begin
+        repeat (offset) @(reg_edge);
+        #(0.1 + ($urandom % 3800) / 1000.0);
+        reset_pulse(1'b1, 1'b1);
+      end
+    join
+    raise_mode = RAISE_NOW;
+  endtask
+
+  // Script interpreter
+  task automatic run_script();
+    logic [111:0] entry;
+    logic [3:0] code;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic [31:0] value;
+    for (int pc = 0; pc < SCRIPT_DEPTH; pc++) begin
+      entry = script_mem[pc];
+      code = entry[111:108];
+      address = entry[107:96];
+      data = entry[95:64];
+      expected = entry[63:32];
+      mask = entry[31:0];
+      case (code)
+        OP_WRITE: begin
+          reg_write(address, data);
+        end
+        OP_READ: begin
+          reg_read(address, value);
+          if ((value & mask) != expected) begin
+            fail($sformatf("read of %03h returned %08h, expected %08h under mask %08h", address, value, expected, mask));
+          end
+        end
+        OP_START: begin
+          if (mask[0]) begin
+            arm_swath(int'(expected), pc);
+            progress($sformatf("swath %0d start: %0d x %0d", expected, swath_width[expected], swath_height[expected]));
+          end
+          reg_write(CONTROL, data);
+        end
+        OP_WAIT_END: begin
+          wait_swath_end();
+        end
+        OP_FLOW: begin
+          img_mode = int'(data[3:0]);
+          pix_mode = int'(data[7:4]);
+          preoffer = data[8];
+        end
+        OP_WAIT: begin
+          repeat (data) @(posedge clk);
+        end
+        OP_SPECIAL: begin
+          case (int'(address))
+            SP_MEASURE: measure_read(data[11:0]);
+            SP_CORE_READ_SWEEP: core_read_sweep(data, int'(expected), int'(mask));
+            SP_CORE_RESET_SWATH: core_reset_swath(int'(data), int'(expected));
+            SP_START_THROUGH_RESET: start_through_reset();
+            SP_PORT_RESET_HELD_WRITE: port_reset_held_write(data, expected[11:0], int'(mask));
+            SP_READ_EITHER: begin
+              reg_read(mask[11:0], value);
+              if (value != data && value != expected) begin
+                fail($sformatf("read of %03h returned %08h, expected %08h or %08h", mask[11:0], value, data, expected));
+              end
+            end
+            SP_PORT_RESET_SWEEP: port_reset_sweep(data[11:0], expected, int'(mask));
+            SP_BOTH_RESET: both_reset(data[11:0], int'(expected), int'(mask));
+            default: fail($sformatf("unknown special sequence %0d", address));
+          endcase
+        end
+        OP_END: begin
+          return;
+        end
+        default: begin
+          fail($sformatf("script %s ends without END at entry %0d", case_name, pc));
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  // Vector files
+  task automatic load_vectors();
+    string prefix;
+    prefix = {"tests/cases/", case_name};
+    for (int i = 0; i < SCRIPT_DEPTH; i++) script_mem[i] = {OP_MISSING, 108'h0};
+    for (int i = 0; i < SWATH_DEPTH; i++) swath_mem[i] = 32'hFFFFFFFF;
+    $readmemh({prefix, ".script.hex"}, script_mem);
+    $readmemh({prefix, ".swaths.hex"}, swath_mem);
+    $readmemh({prefix, ".beats.hex"}, beat_mem);
+    $readmemh({prefix, ".expect.hex"}, expect_mem);
+    swath_count = int'(swath_mem[0]);
+    if (script_mem[0][111:108] == OP_MISSING || swath_count < 0 || swath_count > (SWATH_DEPTH - 1) / 4) begin
+      fail($sformatf("vectors of case %s are missing or too large", case_name));
+      finish_bench();
+    end
+    for (int i = 0; i < swath_count; i++) begin
+      swath_width[i] = int'(swath_mem[1 + 4 * i]);
+      swath_height[i] = int'(swath_mem[2 + 4 * i]);
+      swath_beat_base[i] = int'(swath_mem[3 + 4 * i]);
+      swath_expect_base[i] = int'(swath_mem[4 + 4 * i]);
+      if (swath_beat_base[i] + swath_width[i] * swath_height[i] / 2 > BEAT_DEPTH ||
+          swath_expect_base[i] + (swath_width[i] - 7) * (swath_height[i] - 7) > EXPECT_DEPTH) begin
+        fail($sformatf("swath %0d of case %s exceeds the vector memories", i, case_name));
+        finish_bench();
+      end
+    end
+    for (int pc = 0; pc < SCRIPT_DEPTH; pc++) begin
+      start_swath[pc] = -1;
+      if (script_mem[pc][111:108] == OP_START && script_mem[pc][0]) begin
+        start_swath[pc] = int'(script_mem[pc][63:32]);
+      end
+    end
+    next_beat_base = following_swath(-1) >= 0 ? swath_beat_base[following_swath(-1)] : -1;
+  endtask
+
+  // Watchdog
+  initial begin : watchdog
+    #1;
+    #(real'(timeout_us) * 1000.0);
+    fail($sformatf("watchdog: run still going after %0d us", timeout_us));
+    finish_bench();
+  end
+
+  // Main sequence
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    case_name = test_name;
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("phase_ps=%d", phase_ps));
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+    progress($sformatf("test %s, seed %0d, clk %0.3f ns, reg_clk %0.1f ns, phase %0d ps", test_name, seed,
+                       period_ns, reg_period_ns, phase_ps));
+    load_vectors();
+
+    fork
+      run_core_clock();
+      run_reg_clock();
+    join_none
+
+    // Start from both resets at their minimum lengths
+    reset_pulse(1'b1, 1'b1);
+    core_margin = 1'b0;
+    core_quiet = 1'b1;
+    port_margin = 1'b0;
+    checks_on = 1'b1;
+    raise_mode = RAISE_NOW;
+
+    run_script();
+
+    // Let any stray value or acknowledge show
+    img_mode = IMG_HIGH;
+    repeat (400) @(posedge clk);
+    if (out_armed || pix_armed) begin
+      fail($sformatf("swath %0d still running at the end of the script", out_swath));
+    end
+    if (test_name == "workload") begin
+      $display("FIGURE cycles_per_pixel %0.3f", last_cycles_per_pixel);
+      if (last_cycles_per_pixel != real'(SLOT)) begin
+        fail($sformatf("workload gives %0.3f cycles per pixel, expected %0d", last_cycles_per_pixel, SLOT));
+      end
+    end
+    finish_bench();
+  end
+
+endmodule
