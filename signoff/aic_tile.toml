@@ -1,0 +1,28 @@
+include = "signoff/aic_tile.limits.toml"
+design = "designs/aic_tile.json"
+
+[files]
+synth = "build/aic_tile/synth.v"
+odb = "build/aic_tile/6_final.odb"
+gds = "build/aic_tile/6_final.gds"
+
+# The top's SRAMs, which the bench simulates around the tile
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aic_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aic_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by location after placement"
