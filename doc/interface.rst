@@ -113,12 +113,12 @@ data and enable pins, through at most an enable multiplexer.
      - 1 in test modes, 0 in mode ``func``
    * - ``scan_in``
      - in
-     - 14
+     - 27
      -
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 14
+     - 27
      -
      - scan chain outputs
 

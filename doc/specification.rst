@@ -335,11 +335,13 @@ There are no multicycle paths. The only timing exceptions are the bounds on
 the crossings between ``clk`` and ``reg_clk`` (a maximum delay with the hold
 check removed) and the asynchronous reset inputs.
 
-Every flip-flop is a scan flip-flop. The top has 14 chains. Chain ``k`` (0 to
-11) runs from ``scan_in[k]`` through tile ``k``'s two chains to
-``scan_out[k]``. Chains 12 and 13 hold the top's own flip-flops. Every chain
-has one clock and at most about 2,000 flip-flops, and none ends on a
-synchronizer's first stage. Clock gates are ``ICGx*_ASAP7_75t_L`` cells behind
+Every flip-flop is a scan flip-flop. The top has 27 chains. Chain ``2k + n``
+(``k`` from 0 to 11, ``n`` 0 or 1) is chain ``n`` of tile ``k``, so each tile
+chain has its own pair of top ports. Chains 24 and 25 hold the top's own
+``clk`` flip-flops and chain 26 its ``reg_clk`` flip-flops. A tile's two chains
+hold about 1,100 flip-flops each, so joining them would make a chain of about
+2,200, over the limit of about 2,000 flip-flops a chain. Every chain has one
+clock, and none ends on a synchronizer's first stage. Clock gates are ``ICGx*_ASAP7_75t_L`` cells behind
 ``aic_clock_gate``, with their test enable on ``scan_en``. They gate each
 coefficient entry, the weight, the tile datapath between swaths, each window
 entry, the staging registers and the configuration registers.

@@ -27,7 +27,7 @@ package aic_pkg;
 
   // Scan chains at the top
   localparam int TILE_CHAINS = 2;
-  localparam int TOP_CHAINS = 2;
-  localparam int SCAN_CHAINS = TILES + TOP_CHAINS;
+  localparam int TOP_CHAINS = 3;
+  localparam int SCAN_CHAINS = TILE_CHAINS * TILES + TOP_CHAINS;
 
 endpackage

@@ -27,8 +27,8 @@ module aic_top (
   // Scan
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [13:0] scan_in,
-  output logic [13:0] scan_out
+  input  logic [aic_pkg::SCAN_CHAINS-1:0] scan_in,
+  output logic [aic_pkg::SCAN_CHAINS-1:0] scan_out
 );
 
   localparam int TILES = aic_pkg::TILES;
@@ -118,7 +118,6 @@ module aic_top (
   logic                          chain_start;
   logic [TILES:0]                sum_valid;
   logic [TILES:0][SUM_WIDTH-1:0] sum;
-  logic [TILES-1:0]              scan_link;
 
   // Synchronize the resets
   aic_reset_sync u_core_reset (
@@ -348,8 +347,8 @@ module aic_top (
       .sum_out(sum[k+1]),
       .scan_en(scan_en),
       .test_mode(test_mode),
-      .scan_in({scan_link[k], scan_in[k]}),
-      .scan_out({scan_out[k], scan_link[k]})
+      .scan_in(scan_in[2*k+1:2*k]),
+      .scan_out(scan_out[2*k+1:2*k])
     );
   end
 
@@ -360,8 +359,8 @@ module aic_top (
     end
   end
 
-  // Chains 12 and 13 are stitched through the top's own flip-flops by the flow
-  assign scan_out[13:12] = '0;
+  // Chains 24 to 26 are stitched through the top's own flip-flops by the flow
+  assign scan_out[aic_pkg::SCAN_CHAINS-1:2*TILES] = '0;
 
   // Output stage
   aic_output_stage u_output_stage (

@@ -26,3 +26,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after placement"
+
+# Port budgets, split from the top's budgets in the specification, section Budgets
+[[timing.port]]
+name = ["rst_n", "bc_*", "ld_*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.566]
+
+[[timing.port]]
+name = ["sum_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["sum_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.743]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.566]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0

@@ -80,8 +80,8 @@ module aic_top_tb;
   logic [31:0] reg_rdata;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [13:0] scan_in = '0;
-  logic [13:0] scan_out;
+  logic [26:0] scan_in = '0;
+  logic [26:0] scan_out;
 
   aic_top dut (
     .clk(clk),

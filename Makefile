@@ -1,0 +1,109 @@
+# Dungun-AIC physical design
+
+LEVEL ?= aic_tile
+THREADS ?= 8
+PYTHON ?= python3
+
+# A LANES trial builds apart from the main build, from a copy of the package
+ifneq ($(LANES),)
+BUILD := build/$(LEVEL).lanes$(LANES)
+PACKAGE := $(BUILD)/aic_pkg.sv
+else
+BUILD := build/$(LEVEL)
+PACKAGE :=
+endif
+
+SETTINGS := flow/$(LEVEL).cfg.tcl
+SDC := constraints/$(LEVEL).func.sdc
+RTL := $(shell tclsh scripts/setting.tcl $(SETTINGS) 'design(rtl)')
+ifeq ($(RTL),)
+$(error no RTL list in $(SETTINGS))
+endif
+SESSION := flow/open.tcl flow/asap7.tcl flow/checks.tcl $(SDC) /opt/signoff/sdc.tcl $(OVERRIDES)
+PINS := $(wildcard flow/$(LEVEL)/pins.tcl)
+STAGE := $(PYTHON) scripts/stage.py
+RUN_ENV := LEVEL=$(LEVEL) BUILD_DIR=$(BUILD) OVERRIDES=$(OVERRIDES) PACKAGE=$(PACKAGE)
+OPENROAD := openroad -threads $(THREADS) -no_init -exit
+
+.PHONY: all synth floorplan pdn global_place place check-floorplan test-check-floorplan ci-tile lanes clean-level
+
+all: place
+
+# Synthesis
+synth: $(PACKAGE)
+	@$(STAGE) --name $(LEVEL)/synth --stamp $(BUILD)/synth.stamp --log $(BUILD)/logs/synth.log \
+	  --report $(BUILD)/reports/synth.rpt --outputs $(BUILD)/synth.v \
+	  --inputs flow/synth.tcl flow/asap7.tcl $(wildcard flow/*.script) scripts/setting.tcl $(RTL) $(PACKAGE) $(OVERRIDES) \
+	  --settings $(SETTINGS):Synthesis --values LANES=$(LANES) \
+	  -- env $(RUN_ENV) yosys -c flow/synth.tcl
+
+$(BUILD)/aic_pkg.sv: rtl/aic_pkg.sv
+	@mkdir -p $(BUILD)
+	sed 's/localparam int LANES = [0-9]*;/localparam int LANES = $(LANES);/' $< > $@
+	grep -q 'localparam int LANES = $(LANES);' $@
+
+# Floorplan, pins, taps and scan flip-flops
+floorplan: synth
+	@$(STAGE) --name $(LEVEL)/floorplan --stamp $(BUILD)/1_floorplan.stamp --log $(BUILD)/logs/1_floorplan.log \
+	  --report $(BUILD)/reports/1_floorplan.rpt --outputs $(BUILD)/1_floorplan.odb \
+	  --inputs flow/floorplan.tcl flow/$(LEVEL)/floorplan.tcl $(PINS) scripts/scan_replace.tcl $(SESSION) $(BUILD)/synth.v \
+	  --settings $(SETTINGS):Floorplan \
+	  -- env $(RUN_ENV) $(OPENROAD) flow/floorplan.tcl
+
+# Power grid
+pdn: floorplan
+	@$(STAGE) --name $(LEVEL)/pdn --stamp $(BUILD)/2_pdn.stamp --log $(BUILD)/logs/2_pdn.log \
+	  --report $(BUILD)/reports/2_pdn.rpt --outputs $(BUILD)/2_pdn.odb \
+	  --inputs flow/pdn.tcl flow/$(LEVEL)/pdn.tcl $(SESSION) $(BUILD)/1_floorplan.odb \
+	  --settings "$(SETTINGS):Power grid" \
+	  -- env $(RUN_ENV) $(OPENROAD) flow/pdn.tcl
+
+# Global placement and scan chains
+global_place: pdn
+	@$(STAGE) --name $(LEVEL)/global_place --stamp $(BUILD)/3_1_global_place.stamp --log $(BUILD)/logs/3_1_global_place.log \
+	  --report $(BUILD)/reports/3_1_global_place.rpt --outputs $(BUILD)/3_1_global_place.odb \
+	  --inputs flow/global_place.tcl $(PINS) scripts/scan_stitch.tcl $(SESSION) $(BUILD)/2_pdn.odb \
+	  --settings $(SETTINGS):Placement \
+	  -- env $(RUN_ENV) $(OPENROAD) flow/global_place.tcl
+
+# Timing repair and detailed placement
+place: global_place
+	@$(STAGE) --name $(LEVEL)/place --stamp $(BUILD)/3_place.stamp --log $(BUILD)/logs/3_place.log \
+	  --report $(BUILD)/reports/3_place.rpt --outputs $(BUILD)/3_place.odb \
+	  --inputs flow/place.tcl flow/report.tcl $(SESSION) $(BUILD)/3_1_global_place.odb \
+	  --settings $(SETTINGS):Placement \
+	  -- env $(RUN_ENV) $(OPENROAD) flow/place.tcl
+
+# Floorplan and scan targets on the newest database
+check-floorplan:
+	env $(RUN_ENV) DB=$(DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The floorplan check must fail on each planted fault
+FAULTS := pin_side:pin.sides broken_chain:chain.scan_in.1
+test-check-floorplan:
+	@mkdir -p $(BUILD)/faults
+	@for item in $(FAULTS); do \
+	  fault=$${item%%:*}; expected=$${item#*:}; log=$(BUILD)/faults/$$fault.log; \
+	  env $(RUN_ENV) DB=$(BUILD)/3_1_global_place.odb FAULT=$$fault openroad -threads 1 -no_init -exit tests/cases/floorplan_faults.tcl > $$log 2>&1 \
+	    || { echo "test-check-floorplan: could not plant $$fault, see $$log"; exit 1; }; \
+	  if env $(RUN_ENV) DB=$(BUILD)/faults/$$fault.odb openroad -threads 1 -no_init -exit scripts/check_floorplan.tcl >> $$log 2>&1; then \
+	    echo "test-check-floorplan: the check passed the fault $$fault"; exit 1; fi; \
+	  grep -q "^FAIL  $$expected" $$log || { echo "test-check-floorplan: $$fault failed for another reason, see $$log"; exit 1; }; \
+	  echo "test-check-floorplan: $$fault caught: $$(grep '^FAIL' $$log)"; \
+	done
+
+# Continuous integration: the tile through placement, checked after global
+# placement and again on the legal placement
+ci-tile:
+	$(MAKE) LEVEL=aic_tile global_place
+	$(MAKE) LEVEL=aic_tile check-floorplan DB=build/aic_tile/3_1_global_place.odb
+	$(MAKE) LEVEL=aic_tile test-check-floorplan
+	$(MAKE) LEVEL=aic_tile place
+
+# Cell counts at both lane counts
+lanes:
+	$(MAKE) LEVEL=aic_tile LANES=2 synth
+	$(MAKE) LEVEL=aic_tile LANES=4 synth
+
+clean-level:
+	rm -rf $(BUILD)

@@ -1,0 +1,94 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench,
+``tb/aic_top_tb.sv``, written from the specification and the interface
+description without reference to the RTL's internals. It compares every
+intensity value with the bit-exact Python model, ``model/aic_model.py``, whose
+results reach the bench as vector files in ``tests/cases/``. You regenerate
+them with ``python3 model/gen_cases.py``. The tile is tested where it stands,
+in all twelve copies, and also by a unit bench of its own in ``tests/tile/``.
+
+Bench runs
+----------
+
+Each run is one line of ``plusargs`` in ``design.json``. The clock period comes
+from the sign-off command (``+period_ns``) and the register-port clock runs at
+4.0 ns with the phase that the run gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``test=workload``
+     - a full random kernel set and a 48 x 12 swath with both streams held
+       high; prints ``FIGURE cycles_per_pixel`` and fails unless every gap is
+       16 cycles
+   * - ``test=widths``
+     - swaths of 16 x 9, 18 x 9, 1,022 x 8 and 1,024 x 8 under full flow
+   * - ``test=arith``
+     - field ties, output ties, extreme fields, SHIFT 0 with saturation, 32 and
+       63, the largest power in every kernel, graded terms that reach every
+       output bit
+   * - ``test=sets``
+     - set switches, random swaths with back-pressure, bank reads and writes of
+       ``KERNEL_SET`` and ``SHIFT`` during a swath, a set rewritten between two
+       swaths that use it, a bank write held behind the set copy
+   * - ``test=flow``
+     - ``img_ready`` high, toggling, random, sparse and held low; ``pix_valid``
+       high, toggling, random, sparse and trickling; beats before the start
+   * - ``test=registers``
+     - reset values, legal and illegal writes, error bits and W1C, unmapped
+       addresses, refused starts, ``STATUS`` bits, the shared staging register,
+       settings written during a swath
+   * - ``test=core_reset``
+     - ``rst_n`` at its minimum in every ``clk`` cycle around a register read,
+       during the set copy and mid-swath, a start held through the reset, and an
+       access in the first cycle after it
+   * - ``test=port_reset``
+     - ``reg_rst_n`` during a bank write held behind the set copy and in each
+       ``reg_clk`` cycle of a read while a swath streams
+   * - ``test=both_resets``
+     - both resets at their minimum lengths in each ``reg_clk`` cycle of a read,
+       from states reached by random traffic, with a checked swath after each
+
+Every run ends with a short bit-exact swath, so the block is shown to work
+again after whatever the run did. The runs take about 21 s of simulation
+together.
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures coverage and draws mutants over the RTL. On the
+run recorded in ``runs/function.rst`` the benches reached 100% of the lines
+and 99.5% of the branches, and caught 27 of 30 mutants over all modules and 16
+of 20 in control logic.
+
+Surviving mutants
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test at the ports catches it
+   * - ``high_square_im[1]`` stuck at 0 (tile power stage)
+     - Bit 1 of a square is always 0, so the mutant is equivalent.
+   * - write enable of coefficient entry 44 of tile 10 stuck at 1
+     - The entry then loads whenever the tile's registered load address is 44.
+       The address and data registers load together and only on the tile's own
+       strobe, so the entry reloads the value that it already holds.
+   * - ``tile_reset_pipe[0]`` stuck at 1 (tiles never see reset)
+     - During any legal core reset the top holds ``bc_valid`` and tile 0's
+       ``sum_in_valid`` low, so the tiles' valid bits drain within 12 cycles of
+       the 32-cycle minimum. Not caught by a port check.
+   * - clock inverted at one window entry's clock gate
+     - The entry then loads half a cycle early from a staging register that
+       is stable over the whole cycle. Not caught by a port check in a
+       zero-delay simulation.
+   * - three sequencer conditions on the fill of the next window
+     - Each makes the window loader wait longer for a line-buffer word while
+       the input is starved. The output stays correct and the spacing under
+       full flow stays 16 cycles. The interface promises no latency, so no port
+       check sees the extra wait. This is a listed weakness of the bench.

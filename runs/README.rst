@@ -1,0 +1,30 @@
+Runs
+====
+
+``runs.csv`` has one row for each run of the flow that decided something, and
+the record named in its last column says what was seen and what changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - ``stage``
+     - the last stage that the run reached
+   * - ``wns_ps``, ``tns_ps``
+     - worst and total setup slack at the slow corner, with 5% derates and
+       28 ps of uncertainty
+   * - ``hold_ps``
+     - worst hold slack at the fast corner; before the clock tree it is
+       taken with ideal clocks
+   * - ``overflow``, ``drc``
+     - global-route overflow and detailed-route violations
+   * - ``area_um2``, ``cells``
+     - cell area and cell count without taps and end caps
+
+A blank cell means that the run did not measure the figure: hold was not
+reported in the first runs, and overflow and DRC counts come with routing.
+
+Records that are not flow runs: ``tile_synth.rst`` (synthesis settings),
+``tile_floorplan.rst`` (the tile outline) and ``top_constraints.rst`` (the
+top's constraints on its first netlist).

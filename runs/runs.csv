@@ -1,0 +1,7 @@
+run,level,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
+tile_place_1,aic_tile,LANES=4 outline 50.436x108.0,place,4.0,0.0,,,,3042.2,22818,tile_place_1.rst
+tile_place_2,aic_tile,LANES=4 outline 50.436x108.0,place,17.5,0.0,,,,3010.4,22438,tile_place_1.rst
+tile_place_3,aic_tile,LANES=4 outline 52.272x107.19,place,23.3,0.0,,,,3021.3,22559,tile_place_2.rst
+tile_lanes2,aic_tile,LANES=2 outline 52.272x107.19,place,20.4,0.0,1.8,,,2279.7,16242,tile_lanes.rst
+tile_place_4,aic_tile,LANES=4 outline 52.272x107.19,place,24.8,0.0,1.8,,,3022.5,22573,tile_place_2.rst
+tile_place_5,aic_tile,LANES=4 outline 52.272x107.19 chain pins near the spine,place,22.1,0.0,1.8,,,3020.7,22551,tile_floorplan.rst

@@ -1,0 +1,380 @@
+# Floorplan and scan check
+
+source flow/asap7.tcl
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+source flow/$level.cfg.tcl
+
+# Read the given database, else the newest one of the level
+if {[info exists ::env(DB)] && $::env(DB) ne ""} {
+  set database $::env(DB)
+} else {
+  set database ""
+  foreach name {3_place.odb 3_1_global_place.odb 2_pdn.odb 1_floorplan.odb} {
+    if {[file exists $build/$name]} {
+      set database $build/$name
+      break
+    }
+  }
+  if {$database eq ""} {
+    error "check_floorplan: $build holds no database"
+  }
+}
+puts "check_floorplan: $database"
+read_db $database
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set failures {}
+
+proc fail {message} {
+  global failures
+  lappend failures $message
+  puts "FAIL  $message"
+}
+
+proc pass {message} {
+  puts "ok    $message"
+}
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc box_area {box} {
+  return [expr {[microns [$box dx]] * [microns [$box dy]]}]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Macros and their keep-outs
+set macros {}
+set keepouts {}
+set halo [ord::microns_to_dbu $floorplan(macro_halo)]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] [$inst getName]]
+  }
+}
+
+# Utilization over the core less the macros and their keep-outs
+set cell_area 0.0
+set in_keepout {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach keepout $keepouts {
+    lassign $keepout x0 y0 x1 y1 name
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      lappend in_keepout "[$inst getName] near $name"
+    }
+  }
+}
+set free_area [box_area $core]
+foreach keepout $keepouts {
+  lassign $keepout x0 y0 x1 y1 name
+  set x0 [expr {max($x0, [$core xMin])}]
+  set y0 [expr {max($y0, [$core yMin])}]
+  set x1 [expr {min($x1, [$core xMax])}]
+  set y1 [expr {min($y1, [$core yMax])}]
+  set free_area [expr {$free_area - [microns [expr {$x1 - $x0}]] * [microns [expr {$y1 - $y0}]]}]
+}
+set utilization [expr {100.0 * $cell_area / $free_area}]
+lassign $floorplan(utilization) target tolerance ceiling
+if {[string match *1_floorplan.odb $database]} {
+  set low [expr {$target - $tolerance}]
+  set high [expr {$target + $tolerance}]
+} else {
+  set low [expr {$target - $tolerance}]
+  set high $ceiling
+}
+set message [format "utilization %.1f%% over %.0f um2, allowed %.1f to %.1f%%" $utilization $free_area $low $high]
+if {$utilization < $low || $utilization > $high} {
+  fail $message
+} else {
+  pass $message
+}
+if {[llength $in_keepout]} {
+  fail "[llength $in_keepout] cells inside macro keep-outs: [lrange $in_keepout 0 4]"
+} else {
+  pass "no cell inside the [llength $keepouts] macro keep-outs"
+}
+
+# Macro orientations
+set wrong {}
+foreach inst $macros {
+  set allowed {}
+  foreach {pattern orientations} $floorplan(macro_orientations) {
+    if {[string match $pattern [$inst getName]]} {
+      set allowed $orientations
+      break
+    }
+  }
+  if {[$inst getOrient] ni $allowed} {
+    lappend wrong "[$inst getName] [$inst getOrient] (allowed: $allowed)"
+  }
+}
+if {[llength $wrong]} {
+  fail "macro orientation: [join $wrong {, }]"
+} else {
+  pass "[llength $macros] macros in their orientations"
+}
+
+# Pin sides
+set sides {north south west east}
+set wrong {}
+set checked 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set expected ""
+  foreach side $sides {
+    if {![info exists floorplan(pins,$side)]} {
+      continue
+    }
+    foreach pattern $floorplan(pins,$side) {
+      if {$expected eq "" && [string match $pattern $name]} {
+        set expected $side
+      }
+    }
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      incr checked
+      set actual {}
+      if {[$box yMax] == [$die yMax]} { lappend actual north }
+      if {[$box yMin] == [$die yMin]} { lappend actual south }
+      if {[$box xMin] == [$die xMin]} { lappend actual west }
+      if {[$box xMax] == [$die xMax]} { lappend actual east }
+      if {$expected eq "" || $expected ni $actual} {
+        lappend wrong "$name on [expr {[llength $actual] ? $actual : {no edge}}], expected [expr {$expected eq {} ? {none} : $expected}]"
+      }
+      if {[llength $floorplan(clock_pin)] && $name eq [lindex $floorplan(clock_pin) 0]} {
+        set where [lindex $floorplan(clock_pin) 1]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
+        if {$where eq "north_middle" && abs($x - $middle) > [ord::microns_to_dbu 1.0]} {
+          lappend wrong "$name is [format %.2f [microns [expr {$x - $middle}]]] um from the middle of the north edge"
+        }
+        if {$where eq "southwest" && ($x - [$die xMin]) > [ord::microns_to_dbu 20.0]} {
+          lappend wrong "$name is not within 20 um of the south-west corner"
+        }
+      }
+    }
+  }
+  if {![llength [$bterm getBPins]]} {
+    lappend wrong "$name has no pin shape"
+  }
+}
+if {[llength $wrong]} {
+  fail "pin sides: [llength $wrong] wrong, [join [lrange $wrong 0 5] {; }]"
+} else {
+  pass "$checked pin shapes on their edges"
+}
+
+# Routing layers against the locked limits
+set limits [open signoff/$level.limits.toml]
+set text [read $limits]
+close $limits
+if {![regexp {top_layer\s*=\s*"(M\d)"} $text -> top_layer] || ![regexp {top_supply_layer\s*=\s*"(M\d)"} $text -> top_supply_layer]} {
+  fail "signoff/$level.limits.toml gives no top_layer and top_supply_layer"
+} else {
+  set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+  set supply_level [[$tech findLayer $top_supply_layer] getRoutingLevel]
+  set flow_top [lindex [split $design(signal_layers) -] 1]
+  if {$flow_top ne $top_layer || [lindex [split $design(clock_layers) -] 1] ne $top_layer} {
+    fail "flow routes signals to $design(signal_layers) and clocks to $design(clock_layers), the limit is $top_layer"
+  } else {
+    pass "flow routes signals and clocks up to $top_layer"
+  }
+  set high {}
+  foreach bterm [$block getBTerms] {
+    set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_level : $top_level}]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getRoutingLevel] > $limit} {
+          lappend high "pin [$bterm getName] on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set limit [expr {[$net getSigType] in {POWER GROUND} ? $supply_level : $top_level}]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
+          lappend high "supply wire of [$net getName] on [$layer getName]"
+          break
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      foreach shape [$wire getShapes] {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit} {
+          lappend high "wire of [$net getName] on [[$shape getTechLayer] getName]"
+          break
+        }
+      }
+    }
+  }
+  if {[llength $high]} {
+    fail "layers above the limits: [lrange [lsort -unique $high] 0 5]"
+  } else {
+    pass "pins and wires within $top_layer, supplies within $top_supply_layer"
+  }
+}
+
+# Scan chains, traced from each scan input to its scan output
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set inst [$candidate getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+          set next [[$inst findITerm CLK] getNet]
+        } elseif {[$inst findITerm A] ne "NULL"} {
+          set next [[$inst findITerm A] getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Find the scan inputs and output ports that a net reaches through buffers and inverters
+proc scan_fanout {net} {
+  set flops {}
+  set ports {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ports [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $flops $ports]
+}
+
+set in_chain [dict create]
+foreach chain $scan(chains) {
+  lassign $chain in out clock
+  set net [[$block findBTerm $in] getNet]
+  set length 0
+  set last ""
+  set problem ""
+  while {1} {
+    lassign [scan_fanout $net] next ports
+    if {[llength $next] > 1} {
+      set problem "forks at [$net getName]"
+      break
+    }
+    if {![llength $next]} {
+      if {$out ni $ports} {
+        set problem "stops at [$net getName] short of $out"
+      }
+      break
+    }
+    set flop [lindex $next 0]
+    if {[dict exists $in_chain [$flop getName]]} {
+      set problem "passes [$flop getName] twice"
+      break
+    }
+    dict set in_chain [$flop getName] $in
+    if {[clock_source [$flop findITerm CLK]] ne $clock} {
+      set problem "holds [$flop getName], clocked from [clock_source [$flop findITerm CLK]] and not $clock"
+      break
+    }
+    incr length
+    set last [$flop getName]
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set problem "stops at [$flop getName], whose QN is open"
+      break
+    }
+  }
+  foreach pattern $scan(no_end) {
+    if {$last ne "" && [string match $pattern $last]} {
+      set problem "ends on the synchronizer stage $last"
+    }
+  }
+  if {$problem eq "" && $length > $scan(max_length)} {
+    set problem "has $length flip-flops, over $scan(max_length)"
+  }
+  if {$problem ne ""} {
+    fail "chain $in $problem"
+  } else {
+    pass "chain $in to $out: $length flip-flops on $clock"
+  }
+}
+
+# Every flip-flop is a scan flip-flop on a chain
+set plain {}
+set outside {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  if {[$master findMTerm SI] eq "NULL"} {
+    lappend plain [$inst getName]
+  } elseif {![dict exists $in_chain [$inst getName]]} {
+    lappend outside [$inst getName]
+  }
+}
+if {[llength $plain] || [llength $outside]} {
+  fail "[llength $plain] flip-flops without scan and [llength $outside] scan flip-flops on no chain: [lrange [concat $plain $outside] 0 4]"
+} else {
+  pass "all [dict size $in_chain] flip-flops are on the chains"
+}
+
+if {[llength $failures]} {
+  puts "check_floorplan: FAIL ([llength $failures] of the checks)"
+  exit 1
+}
+puts "check_floorplan: PASS"
