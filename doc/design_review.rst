@@ -25,8 +25,8 @@ Findings of the plan's review
      - serious
      - ``img_ready`` loads the output register and pops the FIFO directly. The
        pixel side is a skid buffer behind a registered ``pix_ready``.
-     - bench ``test=backpressure`` (ready held high, toggled every cycle and
-       random, each value counted once)
+     - bench ``test=flow`` (ready held high, toggled every cycle, random and
+       held low, each value counted once)
    * - 2
      - A line buffer freed only at the end of a row stalls the first slot of
        the next row, giving 16.17 cycles a pixel at W = 16.
@@ -42,8 +42,8 @@ Findings of the plan's review
      - serious
      - One 64-bit staging register per row in the window loader. Bank read
        data is registered before it crosses to ``reg_clk``.
-     - bench ``test=random`` (bit-exact swaths) and the bank read during
-       streaming in ``test=regport``
+     - bench ``test=sets`` (bit-exact random swaths with a bank read during
+       streaming) and ``test=widths``
    * - 4
      - At W = 4n + 2 a plain packer puts the first pixels of a row into the
        previous row's last word.
@@ -64,7 +64,7 @@ Findings of the plan's review
      - serious
      - The read-data hold register has no reset and its gate opens only on a
        load.
-     - bench ``test=reset_core`` (``rst_n`` in each ``clk`` cycle around a read,
+     - bench ``test=core_reset`` (``rst_n`` in each ``clk`` cycle around a read,
        at its minimum length)
    * - 7
      - A register-port reset while a bank write waits behind a set load lets
@@ -72,15 +72,17 @@ Findings of the plan's review
      - serious
      - The core returns busy from capture until it has seen the request fall,
        and the port waits for busy to fall after its reset.
-     - bench ``test=reset_reg``
+     - bench ``test=port_reset``
    * - 8
      - A synchronous reset never reaches registers behind a closed clock gate,
        so a gated valid bit keeps a random value through reset.
      - serious
      - Every gate whose registers have a reset has its enable ORed with the
        reset, and the minimum reset length counts those edges.
-     - sign-off gate-level simulation from random and all-ones starts; the
-       four-state Icarus run after reset; bench ``test=reset_both``
+     - bench ``test=both_resets`` (resets from states reached by random
+       traffic); the sign-off gate-level simulation from random and all-ones
+       starts and the four-state Icarus run need the routed netlist and have
+       not been run
    * - 9
      - The first floorplan leaves the top's logic regions at about 14% instead
        of 52%.
@@ -94,7 +96,8 @@ Findings of the plan's review
      - The 3% limit is split as 0.5% in the tile and 2.5% at the top, the mesh
        is denser over the SRAM columns, the columns are apart, and each bump is
        modelled by feed points under its pad.
-     - sign-off ``ir`` at both levels
+     - sign-off ``ir`` at both levels, not yet run; an estimate with
+       ``analyze_power_grid`` on the placed top is in the floorplan guide
    * - 11
      - The locked cell counts are twice the estimates.
      - judged, no change
@@ -105,7 +108,8 @@ Findings of the plan's review
      - The top clock tree estimate is optimistic.
      - minor
      - The top tree is budgeted at 320 ps and a tile's at 150 ps.
-     - the project's clock insertion and skew script on flat timing
+     - the project's clock insertion and skew script on flat timing, which
+       comes with the clock trees and has not been run
 
 Cases settled in the specification
 ----------------------------------
@@ -128,7 +132,8 @@ the plan. Each is now a rule of the specification.
      - serious
      - An accepted start takes working copies of W, H, SHIFT and the set. Later
        writes apply to the next start.
-     - bench ``test=regport`` (writes during a running swath)
+     - bench ``test=registers`` and ``test=sets`` (writes during a running
+       swath)
    * - 14
      - A set rewritten in the banks and started again with the same set number
        keeps the old kernels if the copy runs only on a change of set, and a
@@ -137,24 +142,24 @@ the plan. Each is now a rule of the specification.
      - Every accepted start copies the selected set, and the first slot waits
        for the copy.
      - bench ``test=sets`` (same set rewritten between swaths) and
-       ``test=reset_core`` (swath after a core reset)
+       ``test=core_reset`` (swath after a core reset)
    * - 15
      - Opening every gate in reset reloads the crossing's address, data and
        read-data registers from the idle port.
      - serious
      - Registers without reset, the crossing's among them, have gates that open
        only on a real load.
-     - bench ``test=reset_reg`` and ``test=reset_core``
+     - bench ``test=port_reset`` and ``test=core_reset``
    * - 16
      - A start held through a core reset runs with W = 0 and H = 0, which wrap.
      - serious
      - A start is accepted only when W and H were written legally since the
        core reset and no swath runs. Otherwise it is acknowledged,
        ``START_REFUSED`` is set and nothing starts.
-     - bench ``test=reset_core`` (start held through the reset)
+     - bench ``test=core_reset`` (start held through the reset)
    * - 17
      - When a swath ends relative to the pipeline draining was not defined.
      - minor
      - A swath ends when its last value is taken, and ``RUNNING`` falls in the
        next cycle.
-     - bench ``test=regport`` (``STATUS`` polled at the end of a swath)
+     - bench ``test=registers`` (``RUNNING`` read at the end of a swath)

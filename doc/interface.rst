@@ -149,6 +149,15 @@ With ``pix_valid`` and ``img_ready`` held high, consecutive values of a swath
 leave exactly 16 cycles apart (64/LANES cycles, LANES = 4), from the first
 value of the swath to the last.
 
+Pixels reach the line buffers in groups of four (columns ``4k`` to ``4k + 3``
+of a row, or the last two of a row of ``4n + 2``), and the block fills window
+``(x', y')``, the next in raster order, while it computes value ``(x, y)``.
+While ``img_ready`` is held high from the START on, value ``(x, y)`` therefore
+leaves no later than the latest of 64 cycles after the beat that completes the
+group holding pixel ``(x' + 7, y' + 7)`` (the swath's last beat for its last
+value), 16 cycles after the previous value, and 820 cycles after the
+``reg_ack`` of the START.
+
 Register port
 -------------
 

@@ -345,3 +345,77 @@ clock, and none ends on a synchronizer's first stage. Clock gates are ``ICGx*_AS
 ``aic_clock_gate``, with their test enable on ``scan_en``. They gate each
 coefficient entry, the weight, the tile datapath between swaths, each window
 entry, the staging registers and the configuration registers.
+
+Floorplan
+---------
+
+The die is one rectangle of about 2:1. The twelve tiles stand in two rows of
+six, with channels of 10 um between them and the spine, a 10 um channel,
+between the rows. The bottom row is placed R0 and the top row R180, so every
+tile's north pins face the spine, which carries the broadcast, the load bus
+and the clock trunk with their buffers only. Tile 0 is at the east end of the
+top row. The running sum runs west along the top row, turns down at the west
+end and runs east along the bottom row to the output stage, so every hop is
+between neighbours and the only long hop is the turn.
+
+The west strip holds the input stage next to the ``pix_*`` pins, two columns of
+four line buffers facing the logic between them, the window register file and
+the broadcast source at the spine's west end, and the sequencer, register port
+and reset synchronizers at the south-west corner, next to the ``clk``,
+``rst_n`` and ``reg_*`` pins on the south edge. The east strip holds the kernel
+banks in one column facing west, the set loader, the end of the chain, the
+output stage and its FIFO, with the ``img_*`` pins on the east edge between
+the banks.
+
+The floorplan guide derives the die, strip and tile sizes, the utilizations and
+the power grid from the synthesized netlists and the macro footprints.
+
+Clocking
+--------
+
+``clk`` enters at the south-west corner. A trunk on M7 and M6, at double width
+and spacing, runs to the middle of the spine and fans out as a balanced tree to
+six taps, each feeding the two tiles across the spine at their north-middle
+clock pins. The strips take branches balanced to the tiles' pins plus each
+tile's own insertion delay. The budget is about 320 ps for the top's tree and
+at most 150 ps inside a tile at the slow corner, against the limits of 600 ps
+of insertion and 100 ps of skew over every flip-flop, tile flip-flops
+included. ``reg_clk`` has its own small tree in the south-west corner.
+
+Power
+-----
+
+Tiles carry their grid on M1 to M5, with their supply pins on M5 straps. The
+top has M5 straps over the SRAM columns to reach their M4 supply pins, M6 and
+M7 straps, and an M8 and M9 mesh for power only, denser over the SRAM columns,
+because each ``fakeram_256x64`` draws 3 mW and each ``fakeram_256x128`` 5 mW at
+the core clock, over 4 W/mm2. The 3% limit of static IR drop per rail is shared
+as 0.5% inside a tile and 2.5% at the top, since the drops of the two levels
+add. The top is fed on M9 under bumps 50 um apart on each rail, each bump
+modelled by the feed points under its pad of about 16 um.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - LANES = 4
+     - LANES = 2
+   * - tile, synthesized cells
+     - 23,410
+     - 16,767
+   * - tile, flip-flops
+     - 2,227
+     - 1,953
+   * - tile, placed cells
+     - 22,559
+     - 16,242
+   * - cycles a pixel
+     - 16
+     - 32
+
+LANES is 4: it comes nearest the estimate of 27,000 placed cells a tile, and
+LANES = 2 would double the cycles a pixel against the required 16. The run
+records give the synthesis settings and the figures of each run.

@@ -54,16 +54,22 @@ from the sign-off command (``+period_ns``) and the register-port clock runs at
        from states reached by random traffic, with a checked swath after each
 
 Every run ends with a short bit-exact swath, so the block is shown to work
-again after whatever the run did. The runs take about 21 s of simulation
-together.
+again after whatever the run did. In every swath that holds ``img_ready`` high
+from the START on, the bench also checks each value against the latency bound
+of the interface description (section Streams). The full-flow swaths of
+``test=workload``, ``test=widths`` and ``test=flow`` reach the bound's term
+after the START, and the swaths 1,022 and 1,024 pixels wide its term after the
+pixels. The trickling 22 x 9 swath of ``test=flow`` reaches the pixel term with
+a starved input. The runs take about 21 s of simulation together.
 
 Coverage and mutants
 --------------------
 
 The sign-off command measures coverage and draws mutants over the RTL. On the
 run recorded in ``runs/function.rst`` the benches reached 100% of the lines
-and 99.5% of the branches, and caught 27 of 30 mutants over all modules and 16
-of 20 in control logic.
+and 99.5% of the branches. With the latency rule of the interface
+description checked, the benches caught 27 of 30 mutants over all modules and
+18 of 20 in control logic.
 
 Surviving mutants
 -----------------
@@ -87,8 +93,8 @@ Surviving mutants
      - The entry then loads half a cycle early from a staging register that
        is stable over the whole cycle. Not caught by a port check in a
        zero-delay simulation.
-   * - three sequencer conditions on the fill of the next window
-     - Each makes the window loader wait longer for a line-buffer word while
-       the input is starved. The output stays correct and the spacing under
-       full flow stays 16 cycles. The interface promises no latency, so no port
-       check sees the extra wait. This is a listed weakness of the bench.
+   * - ``fill_needs_word`` stuck at 1 (sequencer)
+     - The window loader then also checks the line-buffer word at the columns
+       that need no new word, but that word is the one already checked for the
+       previous column. The input's write position only advances during a
+       swath, so the extra check always passes and the mutant is equivalent.

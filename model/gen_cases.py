@@ -454,7 +454,7 @@ def case_flow():
         case.run_swath(pixels, 3, case.fitting_shift(pixels, 3), f"flow img {img} pix {pix}")
 
     # Starve the window of pixels, so that slots wait for the line buffers
-    pixels = random_pixels(rng, 16, 9)
+    pixels = random_pixels(rng, 22, 9)
     case.flow(IMG_HIGH, PIX_TRICKLE)
     case.run_swath(pixels, 3, case.fitting_shift(pixels, 3), "pixels at about one per slot")
 

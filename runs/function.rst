@@ -55,3 +55,32 @@ cycles while the pixel input is starved, which the bench does not time.
 The first tile-level bench run failed to build, because the bench around the
 tile instantiates the top's SRAMs, and the tile configuration had no macro
 entries for them. Adding the two ``[[macro]]`` entries fixed it.
+
+Latency rule
+------------
+
+Three survivors only added waits while the pixel input was starved. The
+interface description now bounds the latency of each value from the beat that
+completes the next window's pixels and from the start's ``reg_ack``, and the
+bench checks the bound on eight swaths. The bounds (64 and 820 cycles) were
+set from the design's measured figures (49 to 63 and 817 to 818 cycles) over
+48 trickle runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutants
+     - All modules
+     - Control
+     - Survivors
+   * - before
+     - 27 of 30
+     - 16 of 20
+     - 11, 16, 30, 93, 96, 103, 105
+   * - after, 740 s
+     - 27 of 30
+     - 18 of 20
+     - 11, 16, 30, 93, 105
+
+Survivor 93 gave cycle-identical value timing in all 57 runs tried and is
+listed as equivalent in the verification guide.

@@ -58,6 +58,11 @@ module aic_top_tb;
   localparam int PORT_MARGIN = 4;
 
   localparam int SLOT = 16;
+
+  // Latency bounds of the interface, with img_ready held high
+  localparam longint PIXEL_LATENCY = 64;
+  localparam longint START_LATENCY = 820;
+
   localparam longint REG_TIMEOUT = 1000;
   localparam longint STALL_LIMIT = 5000;
 
@@ -202,6 +207,10 @@ module aic_top_tb;
   bit hold_pending = 1'b0;
   logic [15:0] hold_data = '0;
 
+  longint beat_cycle [BEAT_DEPTH];
+  longint start_ack_cycle = 0;
+  bit img_held = 1'b0;
+
   bit core_margin = 1'b0;
   bit core_quiet = 1'b0;
   bit port_margin = 1'b0;
@@ -220,6 +229,7 @@ module aic_top_tb;
         if (!pix_armed) begin
           fail("pixel beat taken while no swath is running");
         end else begin
+          beat_cycle[beat_index] = clk_cycle;
           beat_index++;
           if (beat_index == beat_count) begin
             pix_armed = 1'b0;
@@ -248,6 +258,28 @@ module aic_top_tb;
     end
   end
 
+  // Check the latency of the value now taken
+  // The bound counts from the beat that completes the window after this one,
+  // because the block fills that window while it computes this value.
+  function automatic void check_latency();
+    int next;
+    int column;
+    int beat;
+    longint due;
+    next = out_index + 1 < out_count ? out_index + 1 : out_index;
+    column = (next % (out_width - 7) + 7) | 3;
+    if (column > out_width - 1) column = out_width - 1;
+    beat = (next / (out_width - 7) + 7) * (out_width / 2) + column / 2;
+    if (pix_armed && beat >= beat_index) return;
+    due = beat_cycle[beat] + PIXEL_LATENCY;
+    if (out_index > 0 && last_cycle + SLOT > due) due = last_cycle + SLOT;
+    if (start_ack_cycle + START_LATENCY > due) due = start_ack_cycle + START_LATENCY;
+    if (clk_cycle > due) begin
+      fail($sformatf("swath %0d value %0d (x %0d, y %0d) left %0d cycles late", out_swath, out_index,
+                     out_index % (out_width - 7), out_index / (out_width - 7), clk_cycle - due));
+    end
+  endfunction
+
   // Intensity stream sink and checks
   always @(posedge clk) begin
     longint gap;
@@ -264,6 +296,7 @@ module aic_top_tb;
         if (!out_armed || out_index >= out_count) begin
           fail($sformatf("intensity %04h taken while no value is due", img_data));
         end else begin
+          if (img_held) check_latency();
           expected = expect_mem[out_base + out_index];
           if (img_data !== expected) begin
             fail($sformatf("swath %0d value %0d (x %0d, y %0d): got %04h, expected %04h", out_swath, out_index,
@@ -282,6 +315,9 @@ module aic_top_tb;
       end
       if (out_armed && (img_mode != IMG_HIGH || pix_mode != PIX_HIGH)) begin
         full_flow = 1'b0;
+      end
+      if (out_armed && img_mode != IMG_HIGH) begin
+        img_held = 1'b0;
       end
     end
     hold_pending = checks_on && !core_margin && img_valid && !img_ready;
@@ -489,6 +525,8 @@ module aic_top_tb;
     out_count = (swath_width[index] - 7) * (swath_height[index] - 7);
     out_index = 0;
     full_flow = img_mode == IMG_HIGH && pix_mode == PIX_HIGH;
+    img_held = img_mode == IMG_HIGH;
+    start_ack_cycle = clk_cycle;
     next = following_swath(pc);
     next_beat_base = next >= 0 ? swath_beat_base[next] : -1;
     core_quiet = 1'b0;
@@ -533,6 +571,7 @@ module aic_top_tb;
       last_cycles_per_pixel = real'(last_cycle - first_cycle) / real'(out_count - 1);
     end
     flow_note = full_flow ? ", full flow" : "";
+    if (img_held) flow_note = {flow_note, ", latency checked"};
     progress($sformatf("swath %0d done: %0d x %0d, %0d values, gaps %0d to %0d cycles%s", out_swath,
                        swath_width[out_swath], swath_height[out_swath], out_count, min_gap, max_gap,
                        flow_note));
@@ -729,6 +768,7 @@ module aic_top_tb;
             progress($sformatf("swath %0d start: %0d x %0d", expected, swath_width[expected], swath_height[expected]));
           end
           reg_write(CONTROL, data);
+          if (mask[0]) start_ack_cycle = clk_cycle;
         end
         OP_WAIT_END: begin
           wait_swath_end();
