@@ -1,6 +1,7 @@
 # Dungun-AIC physical design
 
 LEVEL ?= aic_tile
+, := ,
 THREADS ?= 8
 PYTHON ?= python3
 
@@ -19,13 +20,15 @@ RTL := $(shell tclsh scripts/setting.tcl $(SETTINGS) 'design(rtl)')
 ifeq ($(RTL),)
 $(error no RTL list in $(SETTINGS))
 endif
-SESSION := flow/open.tcl flow/asap7.tcl flow/checks.tcl $(SDC) /opt/signoff/sdc.tcl $(OVERRIDES)
+MACRO_VIEWS := $(foreach name,design(macro_lefs) design(macro_libs$(,)slow) design(macro_libs$(,)fast),\
+  $(shell tclsh scripts/setting.tcl $(SETTINGS) '$(name)'))
+SESSION := flow/open.tcl flow/asap7.tcl flow/checks.tcl $(SDC) /opt/signoff/sdc.tcl $(MACRO_VIEWS) $(OVERRIDES)
 PINS := $(wildcard flow/$(LEVEL)/pins.tcl)
 STAGE := $(PYTHON) scripts/stage.py
 RUN_ENV := LEVEL=$(LEVEL) BUILD_DIR=$(BUILD) OVERRIDES=$(OVERRIDES) PACKAGE=$(PACKAGE)
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: all synth floorplan pdn global_place place check-floorplan test-check-floorplan ci-tile lanes clean-level
+.PHONY: all synth floorplan pdn global_place place views placed-image check-floorplan test-check-floorplan ci-tile lanes clean-level
 
 all: place
 
@@ -70,16 +73,47 @@ global_place: pdn
 place: global_place
 	@$(STAGE) --name $(LEVEL)/place --stamp $(BUILD)/3_place.stamp --log $(BUILD)/logs/3_place.log \
 	  --report $(BUILD)/reports/3_place.rpt --outputs $(BUILD)/3_place.odb \
-	  --inputs flow/place.tcl flow/report.tcl $(SESSION) $(BUILD)/3_1_global_place.odb \
+	  --inputs flow/place.tcl flow/report.tcl flow/fences.tcl $(SESSION) $(BUILD)/3_1_global_place.odb \
 	  --settings $(SETTINGS):Placement \
 	  -- env $(RUN_ENV) $(OPENROAD) flow/place.tcl
+
+# Abstract and Liberty views from the newest database, one session a corner
+VIEW_SOURCE := $(firstword $(wildcard $(addprefix $(BUILD)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+VIEW_SPEF := $(wildcard $(basename $(VIEW_SOURCE)).spef)
+VIEW_CORNERS = $(shell tclsh scripts/setting.tcl $(SETTINGS) 'views(corners)')
+views:
+	@test -n "$(VIEW_SOURCE)" || { echo "views: $(BUILD) holds no placed database"; exit 1; }
+	@test -n "$(VIEW_CORNERS)" || { echo "views: $(SETTINGS) gives no views(corners)"; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+	  abstract=; [ $$corner = slow ] && abstract=$(BUILD)/views/$(LEVEL).lef; \
+	  $(STAGE) --name $(LEVEL)/views_$$corner --stamp $(BUILD)/views/$$corner.stamp --log $(BUILD)/logs/views_$$corner.log \
+	    --outputs $(BUILD)/views/$(LEVEL)_$$corner.lib $$abstract \
+	    --inputs flow/views.tcl flow/asap7.tcl $(SDC) /opt/signoff/sdc.tcl $(VIEW_SOURCE) $(VIEW_SPEF) \
+	    --settings $(SETTINGS):Views --values SOURCE=$(VIEW_SOURCE) \
+	    -- env $(RUN_ENV) CORNER=$$corner SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+
+# Picture of the placed level for the README, coloured by unit
+PLACED_IMAGE := doc/images/$(LEVEL)_placed.png
+PLACED_WIDTH_aic_tile := 480
+PLACED_WIDTH_aic_top := 960
+placed-image:
+	@test -f $(BUILD)/3_place.odb || { echo "placed-image: no $(BUILD)/3_place.odb, run make place"; exit 1; }
+	@mkdir -p $(dir $(PLACED_IMAGE)) $(BUILD)/image
+	env QT_QPA_PLATFORM=offscreen DB=$(BUILD)/3_place.odb IMAGE=$(abspath $(BUILD)/image/placed.png) \
+	  WIDTH=$(PLACED_WIDTH_$(LEVEL)) timeout 600 openroad -gui scripts/layout_image.tcl
+	convert $(BUILD)/image/placed.png -colors 16 PNG8:$(PLACED_IMAGE)
+	@size=$$(stat -c %s $(PLACED_IMAGE)); echo "placed-image: $(PLACED_IMAGE), $$size bytes"; \
+	  test $$size -le 307200 || { echo "placed-image: $(PLACED_IMAGE) is over 300 KB"; exit 1; }
 
 # Floorplan and scan targets on the newest database
 check-floorplan:
 	env $(RUN_ENV) DB=$(DB) $(OPENROAD) scripts/check_floorplan.tcl
 
 # The floorplan check must fail on each planted fault
-FAULTS := pin_side:pin.sides broken_chain:chain.scan_in.1
+FAULTS_aic_tile := pin_side:pin.sides broken_chain:chain.scan_in.1
+FAULTS_aic_top := logic_in_spine:1.logic.cells.outside block_chain:chains.through.blocks
+FAULTS := $(FAULTS_$(LEVEL))
 test-check-floorplan:
 	@mkdir -p $(BUILD)/faults
 	@for item in $(FAULTS); do \
@@ -107,3 +141,6 @@ lanes:
 
 clean-level:
 	rm -rf $(BUILD)
+
+# Clock tree, routing, finish and views
+-include flow/backend.mk

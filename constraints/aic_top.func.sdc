@@ -29,6 +29,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Slew limit
+# The tiles' timing views take no account of the slew at their pins and set
+# no limit of their own, so the top holds every slew to 120 ps. Without it a
+# broadcast wire reached tile 0 with 1.4 ns.
+set_max_transition 120 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set port [at_mean_arrival reg_clk]
@@ -51,11 +57,23 @@ set_input_delay {*}$port -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata
 set_output_delay {*}$port -max 1800 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$port -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
-# Scan chain ends, timed against the core clock at 40% of its period
-set_input_delay {*}$core -max 377 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 377 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Scan chain ends at 40% of the core period
+# Chains 0 to 25 hold core flip-flops, and chain 26 the register port's, so
+# the ends of chain 26 are timed against reg_clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 26} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 377 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 377 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$port -max 377 [get_ports {scan_in[26]}]
+set_input_delay {*}$port -min 0 [get_ports {scan_in[26]}]
+set_output_delay {*}$port -max 377 [get_ports {scan_out[26]}]
+set_output_delay {*}$port -min 0 [get_ports {scan_out[26]}]
 
 # Asynchronous resets
 # Each reset enters through a two-flop synchronizer in its own domain, so only

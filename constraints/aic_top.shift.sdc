@@ -29,19 +29,33 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Slew limit
+# The tiles' timing views take no account of the slew at their pins and set
+# no limit of their own, so the top holds every slew to 120 ps. Without it a
+# broadcast wire reached tile 0 with 1.4 ns.
+set_max_transition 120 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set port [at_mean_arrival reg_clk]
 
 # Ports of each domain at 40% of the shift period
-set_input_delay {*}$core -max 4000 [get_ports {pix_valid pix_data[*] img_ready scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {pix_valid pix_data[*] img_ready scan_in[*]}]
-set_output_delay {*}$core -max 4000 [get_ports {pix_ready img_valid img_data[*] scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {pix_ready img_valid img_data[*] scan_out[*]}]
-set_input_delay {*}$port -max 4000 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay {*}$port -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_output_delay {*}$port -max 4000 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay {*}$port -min 0 [get_ports {reg_ack reg_rdata[*]}]
+# Chain 26 runs through the register port's flip-flops, so its ends belong to
+# reg_clk.
+set core_inputs [list pix_valid img_ready]
+set core_outputs [list pix_ready img_valid]
+for {set chain 0} {$chain < 26} {incr chain} {
+  lappend core_inputs "scan_in\[$chain\]"
+  lappend core_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 4000 [get_ports [concat $core_inputs {pix_data[*]}]]
+set_input_delay {*}$core -min 0 [get_ports [concat $core_inputs {pix_data[*]}]]
+set_output_delay {*}$core -max 4000 [get_ports [concat $core_outputs {img_data[*]}]]
+set_output_delay {*}$core -min 0 [get_ports [concat $core_outputs {img_data[*]}]]
+set_input_delay {*}$port -max 4000 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[26]}]
+set_input_delay {*}$port -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[26]}]
+set_output_delay {*}$port -max 4000 [get_ports {reg_ack reg_rdata[*] scan_out[26]}]
+set_output_delay {*}$port -min 0 [get_ports {reg_ack reg_rdata[*] scan_out[26]}]
 
 # Asynchronous resets
 # Test mode takes each reset past its synchronizer to the flip-flops, so the

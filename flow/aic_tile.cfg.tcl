@@ -72,3 +72,46 @@ set place(cap_margin) 10
 # Keep some slack for the clock tree and the routed wires
 set place(setup_margin) 20
 set place(repair_options) {}
+
+# Views
+# Each corner's Liberty is written in a session of its own.
+set views(corners) {slow typical fast}
+
+# Clock tree
+# Clock buffers and gates are SLVT, because the tile's share of the insertion
+# delay is 150 ps at the slow corner.
+set cts(root_buffer) BUFx24_ASAP7_75t_SL
+set cts(branch_buffer) BUFx24_ASAP7_75t_SL
+set cts(branch_capacitance) 40
+set cts(branch_span) 40
+set cts(leaf_buffer) BUFx12_ASAP7_75t_SL
+set cts(leaf_sinks) 16
+set cts(leaf_capacitance) 12
+set cts(leaf_span) 40
+# Gate cell by the number of leaf buffers it drives
+set cts(gate_cells) {3 ICGx5_ASAP7_75t_SL 1000 ICGx8DC_ASAP7_75t_SL}
+set cts(free_buffer) BUFx4_ASAP7_75t_SL
+set cts(setup_margin) 10
+# Sign-off's hold at the top reads 4 to 6 ps worse than the tile alone
+set cts(hold_margin) 8
+
+# Routing
+set route(layer_adjustments) {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
+set route(slew_margin) 10
+set route(cap_margin) 10
+set route(setup_margin) 5
+set route(hold_margin) 8
+# Each Vt needs its own fill, because a gap takes the implant of its neighbours
+set route(fill_cells) {}
+foreach suffix {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend route(fill_cells) ${cell}_ASAP7_75t_$suffix
+  }
+}
+
+# Finish
+# The ECO repairs on extracted wires, and leaves a few ps of hold for the top
+set eco(setup_margin) 0
+set eco(hold_margin) 7
+# The kit has one set of extraction rules, read into every corner
+set finish(spef_corners) {slow fast}

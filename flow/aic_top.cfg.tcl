@@ -7,30 +7,97 @@ set design(clock_period) 943
 set design(shift_period) 10000
 set design(vt) {LVT RVT SLVT}
 set design(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+# The SRAMs have a typical view only, which every corner reads. The tile
+# enters as its hardened views (make views LEVEL=aic_tile).
 set design(macro_lefs) [list \
   $kit(dir)/lef/fakeram_256x64.lef \
-  $kit(dir)/lef/fakeram_256x128.lef]
-set design(macro_libs,slow) [list \
-  $kit(dir)/lib/NLDM/fakeram_256x64.lib \
-  $kit(dir)/lib/NLDM/fakeram_256x128.lib]
-set design(macro_libs,fast) $design(macro_libs,slow)
+  $kit(dir)/lef/fakeram_256x128.lef \
+  build/aic_tile/views/aic_tile.lef]
+foreach corner {slow fast} {
+  set design(macro_libs,$corner) [list \
+    $kit(dir)/lib/NLDM/fakeram_256x64.lib \
+    $kit(dir)/lib/NLDM/fakeram_256x128.lib \
+    build/aic_tile/views/aic_tile_$corner.lib]
+}
 set design(signal_layers) M2-M7
 set design(clock_layers) M4-M7
 set design(area_groups) {}
-set design(fixed_paths) {}
+
+# Paths reported by name after placement
+set design(fixed_paths) {
+  {broadcast}       {u_window/*/CLK u_sequencer/*/CLK} {g_tile*/bc_*}
+  {load bus}        {u_set_loader/*/CLK} {g_tile*/ld_*}
+  {chain hop}       {g_tile*/clk} {g_tile*/sum_in*}
+  {chain turn}      {g_tile\[5\].u_tile/clk} {g_tile\[6\].u_tile/sum_in*}
+  {chain end}       {g_tile\[11\].u_tile/clk} {u_output_stage/*/D}
+  {line buffer read} {g_line_buffer*/clk} {*/D}
+  {line buffer write} {*/CLK} {g_line_buffer*/wd_in* g_line_buffer*/addr_in* g_line_buffer*/we_in g_line_buffer*/ce_in}
+  {bank read}       {g_bank*/clk} {*/D}
+  {pixel input}     {pix_valid pix_data*} {*/D}
+  {intensity output} {*/CLK} {img_valid img_data* pix_ready}
+}
 
 # Scan
+# Chain 2k + n runs through tile k's chain n, wired in the RTL. The flow
+# stitches the top's own flip-flops into the last three chains.
 set scan(enable) scan_en
+set scan(chains) {
+  {scan_in[24] scan_out[24] clk}
+  {scan_in[25] scan_out[25] clk}
+  {scan_in[26] scan_out[26] reg_clk}
+}
+set scan(block_chains) {}
+for {set k 0} {$k < 12} {incr k} {
+  foreach n {0 1} {
+    set chain [expr {2 * $k + $n}]
+    lappend scan(block_chains) [list scan_in\[$chain\] scan_out\[$chain\] g_tile\[$k\].u_tile scan_in\[$n\] scan_out\[$n\]]
+  }
+}
 set scan(max_length) 2000
-set scan(no_end) {*u_sync.stage1*}
+set scan(no_end) {*_sync.stage1*}
 set scan(buffer) BUFx2_ASAP7_75t_L
 
 # Synthesis
 # The tiles are hardened apart and enter the top as black boxes.
 set synth(vt) LVT
 set synth(blackboxes) {aic_tile}
-set synth(keep_modules) {}
+# The units stay apart so that each can be fenced into its band by name.
+set synth(keep_modules) {aic_input_stage* aic_line_buffers* aic_window* aic_sequencer* aic_set_loader*
+  aic_output_stage* aic_reg_port* aic_reg_core* aic_reset_sync*}
 set synth(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set synth(abc_script) abc_speed
 set synth(abc_delay) 943
 set synth(options) {-booth -arith_tree}
+
+# Floorplan
+# The outline, the macro places and the logic bands are derived from the
+# masters by flow/aic_top/floorplan.tcl.
+set floorplan(utilization) {52 2 70}
+# Units fenced into the east band, beside the kernel banks; every other cell
+# of the top is fenced into the west band
+set floorplan(east_units) {u_reg_core u_set_loader u_output_stage}
+set floorplan(macro_halo) 2.16
+set floorplan(tap_cell) TAPCELL_ASAP7_75t_L
+set floorplan(tap_distance) 25
+set floorplan(macro_orientations) {*g_tile* {R0 R180} *g_line_buffer* {R0 MY} *g_bank* {R0}}
+set floorplan(pins,south) {clk rst_n reg_* scan_* test_mode}
+set floorplan(pins,west) {pix_*}
+set floorplan(pins,east) {img_*}
+set floorplan(clock_pin) {clk southwest}
+
+# Power grid
+# M9 runs at the dense pitch over the SRAM strips, which draw over 4 W/mm2.
+set pdn(dense_pitch) 5.4
+set pdn(array_pitch) 10.8
+
+# Placement
+set place(density) 0.62
+# The timing-driven placer's buffers would join no fence and be pushed out of
+# the bands, so its repairs only weight the nets and are not kept.
+set place(global_options) {-timing_driven -routability_driven -keep_resize_below_overflow 0}
+set place(layer_adjustment) 0.25
+set place(port_buffer) BUFx4_ASAP7_75t_L
+set place(slew_margin) 10
+set place(cap_margin) 10
+set place(setup_margin) 20
+set place(repair_options) {}

@@ -55,16 +55,24 @@ proc report_placed {channel} {
   set gates 0
   set slvt 0
   set kept_area [dict create]
+  set fenced_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     set cell_area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set core_area [expr {$core_area - $cell_area}]
+      continue
+    }
     set all_area [expr {$all_area + $cell_area}]
     if {[$master getType] eq "CORE_WELLTAP"} {
       continue
     }
     incr cells
     set area [expr {$area + $cell_area}]
+    if {[$inst getGroup] ne "NULL"} {
+      set fenced_area [expr {$fenced_area + $cell_area}]
+    }
     if {[string match SDFH* $name]} {
       incr flops
     }
@@ -83,7 +91,18 @@ proc report_placed {channel} {
   }
   puts $channel [format "cells           %d placed (taps excluded), %d scan flip-flops, %d clock gates" $cells $flops $gates]
   puts $channel [format "cell area       %.1f um2 (taps excluded)" $area]
-  puts $channel [format "utilization     %.1f%% of the core, taps included" [expr {100.0 * $all_area / $core_area}]]
+  set fence_area 0.0
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      set fence_area [expr {$fence_area + [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
+    }
+  }
+  if {$fence_area > 0} {
+    puts $channel [format "utilization     %.1f%% of the logic regions, fenced cells without taps" [expr {100.0 * $fenced_area / $fence_area}]]
+    puts $channel [format "outside fences  %.1f um2 of buffers and ties" [expr {$area - $fenced_area}]]
+  } else {
+    puts $channel [format "utilization     %.1f%% of the core, taps included" [expr {100.0 * $all_area / $core_area}]]
+  }
   puts $channel [format "SLVT cells      %d, %.1f%% of the cells" $slvt [expr {100.0 * $slvt / $cells}]]
   dict for {prefix group_area} $kept_area {
     puts $channel [format "%-16s%.1f um2, %.1f%% of the cell area" $prefix $group_area [expr {100.0 * $group_area / $area}]]

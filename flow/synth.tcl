@@ -29,16 +29,17 @@ foreach module $synth(blackboxes) {
   lappend blackboxes --blackboxed-module $module
 }
 read_slang -j 1 -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design(top) {*}$blackboxes {*}$rtl
-hierarchy -check -top $design(top)
 
 # Drop the parameters that the front end leaves on black-box instances, since
-# a hardened block has none and the netlist readers take none
+# a hardened block has none and the netlist readers take none. A block whose
+# Liberty view was read above takes its ports from that view.
 foreach module $synth(blackboxes) {
   set cells [tee -q -s result.string dump t:$module]
   foreach {match name} [regexp -all -inline {parameter \\(\S+)} $cells] {
     setparam -unset $name t:$module
   }
 }
+hierarchy -check -top $design(top)
 
 # Keep only the named modules apart
 foreach module [tee -q -s result.string select -list-mod A:keep_hierarchy] {

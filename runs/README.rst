@@ -26,5 +26,9 @@ A blank cell means that the run did not measure the figure: hold was not
 reported in the first runs, and overflow and DRC counts come with routing.
 
 Records that are not flow runs: ``tile_synth.rst`` (synthesis settings),
-``tile_floorplan.rst`` (the tile outline) and ``top_constraints.rst`` (the
-top's constraints on its first netlist).
+``tile_floorplan.rst`` (the tile outline), ``top_constraints.rst`` (the
+top's constraints on its first netlist) and ``tile_views.rst`` (the tile's
+timing views at the top).
+
+At the top, ``area_um2`` and ``cells`` count the top's own cells and buffers,
+without the tiles and SRAMs.

@@ -5,3 +5,7 @@ tile_place_3,aic_tile,LANES=4 outline 52.272x107.19,place,23.3,0.0,,,,3021.3,225
 tile_lanes2,aic_tile,LANES=2 outline 52.272x107.19,place,20.4,0.0,1.8,,,2279.7,16242,tile_lanes.rst
 tile_place_4,aic_tile,LANES=4 outline 52.272x107.19,place,24.8,0.0,1.8,,,3022.5,22573,tile_place_2.rst
 tile_place_5,aic_tile,LANES=4 outline 52.272x107.19 chain pins near the spine,place,22.1,0.0,1.8,,,3020.7,22551,tile_floorplan.rst
+top_global_place_1,aic_top,one fence of three bands,global_place,,,,,,,9944,top_floorplan.rst
+top_place_1,aic_top,two fences; scan ports at the southwest corner,place,-123.2,-318.1,-0.1,,,1932.2,11347,top_place_1.rst
+top_place_2,aic_top,tiles' scan ports below the array,place,28.7,0.0,-3.4,,,1914.6,11271,top_place_1.rst
+top_place_3,aic_top,slew limit of 120 ps; chain 26 on reg_clk,place,29.5,0.0,-4.0,,,2202.5,12670,top_place_1.rst

@@ -47,6 +47,35 @@ proc box_area {box} {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
+# Take the placement as legal when every placed cell stands on the site grid
+set row [lindex [$block getRows] 0]
+set site [$row getSite]
+lassign [$row getOrigin] row_x row_y
+set legal 1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {($x - $row_x) % [$site getWidth] || ($y - $row_y) % [$site getHeight]} {
+    set legal 0
+    break
+  }
+}
+
+# Return a cell's outline, or only its centre before legalization, since
+# global placement may leave a cell overlapping the edge of its region
+proc cell_box {inst} {
+  global legal
+  set box [$inst getBBox]
+  if {$legal} {
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [list $x $y $x $y]
+}
+
 # Macros and their keep-outs
 set macros {}
 set keepouts {}
@@ -59,7 +88,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Utilization over the core less the macros and their keep-outs
+# Utilization over the logic regions
+# Where a fence holds the level's own cells, the logic regions are the fence's
+# boxes and utilization counts the fenced cells without taps. Elsewhere it is
+# taken over the core less the macros and their keep-outs, taps included.
+set fence_boxes {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend fence_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set cell_area 0.0
 set in_keepout {}
 foreach inst [$block getInsts] {
@@ -67,26 +105,41 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     continue
   }
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {![llength $fence_boxes]} {
+    set cell_area [expr {$cell_area + $area}]
+  } elseif {[$inst getGroup] ne "NULL" && [$master getType] ne "CORE_WELLTAP"} {
+    set cell_area [expr {$cell_area + $area}]
+  }
   if {![$inst isPlaced]} {
     continue
   }
-  set box [$inst getBBox]
+  lassign [cell_box $inst] left bottom right top
   foreach keepout $keepouts {
     lassign $keepout x0 y0 x1 y1 name
-    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+    if {$left < $x1 && $right > $x0 && $bottom < $y1 && $top > $y0} {
       lappend in_keepout "[$inst getName] near $name"
     }
   }
 }
-set free_area [box_area $core]
-foreach keepout $keepouts {
-  lassign $keepout x0 y0 x1 y1 name
-  set x0 [expr {max($x0, [$core xMin])}]
-  set y0 [expr {max($y0, [$core yMin])}]
-  set x1 [expr {min($x1, [$core xMax])}]
-  set y1 [expr {min($y1, [$core yMax])}]
-  set free_area [expr {$free_area - [microns [expr {$x1 - $x0}]] * [microns [expr {$y1 - $y0}]]}]
+if {[llength $fence_boxes]} {
+  set free_area 0.0
+  foreach fence_box $fence_boxes {
+    lassign $fence_box x0 y0 x1 y1
+    set free_area [expr {$free_area + [microns [expr {$x1 - $x0}]] * [microns [expr {$y1 - $y0}]]}]
+  }
+  set what "of the fenced cells over [llength $fence_boxes] logic regions"
+} else {
+  set free_area [box_area $core]
+  foreach keepout $keepouts {
+    lassign $keepout x0 y0 x1 y1 name
+    set x0 [expr {max($x0, [$core xMin])}]
+    set y0 [expr {max($y0, [$core yMin])}]
+    set x1 [expr {min($x1, [$core xMax])}]
+    set y1 [expr {min($y1, [$core yMax])}]
+    set free_area [expr {$free_area - [microns [expr {$x1 - $x0}]] * [microns [expr {$y1 - $y0}]]}]
+  }
+  set what "over the core less the macro keep-outs"
 }
 set utilization [expr {100.0 * $cell_area / $free_area}]
 lassign $floorplan(utilization) target tolerance ceiling
@@ -97,16 +150,52 @@ if {[string match *1_floorplan.odb $database]} {
   set low [expr {$target - $tolerance}]
   set high $ceiling
 }
-set message [format "utilization %.1f%% over %.0f um2, allowed %.1f to %.1f%%" $utilization $free_area $low $high]
+set message [format "utilization %.1f%% %s, %.0f um2, allowed %.1f to %.1f%%" $utilization $what $free_area $low $high]
 if {$utilization < $low || $utilization > $high} {
   fail $message
 } else {
   pass $message
 }
-if {[llength $in_keepout]} {
+if {!$legal} {
+  puts "note  macro keep-outs are judged after legalization, since global placement leaves ties in them"
+} elseif {[llength $in_keepout]} {
   fail "[llength $in_keepout] cells inside macro keep-outs: [lrange $in_keepout 0 4]"
 } else {
   pass "no cell inside the [llength $keepouts] macro keep-outs"
+}
+
+# Fenced cells inside the logic regions, and only buffers outside them
+# Taps, ties, buffers and inverters may stand in the channels and the spine.
+if {[llength $fence_boxes]} {
+  set stray {}
+  set outside 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    lassign [cell_box $inst] left bottom right top
+    set inside 0
+    foreach fence_box $fence_boxes {
+      lassign $fence_box x0 y0 x1 y1
+      if {$left >= $x0 && $right <= $x1 && $bottom >= $y0 && $top <= $y1} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} {
+      continue
+    }
+    incr outside
+    if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|HB|INV|CKINV|TIE)} [$master getName]]} {
+      lappend stray "[$inst getName] ([$master getName])"
+    }
+  }
+  if {[llength $stray]} {
+    fail "[llength $stray] logic cells outside the logic regions: [lrange $stray 0 4]"
+  } else {
+    pass "only buffers, inverters and ties ($outside) outside the logic regions"
+  }
 }
 
 # Macro orientations
@@ -353,12 +442,65 @@ foreach chain $scan(chains) {
   }
 }
 
+# Chains through hardened blocks, each port wired to its block pin through
+# buffers alone
+proc buffered_loads {net} {
+  set loads {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      lappend loads [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      lappend loads "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+if {[info exists scan(block_chains)]} {
+  set wrong {}
+  foreach chain $scan(block_chains) {
+    lassign $chain in out instance block_in block_out
+    if {"$instance/$block_in" ni [buffered_loads [[$block findBTerm $in] getNet]]} {
+      lappend wrong "$in does not reach $instance/$block_in"
+    }
+    set inst [$block findInst [string map {[ {\[} ] {\]}} $instance]]
+    if {$inst eq "NULL" || $out ni [buffered_loads [[$inst findITerm $block_out] getNet]]} {
+      lappend wrong "$instance/$block_out does not reach $out"
+    }
+  }
+  if {[llength $wrong]} {
+    fail "chains through blocks: [llength $wrong] ports unwired, [lrange $wrong 0 4]"
+  } else {
+    pass "[llength $scan(block_chains)] chains pass through their blocks"
+  }
+}
+
 # Every flip-flop is a scan flip-flop on a chain
 set plain {}
 set outside {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential] || [string match ICG* [$master getName]]} {
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
     continue
   }
   if {[$master findMTerm SI] eq "NULL"} {

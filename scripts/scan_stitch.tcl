@@ -104,8 +104,9 @@ foreach inst [$block getInsts] {
 }
 
 # Split each clock's flip-flops into stripes by x, one per chain, and run each
-# chain down the west half of its stripe and back up the east half, so that
-# it starts and ends near its ports on the north edge
+# chain along the west half of its stripe away from its ports' edge and back
+# along the east half, so that it starts and ends near its ports
+set die [$block getDieArea]
 set chains {}
 dict for {clock flops} $by_clock {
   set members {}
@@ -132,7 +133,10 @@ dict for {clock flops} $by_clock {
     set last [expr {($index + 1) * $count / $parts - 1}]
     set stripe [lrange $sorted $first $last]
     set middle [expr {[llength $stripe] / 2}]
-    set order [concat [serpentine [lrange $stripe 0 [expr {$middle - 1}]] 1] [serpentine [lrange $stripe $middle end] 0]]
+    set port_box [[lindex [[$block findBTerm [lindex $members $index 0]] getBPins] 0] getBBox]
+    set north [expr {[$port_box yMin] + [$port_box yMax] > [$die yMin] + [$die yMax]}]
+    set order [concat [serpentine [lrange $stripe 0 [expr {$middle - 1}]] $north] \
+      [serpentine [lrange $stripe $middle end] [expr {!$north}]]]
     lappend chains [list {*}[lindex $members $index] $order]
   }
 }

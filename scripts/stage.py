@@ -9,7 +9,7 @@ import subprocess
 import sys
 import time
 
-STAGE_LABELS = {"Synthesis", "Floorplan", "Power grid", "Placement", "Clock tree", "Routing", "Finish"}
+STAGE_LABELS = {"Synthesis", "Floorplan", "Power grid", "Placement", "Clock tree", "Routing", "Finish", "Views"}
 
 
 def file_digest(path):

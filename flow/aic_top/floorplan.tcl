@@ -2,12 +2,11 @@
 
 set block [ord::get_db_block]
 
-set utilization 0.52
+set utilization [expr {[lindex $floorplan(utilization) 0] / 100.0}]
 set tile_channel 10.0
 set spine 10.0
 set die_margin 2.16
-set south_band 12.96
-set line_buffer_channel_min 4.32
+set line_buffer_channel_min 2.16
 set west_channel 2.16
 set east_channel 2.16
 set halo $floorplan(macro_halo)
@@ -41,15 +40,6 @@ proc instances_of {master_name} {
     lappend found [list $index $inst]
   }
   return [lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }]
-}
-
-# Return the area of a box grown by a margin and clipped to another
-proc clipped_area {box margin clip} {
-  lassign $box x0 y0 x1 y1
-  lassign $clip left bottom right top
-  set width [expr {min($x1 + $margin, $right) - max($x0 - $margin, $left)}]
-  set height [expr {min($y1 + $margin, $top) - max($y0 - $margin, $bottom)}]
-  return [expr {max(0.0, $width) * max(0.0, $height)}]
 }
 
 # Find the macros
@@ -95,20 +85,24 @@ set row_height 0.27
 set site_width 0.054
 set array_width [expr {6 * $tile_width + 5 * $tile_channel}]
 set array_height [expr {2 * $tile_height + $spine}]
-set column_height [expr {$south_band + 4 * $line_buffer_height + 7 * $halo}]
+set column_height [expr {4 * $line_buffer_height + 6 * $halo}]
 set bank_column_height [expr {2 * $bank_height + 4 * $halo}]
 set track_slack 0.096
 set core_height [snap_up [expr {max($array_height + $track_slack, $column_height, $bank_column_height)}] [expr {2 * $row_height}]]
 
 # Size the line-buffer channel
-# The SRAM columns are fixed by their macros, so the channel between the two
-# line-buffer columns takes whatever area the target utilization still asks for.
+# The logic regions are the bands between the SRAMs of each column, whose
+# heights the columns fix: the core height less four line buffers and six
+# halos in the west, and less two banks and two halos in the east. Only their
+# widths are free, so the channel between the line-buffer columns widens the
+# west band until the top's cells fill the target share of both bands.
 set logic_target [expr {$cell_area / $utilization}]
-set keepout_west [expr {(2 * $line_buffer_width + 3 * $halo) * (4 * $line_buffer_height + 7 * $halo)}]
-set keepout_east [expr {2 * ($bank_width + $halo) * ($bank_height + $halo)}]
-set channels [expr {($logic_target + $keepout_west + $keepout_east) / $core_height \
-  - (2 * $line_buffer_width + $bank_width + 4 * $halo)}]
-set line_buffer_channel [snap_up [expr {max($line_buffer_channel_min, $channels - $west_channel - $east_channel)}] 0.432]
+set west_band_height [expr {$core_height - 4 * $line_buffer_height - 6 * $halo}]
+set east_band_height [expr {$core_height - 2 * $bank_height - 2 * $halo}]
+set west_fixed [expr {2 * $line_buffer_width + 3 * $halo + $west_channel}]
+set east_fixed [expr {$halo + $east_channel + $bank_width}]
+set west_needed [expr {($logic_target - $east_band_height * $east_fixed) / $west_band_height - $west_fixed}]
+set line_buffer_channel [snap_up [expr {max($line_buffer_channel_min, $west_needed)}] 0.432]
 
 # Lay out the columns from west to east
 set core_left $die_margin
@@ -151,9 +145,10 @@ foreach tile $tiles {
 
 # Place the line buffers
 # Column A stands at the west edge with its pins turned east (MY), and column B
-# faces it (R0). Each column holds a pair at the top of the core and a pair above
-# the southwest band, which leaves a band near the spine's height for the input
-# stage and the window register file.
+# faces it (R0). Each column holds a pair at the top of the core and a pair at
+# the bottom, which leaves the west band between them at the spine's height for
+# the input stage, the window register file, the sequencer and the register
+# port.
 set k 0
 foreach line_buffer $line_buffers {
   if {$k < 4} {
@@ -167,7 +162,7 @@ foreach line_buffer $line_buffers {
   if {$slot < 2} {
     set y [snap_down [expr {$core_top - ($slot + 1) * $line_buffer_height - $slot * 2 * $halo}] 0.048]
   } else {
-    set y [snap_up [expr {$core_bottom + $south_band + $halo + (3 - $slot) * ($line_buffer_height + 2 * $halo)}] 0.048]
+    set y [snap_up [expr {$core_bottom + (3 - $slot) * ($line_buffer_height + 2 * $halo)}] 0.048]
   }
   place_macro -macro_name [$line_buffer getName] -location [list [snap $x 0.048] $y] -orientation $orientation
   incr k
@@ -184,39 +179,70 @@ foreach inst [concat $tiles $line_buffers $banks] {
   $inst setPlacementStatus FIRM
 }
 
-# Mark the channels and the spine for buffers
-# OpenROAD's placers do not keep cells out of soft blockages, so a few top
-# cells still land here. Hard and partial blockages cannot be used instead:
-# the legalizer then fails, or global placement diverges.
-set array_right [expr {$array_x + $array_width}]
-set array_top [expr {$array_y + $array_height}]
-for {set column 0} {$column < 5} {incr column} {
-  set left [expr {$array_x + ($column + 1) * $tile_width + $column * $tile_channel}]
-  create_blockage -region [list $left $array_y [expr {$left + $tile_channel}] $array_top] -soft
+# Find the bands between the macros' keep-outs
+# Each band is trimmed to whole rows and sites, so that its edges match the
+# rows that tapcell leaves around the halos.
+set array_left [tcl::mathfunc::min {*}[lmap tile $tiles {microns [[$tile getBBox] xMin]}]]
+set array_right [tcl::mathfunc::max {*}[lmap tile $tiles {microns [[$tile getBBox] xMax]}]]
+proc band {left bottom right top} {
+  global core_left core_bottom row_height site_width
+  return [list \
+    [expr {$core_left + [snap_up [expr {$left - $core_left}] $site_width]}] \
+    [expr {$core_bottom + [snap_up [expr {$bottom - $core_bottom}] $row_height]}] \
+    [expr {$core_left + [snap_down [expr {$right - $core_left}] $site_width]}] \
+    [expr {$core_bottom + [snap_down [expr {$top - $core_bottom}] $row_height]}]]
 }
-create_blockage -region [list $array_x [expr {$array_y + $tile_height}] $array_right $top_row_y] -soft
+set west_band [band $core_left [expr {[microns [[[lindex $line_buffers 2] getBBox] yMax]] + $halo}] \
+  [expr {$array_left - $halo}] [expr {[microns [[[lindex $line_buffers 1] getBBox] yMin]] - $halo}]]
+set east_band [band [expr {$array_right + $halo}] [expr {[microns [[[lindex $banks 1] getBBox] yMax]] + $halo}] \
+  $core_right [expr {[microns [[[lindex $banks 0] getBBox] yMin]] - $halo}]]
+set logic_bands [list $west_band $east_band]
 
-source flow/aic_top/pins.tcl
+# Fence the top's own cells into the bands
+# The placers keep a fence's cells inside it and every other cell outside, so
+# the tile channels, the spine and the channels beside the SRAM columns are
+# left to the buffers that repair and the clock tree add later. The global
+# placer spreads a fence's cells over the bounding box of its boxes, so each
+# fence is one band.
+set groups {}
+foreach name {west east} box $logic_bands {
+  set region [odb::dbRegion_create $block ${name}_logic]
+  $region setRegionType EXCLUSIVE
+  lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  dict set groups $name [odb::dbGroup_create $region ${name}_logic]
+}
+set fenced [dict create west 0 east 0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set side west
+  foreach unit $floorplan(east_units) {
+    if {[string match $unit/* [$inst getName]]} {
+      set side east
+    }
+  }
+  [dict get $groups $side] addInst $inst
+  dict incr fenced $side
+}
 
 # Report the floorplan
-# The logic regions are the core less the tile array and the SRAMs, each grown
-# by the row halo. The boxes only touch, so their areas add.
-set core_box [list $core_left $core_bottom $core_right $core_top]
-set keepout [clipped_area [list $array_x $array_y $array_right $array_top] $halo $core_box]
-foreach inst [concat $line_buffers $banks] {
-  set box [$inst getBBox]
-  set keepout [expr {$keepout + [clipped_area [list [microns [$box xMin]] [microns [$box yMin]] \
-    [microns [$box xMax]] [microns [$box yMax]]] $halo $core_box]}]
+set logic_area 0.0
+foreach box $logic_bands {
+  lassign $box x0 y0 x1 y1
+  set logic_area [expr {$logic_area + ($x1 - $x0) * ($y1 - $y0)}]
 }
-set logic_area [expr {($core_right - $core_left) * $core_height - $keepout}]
-set band_height [expr {$core_height - $south_band - 4 * $line_buffer_height - 7 * $halo}]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height \
   [expr {$core_right - $core_left}] $core_height]
 puts [format "floorplan: tile %.3f x %.3f um, array %.2f x %.2f um at (%.2f, %.2f)" \
   $tile_width $tile_height $array_width $array_height $array_x $array_y]
-puts [format "floorplan: west strip %.2f um, line-buffer channel %.2f um, band %.2f um high" \
-  [expr {$array_x - $core_left}] $line_buffer_channel $band_height]
+puts [format "floorplan: west strip %.2f um, line-buffer channel %.2f um, west band %.2f um high" \
+  [expr {$array_x - $core_left}] $line_buffer_channel $west_band_height]
 puts [format "floorplan: east strip %.2f um, bank band %.2f um high" \
-  [expr {$core_right - $array_right}] [expr {$core_height - 2 * $bank_height - 2 * $halo}]]
+  [expr {$core_right - $array_right}] $east_band_height]
+foreach name {west east} box $logic_bands {
+  puts [format "floorplan: %s band %.3f %.3f %.3f %.3f, %d cells fenced" $name {*}$box [dict get $fenced $name]]
+}
 puts [format "floorplan: %d top cells, %.0f um2 as scan cells, over %.0f um2 of logic regions: %.1f%% (target %.0f%%)" \
   $cell_count $cell_area $logic_area [expr {100 * $cell_area / $logic_area}] [expr {100 * $utilization}]]

@@ -40,8 +40,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 10.8 -offset 2.0
 
 # Mesh on M9
-set dense_pitch 5.4
-set array_pitch 10.8
+set dense_pitch $pdn(dense_pitch)
+set array_pitch $pdn(array_pitch)
 set west_count [expr {int(($array_left - $core_left) / $dense_pitch)}]
 set array_count [expr {int(($array_right - $array_left) / $array_pitch)}]
 set east_count [expr {int(($core_right - $array_right) / $dense_pitch)}]

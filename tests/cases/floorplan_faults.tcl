@@ -36,6 +36,25 @@ if {$fault eq "broken_chain"} {
   }
 }
 
+# Move a fenced flip-flop of the top into the spine, below tile 3
+if {$fault eq "logic_in_spine"} {
+  set flop [$block findInst {u_sequencer/active$_SDFFE_PN0P_}]
+  set upper [$block findInst {g_tile\[3\].u_tile}]
+  set lower [$block findInst {g_tile\[9\].u_tile}]
+  set x [[$upper getBBox] xMin]
+  set y [expr {([[$lower getBBox] yMax] + [[$upper getBBox] yMin]) / 2}]
+  $flop setLocation $x [expr {$y - $y % 270}]
+}
+
+# Unwire the scan input of tile 3's first chain
+if {$fault eq "block_chain"} {
+  foreach iterm [[$block findInst {g_tile\[3\].u_tile}] getITerms] {
+    if {[[$iterm getMTerm] getName] eq {scan_in[0]}} {
+      $iterm disconnect
+    }
+  }
+}
+
 file mkdir $build/faults
 write_db $build/faults/$fault.odb
 puts "fault $fault written to $build/faults/$fault.odb"

@@ -1,0 +1,61 @@
+# Clock tree, routing and finish
+
+# The back-end stages run on a fixed number of threads, because the detailed
+# router's result depends on it.
+BACKEND_THREADS ?= 6
+BACKEND := openroad -threads $(BACKEND_THREADS) -no_init -exit
+TREE := $(wildcard flow/$(LEVEL)/clock_tree.tcl)
+
+.PHONY: cts route eco finish layout-image
+
+# Clock tree and timing repair
+cts: place
+	@$(STAGE) --name $(LEVEL)/cts --stamp $(BUILD)/4_cts.stamp --log $(BUILD)/logs/4_cts.log \
+	  --report $(BUILD)/reports/4_cts.rpt --outputs $(BUILD)/4_cts.odb \
+	  --inputs flow/cts.tcl flow/backend.tcl flow/report.tcl $(TREE) $(SESSION) $(BUILD)/3_place.odb \
+	  --settings "$(SETTINGS):Clock tree" --values THREADS=$(BACKEND_THREADS) \
+	  -- env $(RUN_ENV) $(BACKEND) flow/cts.tcl
+
+# Global and detailed routing
+route: cts
+	@$(STAGE) --name $(LEVEL)/route --stamp $(BUILD)/5_route.stamp --log $(BUILD)/logs/5_route.log \
+	  --report $(BUILD)/reports/5_route.rpt --outputs $(BUILD)/5_route.odb \
+	  --inputs flow/route.tcl flow/backend.tcl flow/report.tcl $(SESSION) $(BUILD)/4_cts.odb \
+	  --settings $(SETTINGS):Routing --values THREADS=$(BACKEND_THREADS) \
+	  -- env $(RUN_ENV) $(BACKEND) flow/route.tcl
+
+# Timing repair on the extracted routed wires
+eco: route
+	@$(STAGE) --name $(LEVEL)/eco --stamp $(BUILD)/5_eco.stamp --log $(BUILD)/logs/5_eco.log \
+	  --report $(BUILD)/reports/5_eco.rpt --outputs $(BUILD)/5_eco.odb \
+	  --inputs flow/eco.tcl flow/backend.tcl flow/report.tcl $(SESSION) $(BUILD)/5_route.odb $(BUILD)/5_route.spef \
+	  --settings $(SETTINGS):Routing $(SETTINGS):Finish --values THREADS=$(BACKEND_THREADS) \
+	  -- env $(RUN_ENV) $(BACKEND) flow/eco.tcl
+
+# Outputs, extraction and the final report
+FINISH_SOURCE := $(BUILD)/5_eco.odb
+KIT := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+finish: eco
+	@$(STAGE) --name $(LEVEL)/finish --stamp $(BUILD)/6_final.stamp --log $(BUILD)/logs/6_final.log \
+	  --report $(BUILD)/reports/6_final.rpt --outputs $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef \
+	  --inputs flow/finish.tcl flow/backend.tcl flow/report.tcl $(SESSION) $(FINISH_SOURCE) \
+	  --settings $(SETTINGS):Finish $(SETTINGS):Routing --values THREADS=$(BACKEND_THREADS) SOURCE=$(FINISH_SOURCE) \
+	  -- env $(RUN_ENV) SOURCE=$(FINISH_SOURCE) $(BACKEND) flow/finish.tcl
+	@$(STAGE) --name $(LEVEL)/gds --stamp $(BUILD)/6_final_gds.stamp --log $(BUILD)/logs/6_final_gds.log \
+	  --outputs $(BUILD)/6_final.gds \
+	  --inputs flow/stream_gds.py $(BUILD)/6_final.def $(KIT)/KLayout/asap7.lyt $(KIT)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(CELL_GDS) \
+	  -- $(PYTHON_EXE) flow/stream_gds.py --def $(BUILD)/6_final.def --top $(LEVEL) --tech $(KIT)/KLayout/asap7.lyt \
+	    --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) --gds $(CELL_GDS) --out $(BUILD)/6_final.gds
+
+# Picture of the routed level for the documents
+IMAGE := doc/images/$(LEVEL)_routed.png
+layout-image:
+	@test -f $(BUILD)/6_final.odb || { echo "layout-image: no $(BUILD)/6_final.odb, run make finish"; exit 1; }
+	@mkdir -p $(dir $(IMAGE)) $(BUILD)/image
+	env QT_QPA_PLATFORM=offscreen SOURCE=$(BUILD)/6_final.odb IMAGE=$(BUILD)/image/full.png WIDTH=500 \
+	  openroad -threads 1 -no_init -exit flow/layout_image.tcl
+	convert $(BUILD)/image/full.png -colors 64 $(IMAGE)
+	@size=$$(stat -c %s $(IMAGE)); echo "layout-image: $(IMAGE), $$size bytes"; \
+	  test $$size -le 307200 || { echo "layout-image: $(IMAGE) is over 300 KB"; exit 1; }

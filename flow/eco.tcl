@@ -1,0 +1,84 @@
+# Timing ECO on the routed database
+
+set ::clock_tree_built 1
+set input $::env(BUILD_DIR)/5_route.odb
+source flow/open.tcl
+source flow/checks.tcl
+source flow/report.tcl
+source flow/backend.tcl
+set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
+foreach {layer adjustment} $route(layer_adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+# Time on the routed wires
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route.spef
+}
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+# Note every cell's place and master
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair on the extracted wires, in the space of the fill
+global_route
+global_route -start_incremental
+remove_fillers
+repair_timing -setup -setup_margin $eco(setup_margin) -hold -hold_margin $eco(hold_margin)
+detailed_placement
+check_placement -verbose
+
+# Route again every net of a cell that is new, moved or resized
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+# The incremental global route counts the routed wires as blockages, so a
+# single edge can overflow by one track. The detailed router resolves that.
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_eco_congestion.rpt
+filler_placement $route(fill_cells)
+global_connect
+check_placement -verbose
+detailed_route -output_drc $build/reports/5_eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "eco: some nets are not routed"
+}
+write_db $build/5_eco.odb
+
+# Report on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
+write_spef $build/5_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_eco.spef
+}
+set report [open $build/reports/5_eco.rpt w]
+set markers 0
+if {[file exists $build/reports/5_eco_drc.rpt]} {
+  set file [open $build/reports/5_eco_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+puts $report "router markers  $markers"
+puts $report "nets rerouted   [dict size $touched]"
+report_stage $report
+close $report
