@@ -3,20 +3,21 @@ Top floorplan and power grid
 
 ``aic_top`` is a single rectangle with the twelve tiles in the middle, in two
 rows of six, and a strip of SRAMs and top logic on either side. The west strip
-holds the eight line buffers with the input stage, the window register file,
-the register port and the sequencer. The east strip holds the two kernel
-banks with the set loader, the output stage and the end of the running-sum
-chain. The broadcast and load buses run along the spine between the two tile
-rows, and the running sum snakes from tile 0 at the east end of the top row to
-tile 11 at the east end of the bottom row.
+holds the eight line buffers and, in the band between them, the input stage,
+the window register file, the sequencer and the register port. The east strip
+holds the two kernel banks and, in the band between them, the register core,
+the set loader and the output stage with the end of the running-sum chain.
+The broadcast and load buses run along the spine between the two tile rows,
+and the running sum snakes from tile 0 at the east end of the top row to tile
+11 at the east end of the bottom row.
 
 Three scripts build it. ``flow/aic_top/floorplan.tcl`` derives the outline
 from the masters that it finds in the linked netlist, places the macros and
-marks the channels. ``flow/aic_top/pins.tcl`` places the ports by edge, and
-runs again after the first global placement to slide them towards their
-cells. ``flow/aic_top/pdn.tcl`` builds the grid. The floorplan stage adds the
-taps after the floorplan script, with the row halo ``floorplan(macro_halo)``
-that the floorplan also uses.
+fences the top's cells into the two bands. ``flow/aic_top/pins.tcl`` places
+the ports by edge, and runs again after the first global placement to slide
+them towards their cells. ``flow/aic_top/pdn.tcl`` builds the grid. The
+floorplan stage adds the taps after the floorplan script, with the row halo
+``floorplan(macro_halo)`` that the floorplan also uses.
 
 Layout
 ------
@@ -26,10 +27,10 @@ Layout
    +---------+--------------------------------------------------+------+
    | LB0 LB4 | tile 5  tile 4  tile 3  tile 2  tile 1  tile 0   |bank 0|
    | LB1 LB5 |                  top row, R180                   |      |
-   |  band   |=================== spine ========================| band |
+   |  west   |=================== spine ========================| east |
+   |  band   |                                                  | band |
    | LB2 LB6 |                 bottom row, R0                   |      |
    | LB3 LB7 | tile 6  tile 7  tile 8  tile 9  tile 10 tile 11  |bank 1|
-   |southwest|                                                  |      |
    +---------+--------------------------------------------------+------+
      MY  R0                                                        R0
 
@@ -44,11 +45,11 @@ A of line buffers stands at the west edge turned MY, so that its pins face
 east, and column B stands R0 facing it, with the line-buffer channel between
 them. The columns are not back to back, which keeps the hold buffers of both
 columns in one channel and spreads the SRAM power over two columns. Each
-column holds a pair at the top of the core and a pair above the southwest
-band. The band between the pairs lies near the spine's height and takes the
-pixel pins, the input stage and the window register file. The banks stand R0
-at the east edge, bank 0 at the top, with their pins towards the array, and
-the band between them takes the intensity pins and the output stage.
+column holds a pair at the top of the core and a pair at the bottom, so the
+west band lies between the pairs, at the spine's height, where the broadcast
+leaves for the tiles. The banks stand R0 at the east edge, bank 0 at the top,
+with their pins towards the array, and the east band between them takes the
+intensity pins.
 
 The macros are found by master (``aic_tile``, ``fakeram_256x64``,
 ``fakeram_256x128``) and ordered by the first index in their instance names.
@@ -61,8 +62,8 @@ Sizes
 
 The die follows from the tile's outline, the SRAM footprints and a few
 settings at the top of ``floorplan.tcl``. The table gives each size with its
-derivation and its value for the current tile outline (50.436 x 108.0 um, from
-the tile's floorplan settings) and the trial top netlist.
+derivation and its value for the tile of 52.272 x 107.190 um and the current
+top netlist.
 
 .. list-table::
    :header-rows: 1
@@ -74,95 +75,105 @@ the tile's floorplan settings) and the trial top netlist.
    * - tile channel
      - 10.0 um
      - setting, below the specification's limit of 12 um; after track
-       snapping 10.008 um
+       snapping between 9.972 and 10.044 um
    * - spine
-     - 10.0 um
-     - setting, the same limit; after snapping 10.056 um
+     - 10.044 um
+     - setting of 10.0 um, the same limit, after track snapping
    * - tile array
-     - 352.62 x 226.0 um
+     - 363.63 x 224.38 um
      - six tiles and five channels wide, two tiles and the spine high
    * - row halo
      - 2.16 um
-     - ``floorplan(macro_halo)``, around every macro and around the array
-   * - southwest band
-     - 12.96 um
-     - setting, 48 rows for the register port, sequencer and reset
-       synchronizers at the southwest corner
+     - ``floorplan(macro_halo)``, around every macro
    * - core height
-     - 226.26 um
+     - 224.64 um
      - the largest of the array (plus 0.1 um for track snapping), the
-       line-buffer column (southwest band, four line buffers and seven
-       halos) and the bank column, rounded up to two rows
+       line-buffer column (four line buffers and six halos) and the bank
+       column, rounded up to two rows
    * - line-buffer channel
-     - 4.32 um
-     - the area that 52% asks for, less the fixed strips, clamped to a
-       minimum of 4.32 um; it holds the staging registers and the hold
-       buffers of both line-buffer columns
+     - 2.592 um
+     - the width that brings the two bands to the target utilization,
+       on a 0.432 um grid and at least one halo
    * - west channel, east channel
      - 2.16 um each
-     - settings, a band of rows beside column B and beside the banks
+     - settings, rows beside column B and beside the banks for buffers
    * - west strip
-     - 48.82 um
+     - 47.09 um
      - two 16.72 um line buffers, the line-buffer channel, the west channel
        and four halos, rounded up to a 0.432 um grid
    * - east strip
-     - 23.22 um
+     - 23.18 um
      - one 16.72 um bank, the east channel and two halos, rounded to a site
-   * - line-buffer band
-     - 30.18 um
-     - core height less the southwest band, four line buffers and seven
-       halos
-   * - bank band
-     - 53.94 um
-     - core height less two 84 um banks and two halos
+   * - west band
+     - 44.928 x 43.200 um
+     - the west strip less the array's halo, between the line-buffer pairs'
+       halos (224.64 um less four line buffers and six halos, 43.68 um),
+       trimmed to whole rows and sites
+   * - east band
+     - 21.006 x 51.840 um
+     - the east strip less the array's halo, between the banks' halos
+       (224.64 um less two banks and two halos, 52.32 um), trimmed
    * - die margin
      - 2.16 um
      - setting, between the core and the die on every side
    * - die
-     - 428.98 x 230.58 um
-     - core plus the margins; aspect 1.86:1
+     - 438.264 x 228.960 um
+     - core plus the margins; aspect 1.91:1
 
-The die comes to 2:1 only through the tile's aspect. With the strips as they
-are, a tile of 52.38 x 103.95 um (the same area as now) gives a die of
-440.64 x 222.48 um (1.98:1), and the first estimate of 54 x 105 um gives
-450.36 x 224.64 um (2.00:1). You do not
-change ``floorplan.tcl`` for a new tile outline, since every size above is
-recomputed from the ``aic_tile`` master.
+You do not change ``floorplan.tcl`` for a new tile outline, since every size
+above is recomputed from the ``aic_tile`` master.
 
-Utilization of the logic regions
---------------------------------
+Logic regions and fences
+------------------------
 
-The logic regions are the core less the tile array (channels and spine
-included) and less every SRAM, each grown by the row halo. Utilization is the
-area of the top's own cells over that area, with every flip-flop counted at
-the size of its scan twin, since the scan swap follows the floorplan script.
-Taps are left out. The script prints both figures.
+The top's logic regions are the core less the tiles, the SRAMs with their
+halos and the channels. The channels are the tile channels, the spine, the
+line-buffer channel and the west and east channels beside the SRAM columns,
+which are kept for the broadcast, load-bus, repair, hold and clock buffers.
+That leaves the two bands.
+
+Each band is an exclusive fence (``west_logic``, ``east_logic``). The units
+listed in ``floorplan(east_units)`` (register core, set loader, output stage)
+are fenced into the east band, and every other top cell into the west band.
+The units are kept apart in synthesis, so their cells carry the unit's name.
+Both placers keep a fence's cells inside it and every other cell outside,
+so the cells that repair and the clock tree add later join no fence and are
+legalized in the channels and the spine. Before each legalization,
+``flow/fences.tcl`` adds the new cells that stand inside a band to its fence.
+Note that each fence must be a single rectangle: the global placer spreads a
+fence's cells over the bounding box of its boxes.
+
+Utilization is the area of the fenced cells over the area of the bands,
+with every flip-flop counted at the size of its scan twin and taps left out.
 
 .. list-table::
    :header-rows: 1
 
-   * - Netlist
-     - Top cells
-     - Cell area
-     - Logic regions
-     - Utilization
-   * - trial synthesis of the top RTL (tile as a black box)
-     - 8,090
-     - 1,375 um2
-     - 4,757 um2
-     - 28.9%
-   * - estimate of 16,000 cells at 0.12 um2
-     - 16,000
-     - 1,920 um2
-     - 4,757 um2
-     - 40%
+   * - Band
+     - Area
+     - Cells at the floorplan
+     - Utilization at the floorplan
+     - Utilization placed
+   * - west
+     - 1,940.9 um2
+     - 1,184.7 um2
+     - 61.0%
+     - 65.7%
+   * - east
+     - 1,089.0 um2
+     - 393.7 um2
+     - 36.2%
+     - 41.8%
+   * - both
+     - 3,029.8 um2
+     - 1,578.4 um2
+     - 52.1%
+     - 57.1%
 
-The target of 52% is not reached. The SRAM columns fix the strips' widths,
-and the tile array fixes their height, so the free bands beside the SRAMs
-already come to about 2,800 um2. The line-buffer channel is therefore at its
-minimum, and only a larger netlist widens it. The hold buffers at the SRAM
-pins (about five for each input, so about 4,300 cells) and the clock tree come
-on top of the synthesized cells and fill part of the difference.
+The target of 52% is met over both bands. The east band is sparse because its
+height is what the two banks leave of the core and only the units that work
+with the banks belong there. The placed figures include the buffers that
+joined a fence. Another 471 um2 of buffers and ties stand outside the bands.
 
 Pins
 ----
@@ -178,39 +189,43 @@ Pins
      - south
      - M5
      - 2 um from the core's southwest corner, 0.96 um apart
-   * - ``reg_*``, ``scan_*``, ``test_mode``
+   * - ``reg_*``, ``scan_en``, ``test_mode``, ``scan_in[26:24]``,
+       ``scan_out[26:24]``
      - south
      - M5
      - from 2 um east of ``clk`` to the west edge of the array
+   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+     - south
+     - M5
+     - below the array, each below its own tile
    * - ``pix_*``
      - west
      - M4
-     - within the line-buffer band
+     - within the west band
    * - ``img_*``
      - east
      - M4
-     - within the bank band
+     - within the east band
 
 The pins keep four tracks apart. ``pins.tcl`` reads the bands from the placed
 macros, so it gives the same edges when the global placement stage runs it
-again.
+again. The tiles' scan ports are spread below the array because mode func
+times them at the core clock with a budget of 377 ps, which leaves no time
+for a wire from the southwest corner to the east end of the array.
 
 Channels and taps
 -----------------
 
-Each tile channel and the spine carry a soft placement blockage. OpenROAD's
-global placer and legalizer do not honour soft blockages, so in a trial 208
-of the 8,090 top cells, 93 of them flip-flops, ended up in the channels and
-the spine. Hard blockages made the legalizer fail on such cells, and partial
-blockages made global placement diverge, so the soft ones stay as a record of
-the intent.
-
 Rows fill the whole core and are cut around every macro by the row halo, so
-no cell sits within 2.16 um of an SRAM or a tile. Rows in the channels and the
-spine are about 5.7 um across. The floorplan stage places a tap
+no cell sits within 2.16 um of an SRAM or a tile. Rows in the tile channels
+and the spine are about 5.7 um across. The floorplan stage places a tap
 (TAPCELL_ASAP7_75t_L) every 25 um along the rows and one at each end of every
 row piece, against the kit's rule that every cell lies within 30 um of a tap.
-The sign-off tap check has not yet been run on a placed top.
+
+The tie cells that hold tile 0's ``sum_in`` at zero are left unplaced by the
+floorplan stage, because repair_tie_fanout puts them on their load pins, in
+the tile's halo, where no rail reaches them. The placers put them in the east
+channel.
 
 Power grid
 ----------
@@ -283,9 +298,11 @@ A 256x64 macro draws 3 mW on 16.72 x 42 um, over 4 W/mm2, which is why M9
 runs at twice the density over the strips. The dense M6 and M7 over the tiles
 come from the way the IR-drop solver models a hardened block. It feeds each of
 the tile's M5 supply straps at its midpoint only, so the whole tile current
-enters the top grid along the tile's middle. With M6 at 5.4 um over the tiles,
-the M5 straps alone took 1.8% of drop, and with M6 at 1.35 um and M7 at 5.4 um
-the total fell to below 0.9%.
+enters the top grid along the tile's middle. On the first trial floorplan,
+with a stand-in tile of 15 mW, M6 at 5.4 um over the tiles left 1.8% of drop
+in the M5 straps alone, and M6 at 1.35 um with M7 at 5.4 um brought the total
+below 0.9%. The M9 pitches are ``pdn(dense_pitch)`` and ``pdn(array_pitch)``
+in ``flow/aic_top.cfg.tcl``.
 
 Bump model and IR drop
 ----------------------
@@ -295,8 +312,8 @@ The chip feeds the block on M9 from its bumps. Each rail has a bump every
 die's lower-left corner and VSS bumps at multiples of 50 um, so the two rails
 form a checkerboard. A bump counts if its pad of 16 um lies on the die, and it
 is modelled by feed points where the net's M9 straps cross its M8 straps under
-the pad. For the current die that is 32 bumps with 98 points for VDD and 32
-bumps with 60 points for VSS. You write the sign-off table from the pdn
+the pad. For the current die that is 36 bumps with 112 points for VDD and 32
+bumps with 55 points for VSS. You write the sign-off table from the pdn
 stage's database with
 
 .. code-block:: sh
@@ -308,37 +325,16 @@ which prints the ``sources.VDD`` and ``sources.VSS`` lines that go under
 to have them written there as well. Run it again whenever the die changes.
 
 The static drop at the top must stay within 2.5% of the supply, because the
-tile's own 0.5% comes on top of it. ``analyze_power_grid`` was run on the
-floorplan with these feed points, the sign-off sheet resistances and assumed
-powers. The tile abstract came from the tile's power-grid stage, before its
-placement. All figures are estimates.
+tile's own 0.5% comes on top of it. On this die no VSS bump column falls on
+the west strip (the first is at x = 50 um, beside the array) or on the east
+strip (the last VSS points are at x = 397 um), so both SRAM strips take their
+VSS current through the horizontal M8 straps.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Load
-     - Assumed power
-   * - each tile
-     - 15 mW (10 mW from the trial tile netlist without clock tree or wires)
-   * - each line buffer, each bank
-     - 3 mW, 5 mW
-   * - top cells
-     - 7.5 mW for each 1,000 um2 of cells
-   * - total
-     - 224 mW
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Worst drop
-     - Where
-   * - VDD
-     - 0.88% (6.2 mV)
-     - the tiles of the top row
-   * - VSS
-     - 0.82% (5.7 mV)
-     - the tiles
-
-The drop scales with the tiles' power. At 30 mW a tile (404 mW in all) it was
-1.78% on VDD and 1.63% on VSS. Current density was not checked.
+The drop was estimated with ``analyze_power_grid`` on the placed top, with
+these feed points, the sign-off sheet resistances, 3 mW and 5 mW for the
+SRAMs, 7.5 mW for each 1,000 um2 of top cells, and 36.5 mW for each tile
+(report_power of the routed tile at the typical corner with an input
+activity of 0.2). The estimate gave a worst drop of 45% on VDD and 96% on VSS,
+both in the west strip, against under 1% on the first trial floorplan. The
+cause is not yet found, so the grid is not yet fit for sign-off and these
+figures are not a result.

@@ -11,6 +11,7 @@ for lanes in 4 2; do
   build=$root/build/tile_rtl/unit_l$lanes
   echo "tile bench: building LANES=$lanes in $build"
   rm -rf "$build"
+  mkdir -p "$(dirname "$build")"
   verilator --binary --timing -j "$jobs" -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
     --x-assign unique --x-initial unique \
     --top-module aic_tile_unit_tb -GLANES=$lanes \
