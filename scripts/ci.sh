@@ -59,7 +59,8 @@ check tile_unit_bench env JOBS=1 bash tests/tile/run.sh
 check aic_tile.flow make ci-tile
 check aic_tile.early signoff_check run signoff/aic_tile.toml --early build/aic_tile/3_place.odb --out "$out/aic_tile.early"
 
-# Top synthesis and its early constraint check
+# Tile views from the placed tile, then top synthesis and its early constraint check
+check aic_tile.views make views LEVEL=aic_tile
 check aic_top.synth make synth LEVEL=aic_top
 check aic_top.early signoff_check run signoff/aic_top.toml --early build/aic_top/synth.v --out "$out/aic_top.early"
 
