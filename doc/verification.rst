@@ -98,3 +98,26 @@ Surviving mutants
        that need no new word, but that word is the one already checked for the
        previous column. The input's write position only advances during a
        swath, so the extra check always passes and the mutant is equivalent.
+
+The tile's own configuration draws its mutants over the tile's RTL and runs the
+same bench through all twelve copies. On the run recorded in CI it caught
+enough to pass both bars and left these survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test at the ports catches it
+   * - ``load_we`` stuck at 1
+     - The registered load address and data change only on the tile's own
+       strobe, so writing them again every cycle stores the value already held.
+   * - write enable of coefficient entry 26 stuck at 1, and the weight gate's
+       address match stuck at 1
+     - The same reason: the entry or weight reloads the load register that
+       already holds its last value.
+   * - ``valid_s0`` and ``valid_s3`` stuck at 1
+     - Each only keeps a datapath clock gate open. The stages still load once a
+       slot from strobes of their own, so only power changes.
+   * - the chain's reset stuck at 1 for ``valid_s2``
+     - The top holds the broadcast idle during reset, so the bit drains within
+       the 32-cycle minimum reset. Not caught by a port check.
