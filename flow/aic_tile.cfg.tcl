@@ -112,6 +112,6 @@ foreach suffix {L R SL} {
 # Finish
 # The ECO repairs on extracted wires, and leaves a few ps of hold for the top
 set eco(setup_margin) 0
-set eco(hold_margin) 7
+set eco(hold_margin) 9
 # The kit has one set of extraction rules, read into every corner
 set finish(spef_corners) {slow fast}

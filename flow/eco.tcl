@@ -29,7 +29,21 @@ global_route
 global_route -start_incremental
 remove_fillers
 repair_timing -setup -setup_margin $eco(setup_margin) -hold -hold_margin $eco(hold_margin)
+
+# Legalize the new and resized cells alone, so that no other net needs routing again
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] \
+    && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Route again every net of a cell that is new, moved or resized

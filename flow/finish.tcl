@@ -43,12 +43,15 @@ foreach corner $finish(spef_corners) {
 # Report
 set report [open $build/reports/6_final.rpt w]
 report_stage $report
+report_wire_length -detailed_route -net * -file $build/reports/6_wire_length.csv
+set file [open $build/reports/6_wire_length.csv]
 set length 0.0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    set length [expr {$length + [ord::dbu_to_microns [[$net getWire] getLength]]}]
+foreach line [lrange [split [read $file] \n] 1 end] {
+  if {[llength $line] >= 3} {
+    set length [expr {$length + [lindex $line 2]}]
   }
 }
+close $file
 puts $report [format "wire length     %.0f um (signal and clock nets)" $length]
 close $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout capacitance slew} > $build/reports/6_final_paths.txt

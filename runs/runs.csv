@@ -9,3 +9,4 @@ top_global_place_1,aic_top,one fence of three bands,global_place,,,,,,,9944,top_
 top_place_1,aic_top,two fences; scan ports at the southwest corner,place,-123.2,-318.1,-0.1,,,1932.2,11347,top_place_1.rst
 top_place_2,aic_top,tiles' scan ports below the array,place,28.7,0.0,-3.4,,,1914.6,11271,top_place_1.rst
 top_place_3,aic_top,slew limit of 120 ps; chain 26 on reg_clk,place,29.5,0.0,-4.0,,,2202.5,12670,top_place_1.rst
+tile_route_1,aic_tile,LANES=4 clock tree routing hold ECO,finish,18.7,0.0,6.2,,0,3177.8,23899,tile_route_1.rst
