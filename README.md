@@ -10,9 +10,10 @@ kernel each) and a top (`aic_top`) with eight line buffers, two kernel banks,
 the window register file, the sequencer and a register port.
 
 **Status: not signed off.** Both levels are synthesized and placed at the
-core clock with scan flip-flops and clock gates in. The tile's clock tree and
-routing are being brought up. The top's clock tree, routing, GDS and the whole
-sign-off run at both levels are the next stage.
+core clock with scan flip-flops and clock gates in. The tile is also routed,
+with hold met by a scripted ECO and its GDS streamed (run `tile_route_1`), but
+the sign-off command has not yet judged it. The top's clock tree, routing and
+GDS and the whole sign-off run at both levels are the next stage.
 
 ![Placed top level](doc/images/aic_top_placed.png)
 
@@ -43,9 +44,10 @@ uncertainty, before the clock trees (ideal clocks).
 | Bench | bit-exact, every run passes | 9 of 9 runs at both levels | `runs/function.rst`, fab5841 |
 | Coverage | 90% of lines and branches | 100% lines, 99.5% branches | `runs/function.rst` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `runs/function.rst`, fab5841 |
-| Clock insertion and skew | 600 ps, 100 ps | not measured yet | |
+| Clock insertion and skew | 600 ps, 100 ps over every flip-flop | tile alone 164.5 ps, 57.1 ps at SS; flat figure not measured | `tile_route_1`, 5ddb3f6 |
 | Static IR drop | 2.5% top, 0.5% tile | top estimate 45% VDD, 96% VSS, cause open | `doc/floorplan.rst` |
-| Hold, DRC, LVS, sign-off | pass | not run yet | |
+| Hold | met at FF | tile +6.2 ps after the ECO; top not built yet | `tile_route_1`, 5ddb3f6 |
+| DRC, LVS, sign-off | SIGNOFF PASS | not run yet | |
 
 ## Test command
 
