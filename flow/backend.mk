@@ -19,7 +19,7 @@ cts: place
 # Global and detailed routing
 route: cts
 	@$(STAGE) --name $(LEVEL)/route --stamp $(BUILD)/5_route.stamp --log $(BUILD)/logs/5_route.log \
-	  --report $(BUILD)/reports/5_route.rpt --outputs $(BUILD)/5_route.odb \
+	  --report $(BUILD)/reports/5_route.rpt --outputs $(BUILD)/5_route.odb $(BUILD)/5_route.spef \
 	  --inputs flow/route.tcl flow/backend.tcl flow/report.tcl $(SESSION) $(BUILD)/4_cts.odb \
 	  --settings $(SETTINGS):Routing --values THREADS=$(BACKEND_THREADS) \
 	  -- env $(RUN_ENV) $(BACKEND) flow/route.tcl

@@ -10,3 +10,7 @@ top_place_1,aic_top,two fences; scan ports at the southwest corner,place,-123.2,
 top_place_2,aic_top,tiles' scan ports below the array,place,28.7,0.0,-3.4,,,1914.6,11271,top_place_1.rst
 top_place_3,aic_top,slew limit of 120 ps; chain 26 on reg_clk,place,29.5,0.0,-4.0,,,2202.5,12670,top_place_1.rst
 tile_route_1,aic_tile,LANES=4 clock tree routing hold ECO,finish,18.7,0.0,6.2,,0,3177.8,23899,tile_route_1.rst
+tile_cts_1,aic_tile,own clock tree with leaves within 20 um,cts,12.8,0.0,4.2,,,3302.9,24504,tile_clock_tree.rst
+tile_cts_2,aic_tile,own clock tree with leaves for every gate within 40 um,cts,16.0,0.0,6.8,,,3163.0,23697,tile_clock_tree.rst
+tile_route_wide,aic_tile,clock root net routed 0.12 um wide,route,17.2,0.0,-6.1,0,0,3171.0,23806,tile_route_1.rst
+tile_eco_free,aic_tile,hold ECO with every cell free to move,eco,18.8,0.0,0.4,1,0,3172.8,23831,tile_route_1.rst

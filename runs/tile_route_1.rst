@@ -1,69 +1,160 @@
-Tile clock tree, routing and hold ECO
-=====================================
+Tile routing, hold ECO and first sign-off run
+=============================================
 
-The tile went from its placed database (tile_place_5) through the clock tree,
-global and detailed routing on M1 to M5, a hold ECO on the routed database and
-the finish stage, which streams the GDS. Figures are from the stage reports
-under ``build/aic_tile/reports/``, timed by OpenROAD in the flow with the
-routed parasitics. The sign-off command has not yet been run on this layout.
+The tile went from its placed database (tile_place_5) through its own clock
+tree (``tile_clock_tree.rst``), global and detailed routing on M2 to M5 with
+pin access on M1, a timing ECO on the routed database and the finish stage,
+which writes the database, DEF, netlist and SPEF and streams the GDS. Every
+stage runs on six threads. Figures are from the stage reports under
+``build/aic_tile/reports/`` and from the sign-off command's report.
 
-What was seen
--------------
+Routing
+-------
 
-After detailed routing the router left no marker and setup held, but hold
-missed at the fast corner (``5_route.rpt``)::
+Global routing had no overflow, at 45.6% of M2 and 41.9% of M3. The
+detailed router started at 7,777 markers, mostly end-of-line keep-outs on M2,
+and ended with none after four optimization passes, in 21 to 26 minutes.
 
-    router markers  0
-    worst slack     17.2 ps (setup, slow corner)
+The first routed tile (tile_route_wide) had its clock root's net routed
+0.12 um wide. It missed hold at the fast corner by 6.1 ps on 13 ends, all from
+the broadcast pixel registers to the lane operand registers
+(``5_route.rpt``)::
+
     worst hold      -6.1 ps (fast corner)
     failing ends    13 (hold)
+      -6.1 ps  pixel_s0[17]$_DFF_P_/QN -> g_lane[1].u_lane.pixel_re[1]$_DFF_P_/D
 
-The ECO stage repaired hold on the routed database and rerouted the touched
-nets (``5_eco.rpt``)::
+Those registers are clocked about 45 ps apart at the fast corner. The pixel
+registers hang on the branch beside the clock pin, and the lane registers on a
+branch at the end of the root's long net, which had 27 ps of wire delay and an
+81 ps transition at the branch input. The wide net did not help, because the
+kit's extraction rules give each layer one width, so the rule was dropped.
+Routed with plain wires, the tile missed hold by 0.5 ps on one end of the
+same kind.
 
-    router markers  0
-    nets rerouted   185
-    worst slack     18.7 ps (setup, slow corner)
-    worst hold      6.2 ps (fast corner)
+Hold ECO
+--------
+
+The ECO stage (``flow/eco.tcl``) reads the routed parasitics, removes the
+fill, repairs setup and hold with a hold margin, legalizes, destroys the wires
+of every net on a new, moved or resized cell, and routes those nets again
+after filling the rows. Its first form let legalization move any cell. That
+rerouted nets that the repair had not looked at, and one of them lost the
+margin again (tile_eco_free)::
+
+    worst hold      0.4 ps (fast corner)
+       0.4 ps  pixel_s0[30]$_DFF_P_/QN -> g_lane[1].u_lane.pixel_im[6]$_DFF_P_/D
+
+The stage now locks every unchanged cell while it legalizes, so only the new
+buffers move, and repairs with a margin of 9 ps. Its incremental global route
+counts the routed wires as blockages and overflows one M2 edge by a track
+(GRT-0116), so it runs with ``-allow_congestion``, and the detailed router
+then clears it.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Global route
-     - Detailed route
-     - After the ECO
-   * - setup slack, slow
-     - +11.6 ps
+     - Wide root net (tile_route_wide)
+     - Plain root net, routed
+     - ECO, cells free (tile_eco_free)
+     - ECO, cells locked (tile_route_1)
+   * - setup slack, slow corner
      - +17.2 ps
      - +18.7 ps
-   * - hold slack, fast
-     - +8.0 ps
+     - +18.8 ps
+     - +18.7 ps
+   * - hold slack, fast corner
      - -6.1 ps (13 ends)
+     - -0.5 ps (1 end)
+     - +0.4 ps
      - +6.2 ps
-   * - clock insertion, slow
-     - 162.9 ps
-     - 169.4 ps
-     - 164.5 ps
-   * - clock skew, slow, with derates
-     - 52.8 ps
-     - 62.9 ps
-     - 57.1 ps
-   * - clock pin slew, slow
-     - 31.9 ps
-     - 29.8 ps
-     - 29.8 ps
+   * - hold buffers added by the ECO
+     -
+     -
+     - 10
+     - 78
+   * - nets routed again
+     -
+     -
+     - 108
+     - 185
+   * - router markers
+     - 0
+     - 0
+     - 0
+     - 0
+   * - cells (taps and fill excluded)
+     - 23,806
+     - 23,806
+     - 23,831
+     - 23,899
 
-The final tile has 23,899 cells (taps and fill excluded), 271 clock buffers,
-3,177.8 um2 of cell area, 61.0% utilization and 357 SLVT cells (1.5%). The
-coefficient read has +295.3 ps and the chain hop +131.1 ps into the tile; the
-worst path is the chain's ``sum_out_valid`` to its port at +18.7 ps.
+The ECO stage takes 13 minutes, most of it in the detailed router.
 
-Not checked
------------
+Sign-off
+--------
 
-The tile's insertion delay is 164.5 ps at the slow corner against the
-architecture's budget of 150 ps inside a tile; the total against 600 ps is
-judged only once the top's tree exists. The sign-off command's whole run,
-DRC and LVS of the GDS, IR drop and the hand-off views from the routed
-database have not been run.
+The first whole run (``signoff run signoff/aic_tile.toml -j 6``) took 20
+minutes. Its figures agree with the flow's final report to within 1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off
+     - Target
+   * - setup slack, slow corner, both modes
+     - +17.7 ps (func), +5,489 ps (shift)
+     - at least 0
+   * - hold slack, fast corner, both modes
+     - +6.2 ps
+     - 4 to 6 ps of margin
+   * - coefficient read, chain hop into the tile
+     - +295.3 ps, +131.1 ps (flow's report)
+     - single cycle
+   * - mean clock arrival, slow corner
+     - 136.0 ps
+     - 150 ps inside the tile
+   * - clock skew, port registers against the mean
+     - 32.1 ps, 17.8 ps
+     -
+   * - clock pin slew, typical corner
+     - 24.4 ps
+     - 60 ps
+   * - router markers, DRC markers outside the stock rules
+     - 0, 0
+     - 0
+   * - wire length, vias
+     - 102,228 um, 251,405
+     -
+   * - static IR drop
+     - 0.323% (2.26 mV)
+     - 0.5%
+   * - power on the workload
+     - 2.02 mW
+     -
+   * - utilization
+     - 61.0%
+     -
+
+Placement, grid, routing, antenna, power, IR drop, DRC, LVS, corners,
+parasitics, slack, clocks, electrical, constraints, exceptions, SDC,
+equivalence, the RTL match, crossings and size passed on their own items.
+Each of those checks is still reported as failing, because ``signoff/pending``
+holds a row for it under which nothing fails any more. Three checks stay
+open:
+
+- gatesim: every run fails at time 0, on the synthesized netlist as on the
+  final one, from both random starts and from all ones, in the top's output
+  stage (``aic_output_stage.sv:187``, the in-flight assertion, with
+  ``rst_n`` and ``valid_2`` taken from the random start). It does not depend
+  on this layout.
+- structure: ``test_mode`` is an unread input of the tile and is not listed
+  under ``[[allow]]``.
+- record: ``runs/signoff.csv`` has no row for the tile yet.
+
+Not checked: DRC ran on 36 of the die's 66 windows, as the command does by
+default, and its 9,480 markers in rules that stock blocks also break were not
+judged. Hold at the top, where the plan expects 4 to 6 ps less than here, waits
+for flat timing of the whole block.

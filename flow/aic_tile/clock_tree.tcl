@@ -1,11 +1,5 @@
 # Tile clock tree
 
-# The root beside the clock pin drives branch buffers, each of which serves one
-# neighbourhood of clock gates, and every gate drives its flip-flops through
-# leaf buffers. The free flip-flops get a buffer in place of a gate, so that
-# every flip-flop is four cells from the pin. A coefficient entry's 16
-# flip-flops are spread over the register file, so even those get leaves.
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -82,6 +76,9 @@ proc buffer_loads {net loads cell count capacitance span prefix} {
 }
 
 # Give every clock gate leaf buffers, and a drive to match their number
+# Every flip-flop is then four cells from the pin: root, branch, gate and
+# leaf. A coefficient entry's 16 flip-flops are spread over the register file,
+# so even those get leaves.
 set clock_net [[$block findBTerm clk] getNet]
 set gates 0
 set leaves 0
