@@ -182,10 +182,18 @@ module aic_output_stage (
   assign swath_end = last_issued && reserved == 4'd1 && take;
 
   // Check the in-flight rule
+  // The check waits for the first reset, because a gate-level run starts its
+  // flip-flops at random and the pointers mean nothing before then.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (rst_n && valid_2) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && valid_2) begin
       assert (write_pointer - read_pointer != POINTER_WIDTH'(DEPTH));
     end
   end
+`endif
 
 endmodule

@@ -353,11 +353,18 @@ module aic_top (
   end
 
   // Check that no coefficient load meets a slot
+  // The check waits for the first reset, as a gate-level run starts at random.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (core_rst_n && bc_valid) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && core_rst_n && bc_valid) begin
       assert (ld_we == '0);
     end
   end
+`endif
 
   // Chains 24 to 26 are stitched through the top's own flip-flops by the flow
   assign scan_out[aic_pkg::SCAN_CHAINS-1:2*TILES] = '0;

@@ -95,8 +95,25 @@ The ECO stage takes 13 minutes, most of it in the detailed router.
 Sign-off
 --------
 
-The first whole run (``signoff run signoff/aic_tile.toml -j 6``) took 20
-minutes. Its figures agree with the flow's final report to within 1 ps:
+The first whole run (``signoff run signoff/aic_tile.toml -j 6``, 20 minutes)
+passed placement, grid, routing, power, IR drop, DRC, LVS, corners,
+parasitics, slack, clocks, electrical, constraints, exceptions, SDC,
+equivalence, the RTL match, crossings and size on every item. Three checks
+stayed open:
+
+- gatesim failed every run at time 0, on the synthesized netlist as on the
+  final one, from both random starts and from all ones. The in-flight
+  assertion of the top's output stage fired before the first reset, with
+  ``rst_n``, ``valid_2`` and the pointers taken from the random start. The
+  assertion, and the top's check that no coefficient load meets a slot, now
+  wait for the first reset. Both are left out of synthesis.
+- structure: ``test_mode`` is an unread input of the tile. The tile has no
+  reset synchronizer or clock mux, so the port is listed under ``[[allow]]``
+  with that reason.
+- record: ``runs/signoff.csv`` had no row for the tile.
+
+The second whole run (``signoff run signoff/aic_tile.toml -j 4 --record``,
+29 minutes, on the same layout) ended ``SIGNOFF PASS aic_tile: 26 passed``.
 
 .. list-table::
    :header-rows: 1
@@ -105,56 +122,43 @@ minutes. Its figures agree with the flow's final report to within 1 ps:
      - Sign-off
      - Target
    * - setup slack, slow corner, both modes
-     - +17.7 ps (func), +5,489 ps (shift)
+     - +17.7 ps
      - at least 0
    * - hold slack, fast corner, both modes
      - +6.2 ps
-     - 4 to 6 ps of margin
-   * - coefficient read, chain hop into the tile
-     - +295.3 ps, +131.1 ps (flow's report)
-     - single cycle
+     - 4 to 6 ps of margin for the top
    * - mean clock arrival, slow corner
      - 136.0 ps
      - 150 ps inside the tile
-   * - clock skew, port registers against the mean
-     - 32.1 ps, 17.8 ps
-     -
    * - clock pin slew, typical corner
      - 24.4 ps
      - 60 ps
-   * - router markers, DRC markers outside the stock rules
-     - 0, 0
-     - 0
-   * - wire length, vias
-     - 102,228 um, 251,405
-     -
    * - static IR drop
      - 0.323% (2.26 mV)
      - 0.5%
    * - power on the workload
      - 2.02 mW
      -
-   * - utilization
-     - 61.0%
+   * - cell area, core area
+     - 3,177.8 um2, 5,263.3 um2
+     -
+   * - wire length
+     - 102,228 um
+     -
+   * - gate-level runs, synthesized and final netlists
+     - 18 of 18
      -
 
-Placement, grid, routing, antenna, power, IR drop, DRC, LVS, corners,
-parasitics, slack, clocks, electrical, constraints, exceptions, SDC,
-equivalence, the RTL match, crossings and size passed on their own items.
-Each of those checks is still reported as failing, because ``signoff/pending``
-holds a row for it under which nothing fails any more. Three checks stay
-open:
+Lines from the report::
 
-- gatesim: every run fails at time 0, on the synthesized netlist as on the
-  final one, from both random starts and from all ones, in the top's output
-  stage (``aic_output_stage.sv:187``, the in-flight assertion, with
-  ``rst_n`` and ``valid_2`` taken from the random start). It does not depend
-  on this layout.
-- structure: ``test_mode`` is an unread input of the tile and is not listed
-  under ``[[allow]]``.
-- record: ``runs/signoff.csv`` has no row for the tile yet.
+    PASS  gatesim      18 of 18 items passed, 1567 s
+    PASS  drc          3 of 3 items passed, 1709 s
+            note: the deck ran on 36 of the die's 66 windows; --seed draws others
+            note: 9480 markers lie in 14 rules that stock blocks break too, and are not judged
+    SIGNOFF PASS aic_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 Not checked: DRC ran on 36 of the die's 66 windows, as the command does by
 default, and its 9,480 markers in rules that stock blocks also break were not
-judged. Hold at the top, where the plan expects 4 to 6 ps less than here, waits
-for flat timing of the whole block.
+judged. Antenna rules are not applicable, because the kit has none. Hold at
+the top, where the plan expects 4 to 6 ps less than here, waits for flat
+timing of the whole block.

@@ -44,10 +44,10 @@ signoff_check() {
 # Start the function checks of both levels in the background
 start_all=$SECONDS
 echo "== aic_top.function and aic_tile.function started in the background"
-signoff_check run signoff/aic_top.toml --only lock,design,bench,mutants -j 4 --out "$out/aic_top.function" \
+signoff_check run signoff/aic_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/aic_top.function" \
   >"$out/aic_top.function.log" 2>&1 &
 top_function=$!
-signoff_check run signoff/aic_tile.toml --only lock,design,bench,mutants -j 3 --out "$out/aic_tile.function" \
+signoff_check run signoff/aic_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/aic_tile.function" \
   >"$out/aic_tile.function.log" 2>&1 &
 tile_function=$!
 

@@ -21,6 +21,13 @@ sdc = ["constraints/aic_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/aic_tile.shift.sdc"]
 
+# The tile has no reset synchronizer or clock mux, so test_mode has nothing to
+# select inside it. The port stays in the tile contract beside scan_en.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile contract carries test_mode, which only the top's reset synchronizers use"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
