@@ -373,14 +373,18 @@ the power grid from the synthesized netlists and the macro footprints.
 Clocking
 --------
 
-``clk`` enters at the south-west corner. A trunk on M7 and M6, at double width
-and spacing, runs to the middle of the spine and fans out as a balanced tree to
-six taps, each feeding the two tiles across the spine at their north-middle
-clock pins. The strips take branches balanced to the tiles' pins plus each
-tile's own insertion delay. The budget is about 320 ps for the top's tree and
-at most 150 ps inside a tile at the slow corner, against the limits of 600 ps
-of insertion and 100 ps of skew over every flip-flop, tile flip-flops
-included. ``reg_clk`` has its own small tree in the south-west corner.
+``clk`` enters at the south-west corner. Its trunk runs north in the channel
+between the two line-buffer columns and east along the spine, with a
+repeater every 90 um or so, to sixteen taps. Six taps each feed the two tiles
+across the spine at their north-middle clock pins, and ten feed branches over
+the top's clock gates, flip-flops and SRAMs. A top flip-flop or SRAM is
+reached from its tap through a branch buffer, a clock gate or its stand-in
+and a leaf buffer, and a tile pin directly, because the tile's own tree
+follows it. Delay buffers ahead of the taps balance the mean arrival of each
+tap's flip-flops, a tile's counted with the tile's own mean insertion delay.
+The budget at the slow corner is about 500 ps to the top's flip-flops, and
+at most 150 ps inside a tile, against the limits of 600 ps of insertion and
+100 ps of skew over every flip-flop, tile flip-flops included. ``reg_clk`` has its own small tree in the south-west corner.
 
 Power
 -----

@@ -101,3 +101,53 @@ set place(slew_margin) 10
 set place(cap_margin) 10
 set place(setup_margin) 20
 set place(repair_options) {}
+
+# Views
+set views(corners) {slow typical fast}
+
+# Clock tree
+# The top has its own tree of SLVT buffers: a trunk of repeaters from the
+# south-west corner up the line-buffer channel and along the spine to taps,
+# branches over neighbourhoods of gates and tile pins, and the gates' leaves.
+set cts(clocks) {clk reg_clk}
+set cts(root_buffer) BUFx24_ASAP7_75t_SL
+set cts(repeater_buffer) BUFx16f_ASAP7_75t_SL
+set cts(repeater_span) 90
+set cts(tap_buffer) BUFx24_ASAP7_75t_SL
+set cts(tap_capacitance) 80
+set cts(tap_span) 120
+set cts(branch_buffer) BUFx24_ASAP7_75t_SL
+set cts(branch_capacitance) 40
+set cts(branch_span) 40
+set cts(leaf_buffer) BUFx12_ASAP7_75t_SL
+set cts(leaf_sinks) 16
+set cts(leaf_capacitance) 12
+set cts(leaf_span) 40
+set cts(gate_cells) {3 ICGx5_ASAP7_75t_SL 1000 ICGx8DC_ASAP7_75t_SL}
+set cts(free_buffer) BUFx4_ASAP7_75t_SL
+# Taps are balanced by delay buffers on the mean arrival of their sinks
+set cts(pad_buffer) BUFx4_ASAP7_75t_SL
+set cts(pad_delay) 20
+set cts(balance_rounds) 4
+# Mean clock arrival inside the routed tile at the slow corner (tile_route_1)
+set cts(tile_insertion) 136
+set cts(setup_margin) 10
+set cts(hold_margin) 4
+
+# Routing
+set route(layer_adjustments) {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
+set route(slew_margin) 10
+set route(cap_margin) 10
+set route(setup_margin) 5
+set route(hold_margin) 4
+set route(fill_cells) {}
+foreach suffix {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend route(fill_cells) ${cell}_ASAP7_75t_$suffix
+  }
+}
+
+# Finish
+set eco(setup_margin) 0
+set eco(hold_margin) 4
+set finish(spef_corners) {slow fast}

@@ -1,5 +1,7 @@
 # Clock tree, routing and finish reports
 
+source flow/fences.tcl
+
 # Return {pin corner early late} in ps for the rising edge at every register clock pin
 proc clock_arrivals {} {
   worst_slack -max

@@ -15,6 +15,7 @@ if {[file exists flow/$level/clock_tree.tcl]} {
   clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(leaf_buffer) -sink_clustering_enable -repair_clock_nets
 }
 set_propagated_clock [all_clocks]
+join_fences
 detailed_placement
 estimate_parasitics -placement
 set report [open $build/reports/4_cts_tree.rpt w]
@@ -34,6 +35,7 @@ set_max_delay $design(shift_period) -from [get_ports {scan_en test_mode}]
 # Repair setup and hold at both corners
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts(setup_margin) -hold -hold_margin $cts(hold_margin)
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

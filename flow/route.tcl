@@ -18,11 +18,13 @@ estimate_parasitics -global_routing
 # Repair slew, capacitance, setup and hold on the routed wires
 repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
 global_route -start_incremental
+join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route(setup_margin) -hold -hold_margin $route(hold_margin)
 global_route -start_incremental
+join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_congestion_timing.rpt
 check_placement -verbose

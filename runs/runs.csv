@@ -15,3 +15,5 @@ tile_cts_2,aic_tile,own clock tree with leaves for every gate within 40 um,cts,1
 tile_route_wide,aic_tile,clock root net routed 0.12 um wide,route,17.2,0.0,-6.1,0,0,3171.0,23806,tile_route_1.rst
 tile_eco_free,aic_tile,hold ECO with every cell free to move,eco,18.8,0.0,0.4,1,0,3172.8,23831,tile_route_1.rst
 tile_signoff_2,aic_tile,sign-off after the gatesim and structure fixes,signoff,17.7,0.0,6.2,,0,3177.8,23899,tile_route_1.rst
+top_cts_stock,aic_top,stock tree with SRAMs hung on leaves,cts,,,,,,,,top_clock_tree.rst
+top_cts_1,aic_top,own tree with balanced taps,cts,12.5,0.0,2.8,,,,15428,top_clock_tree.rst
