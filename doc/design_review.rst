@@ -93,9 +93,9 @@ Findings of the plan's review
    * - 10
      - IR drop over the line-buffer columns exceeds the top's share.
      - serious
-     - The 3% limit is split as 0.5% in the tile and 2.5% at the top, the mesh
-       is denser over the SRAM columns, the columns are apart, and each bump is
-       modelled by feed points under its pad.
+     - The 3% limit is split as 0.5% in the tile and 2.5% at the top, the M8
+       and M9 mesh runs at 5.4 um over the whole core, the columns are apart,
+       and each bump is modelled by feed points under its pad.
      - sign-off ``ir`` at both levels, not yet run; an estimate with
        ``analyze_power_grid`` on the placed top is in the floorplan guide
    * - 11

@@ -279,12 +279,12 @@ and one over every tile. M8 and M9 carry only power.
    * - M8
      - horizontal
      - 1.6 um
-     - 10.8 um
+     - 5.4 um
      - everywhere
    * - M9
      - vertical
      - 1.6 um
-     - 5.4 um over the strips, 10.8 um over the array
+     - 5.4 um
      - everywhere; the block's supply pins
 
 The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias one of
@@ -294,15 +294,19 @@ M9 get the extraction rules' resistance (``set_layer_rc``), without which
 that has read the Liberty files, as the flow's stages do, because
 ``set_layer_rc`` takes its units from them.
 
-A 256x64 macro draws 3 mW on 16.72 x 42 um, over 4 W/mm2, which is why M9
-runs at twice the density over the strips. The dense M6 and M7 over the tiles
-come from the way the IR-drop solver models a hardened block. It feeds each of
-the tile's M5 supply straps at its midpoint only, so the whole tile current
-enters the top grid along the tile's middle. On the first trial floorplan,
-with a stand-in tile of 15 mW, M6 at 5.4 um over the tiles left 1.8% of drop
-in the M5 straps alone, and M6 at 1.35 um with M7 at 5.4 um brought the total
-below 0.9%. The M9 pitches are ``pdn(dense_pitch)`` and ``pdn(array_pitch)``
-in ``flow/aic_top.cfg.tcl``.
+M8 and M9 carry only power, so they run at 5.4 um (``pdn(mesh_pitch)`` in
+``flow/aic_top.cfg.tcl``) over the whole core, which costs no signal track. A
+bump pad of 16 um then covers two or three straps of each net in both
+directions. The M8 pairs are shifted so that the edges of the tile rows fall
+between two straps, because an M8 strap across the end of the tile grid's M7
+gets M7 to M8 vias only a few nm high.
+
+The dense M6 and M7 over the tiles come from the way the IR-drop solver models
+a hardened block. It feeds each of the tile's M5 supply straps at its midpoint
+only, so the whole tile current enters the top grid along the tile's middle.
+On the first trial floorplan, with a stand-in tile of 15 mW, M6 at 5.4 um over
+the tiles left 1.8% of drop in the M5 straps alone, and M6 at 1.35 um with M7
+at 5.4 um brought the total below 0.9%.
 
 Bump model and IR drop
 ----------------------
@@ -312,8 +316,8 @@ The chip feeds the block on M9 from its bumps. Each rail has a bump every
 die's lower-left corner and VSS bumps at multiples of 50 um, so the two rails
 form a checkerboard. A bump counts if its pad of 16 um lies on the die, and it
 is modelled by feed points where the net's M9 straps cross its M8 straps under
-the pad. For the current die that is 36 bumps with 112 points for VDD and 32
-bumps with 55 points for VSS. You write the sign-off table from the pdn
+the pad. For the current die that is 36 bumps with 324 points for VDD and 32
+bumps with 276 points for VSS. You write the sign-off table from the pdn
 stage's database with
 
 .. code-block:: sh
@@ -322,19 +326,44 @@ stage's database with
 
 which prints the ``sources.VDD`` and ``sources.VSS`` lines that go under
 ``[power]`` in ``signoff/aic_top.toml``. Set ``SOURCES_TOML`` to a file name
-to have them written there as well. Run it again whenever the die changes.
+to have them written there as well. Run it again whenever the die or the
+grid changes.
 
 The static drop at the top must stay within 2.5% of the supply, because the
 tile's own 0.5% comes on top of it. On this die no VSS bump column falls on
 the west strip (the first is at x = 50 um, beside the array) or on the east
-strip (the last VSS points are at x = 397 um), so both SRAM strips take their
+strip (the last VSS points are at x = 408 um), so both SRAM strips take their
 VSS current through the horizontal M8 straps.
 
-The drop was estimated with ``analyze_power_grid`` on the placed top, with
+The drop is estimated with ``analyze_power_grid`` on the placed top, with
 these feed points, the sign-off sheet resistances, 3 mW and 5 mW for the
-SRAMs, 7.5 mW for each 1,000 um2 of top cells, and 36.5 mW for each tile
-(report_power of the routed tile at the typical corner with an input
-activity of 0.2). The estimate gave a worst drop of 45% on VDD and 96% on VSS,
-both in the west strip, against under 1% on the first trial floorplan. The
-cause is not yet found, so the grid is not yet fit for sign-off and these
-figures are not a result.
+SRAMs, 7.5 mW for each 1,000 um2 of top cells and two figures for the tile.
+2.02 mW is the routed tile's sign-off power on the workload, and 36.5 mW is
+its report_power at the typical corner with an input activity of 0.2. Run the
+estimate in a session that has read no Liberty file. ``analyze_power_grid``
+adds the power that OpenSTA finds for each instance to the power that
+``psm::set_inst_power`` gives it, and reports only the latter, so with the
+Liberty files read and no workload each SRAM drew about 140 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile power
+     - VDD drop
+     - VSS drop
+     - Worst place
+   * - 2.02 mW
+     - 0.76%
+     - 1.31%
+     - west band, both nets
+   * - 36.5 mW
+     - 2.67%
+     - 2.34%
+     - tile 8 (VDD), tile 3 (VSS)
+
+These figures are estimates. The 36.5 mW case is a bound, and its VDD drop is
+over the limit at the tiles' centres. Sign-off takes the top's power from the
+workload and adds the 3 mW and 5 mW to each SRAM's own Liberty power, which is
+about 3 mW more for an SRAM clocked every cycle. With the SRAMs at twice the
+figures above, the estimate reads 1.36% on VDD and 1.94% on VSS at 2.02 mW a
+tile.

@@ -391,12 +391,13 @@ Power
 
 Tiles carry their grid on M1 to M5, with their supply pins on M5 straps. The
 top has M5 straps over the SRAM columns to reach their M4 supply pins, M6 and
-M7 straps, and an M8 and M9 mesh for power only, denser over the SRAM columns,
-because each ``fakeram_256x64`` draws 3 mW and each ``fakeram_256x128`` 5 mW at
-the core clock, over 4 W/mm2. The 3% limit of static IR drop per rail is shared
-as 0.5% inside a tile and 2.5% at the top, since the drops of the two levels
-add. The top is fed on M9 under bumps 50 um apart on each rail, each bump
-modelled by the feed points under its pad of about 16 um.
+M7 straps, and an M8 and M9 mesh for power only. The mesh is as dense over the
+whole core as over the SRAM columns, where each ``fakeram_256x64`` draws 3 mW
+and each ``fakeram_256x128`` 5 mW at the core clock, over 4 W/mm2. The 3%
+limit of static IR drop per rail is shared as 0.5% inside a tile and 2.5% at
+the top, since the drops of the two levels add. The top is fed on M9 under
+bumps 50 um apart on each rail, each bump modelled by the feed points under
+its pad of about 16 um.
 
 Sizes
 -----

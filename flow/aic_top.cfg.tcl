@@ -86,9 +86,8 @@ set floorplan(pins,east) {img_*}
 set floorplan(clock_pin) {clk southwest}
 
 # Power grid
-# M9 runs at the dense pitch over the SRAM strips, which draw over 4 W/mm2.
-set pdn(dense_pitch) 5.4
-set pdn(array_pitch) 10.8
+# M8 and M9 carry only power and run at this pitch over the whole core.
+set pdn(mesh_pitch) 5.4
 
 # Placement
 set place(density) 0.62

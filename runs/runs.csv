@@ -17,3 +17,4 @@ tile_eco_free,aic_tile,hold ECO with every cell free to move,eco,18.8,0.0,0.4,1,
 tile_signoff_2,aic_tile,sign-off after the gatesim and structure fixes,signoff,17.7,0.0,6.2,,0,3177.8,23899,tile_route_1.rst
 top_cts_stock,aic_top,stock tree with SRAMs hung on leaves,cts,,,,,,,,top_clock_tree.rst
 top_cts_1,aic_top,own tree with balanced taps,cts,12.5,0.0,2.8,,,,15428,top_clock_tree.rst
+top_ir,aic_top,M8 and M9 mesh at 5.4 um over the whole core,pdn,,,,,,,,top_ir.rst

@@ -12,22 +12,22 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Find the columns for the denser mesh
-# M9 runs north to south, so the columns of SRAMs get their own strap groups
-# and the tile array gets a wider pitch between them.
+# Find the top edges of the bottom tile row and of the array
 set core [$block getCoreArea]
-set core_left [microns [$core xMin]]
-set core_right [microns [$core xMax]]
-set array_left $core_right
-set array_right $core_left
+set core_bottom [microns [$core yMin]]
+set row_top $core_bottom
+set array_top $core_bottom
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "aic_tile"} {
-    set array_left [expr {min($array_left, [microns [[$inst getBBox] xMin]])}]
-    set array_right [expr {max($array_right, [microns [[$inst getBBox] xMax]])}]
+    set bbox [$inst getBBox]
+    set array_top [expr {max($array_top, [microns [$bbox yMax]])}]
+    if {[microns [$bbox yMin]] < $core_bottom + 1.0} {
+      set row_top [expr {max($row_top, [microns [$bbox yMax]])}]
+    }
   }
 }
-if {$array_left >= $array_right} {
-  error "pdn: no aic_tile instance found"
+if {$row_top == $core_bottom} {
+  error "pdn: no aic_tile instance found in the bottom row"
 }
 
 # Standard-cell grid
@@ -37,20 +37,25 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 10.8 -offset 2.0
 
-# Mesh on M9
-set dense_pitch $pdn(dense_pitch)
-set array_pitch $pdn(array_pitch)
-set west_count [expr {int(($array_left - $core_left) / $dense_pitch)}]
-set array_count [expr {int(($array_right - $array_left) / $array_pitch)}]
-set east_count [expr {int(($core_right - $array_right) / $dense_pitch)}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $dense_pitch \
-  -offset 0.8 -number_of_straps $west_count
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $array_pitch \
-  -offset [expr {$array_left - $core_left + 2.0}] -number_of_straps $array_count
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $dense_pitch \
-  -offset [expr {$core_right - $core_left - $east_count * $dense_pitch + 0.8}] -number_of_straps $east_count
+# Mesh on M8 and M9
+# Both run at one pitch over the whole core, so that every 16 um bump pad
+# covers two or three straps of its net in each direction.
+set mesh_pitch $pdn(mesh_pitch)
+set mesh_spacing [expr {$mesh_pitch / 2 - 1.6}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing $mesh_spacing -pitch $mesh_pitch -offset 0.8
+
+# Keep the M8 pairs clear of the tile rows' edges
+# The tile grid's M7 ends at those edges, and an M8 strap across one gets
+# slivers of M7 to M8 vias a few nm high. The offset puts the bottom row's top
+# edge 0.17 um under a pair's VDD strap, which also leaves the top row's bottom
+# edge, one spine higher, 0.17 um above the next VSS strap. The last pair ends
+# below the array's top edge.
+set m8_offset [expr {fmod($row_top - $core_bottom - 1.73, $mesh_pitch)}]
+set m8_top [expr {$array_top - $core_bottom - $m8_offset - $mesh_pitch / 2 - 0.8}]
+set m8_pairs [expr {int($m8_top / $mesh_pitch) + 1}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $m8_offset -number_of_straps $m8_pairs
 
 # Connect the layers
 # The M6 to M7 and M8 to M9 cut pitches widen pdngen's via arrays to the deck's
