@@ -27,6 +27,36 @@ lef = "build/aic_tile/views/aic_tile.lef"
 gds = "build/aic_tile/6_final.gds"
 lib = { slow = "build/aic_tile/views/aic_tile_slow.lib", typical = "build/aic_tile/views/aic_tile_typical.lib", fast = "build/aic_tile/views/aic_tile_fast.lib" }
 
+# Clock domain crossings, as the specification's section Crossing gives them
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
+reason = "rst_n is asserted and released through a two-flip-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_port_reset.u_sync.stage1"]
+reason = "reg_rst_n is asserted and released through a two-flip-flop synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.ack_level", "u_reg_core.busy_level", "u_reg_port.request_level"]
+reason = "the four-phase handshake's levels, each through a two-flip-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.hold_write"]
+to = ["u_reg_core.request_addr", "u_reg_core.request_wdata", "u_reg_core.request_write"]
+reason = "held while request_level is high; the core copies them through a clock gate opened by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.read_hold"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held while ack_level is high; the port samples it through a clock gate opened by the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
