@@ -121,3 +121,47 @@ enough to pass both bars and left these survivors.
    * - the chain's reset stuck at 1 for ``valid_s2``
      - The top holds the broadcast idle during reset, so the bit drains within
        the 32-cycle minimum reset. Not caught by a port check.
+
+Gate-level and physical checks of the project
+---------------------------------------------
+
+The sign-off command judges both levels. The project adds the checks that it
+leaves out, each run from make on a level's final netlist or database, and
+each with a test target that plants a fault and requires the check to fail on
+it for the expected reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Planted faults (test target)
+   * - ``scan-shift``
+     - shifts a random pattern through every chain in Verilator (scan_en and
+       test_mode at 1) and checks each chain's length, polarity and order
+       against the flow's chain list, and that every flip-flop is on a chain
+     - a cut chain, a skipped flip-flop, two swapped flip-flops
+       (``test-scan-shift``)
+   * - ``four-state``
+     - runs the netlist in Icarus from all X with the resets at their
+       minimum lengths and 500 idle cycles, and requires every handshake
+       output known from the cycle the specification gives
+     - a control register fed from its own output (``test-four-state``)
+   * - ``area-report``
+     - utilization, channel widths, SLVT share of cells (at most 25%), the
+       coefficient register file's share of the tile's cell area and its
+       read slack at the slow corner on extracted wires
+     - half the cells in SLVT, a tile moved 6 um, a fence halved, a tightened
+       read path, a missing SPEF (``test-area-report``)
+   * - ``flat-timing``
+     - times top and tile netlists flat with their SPEFs, one session a
+       corner, in both modes
+     - an unannotated net (``test-flat-timing``)
+   * - ``clock-skew``
+     - clock insertion and skew over every flip-flop of both levels, tile
+       flip-flops included, against 600 ps and 100 ps
+     - one tile's clock delayed (``test-clock-skew``)
+
+``make signoff`` builds both levels from RTL to their hand-off views, runs the
+sign-off command on each and then these targets, and fails if any step
+failed. Their results are in the README's table with the run that made them.

@@ -6,7 +6,7 @@ BACKEND_THREADS ?= 6
 BACKEND := openroad -threads $(BACKEND_THREADS) -no_init -exit
 TREE := $(wildcard flow/$(LEVEL)/clock_tree.tcl)
 
-.PHONY: cts route eco finish layout-image
+.PHONY: cts route eco finish layout-image handoff
 
 # Clock tree and timing repair
 cts: place
@@ -37,6 +37,13 @@ FINISH_SOURCE := $(BUILD)/5_eco.odb
 KIT := $(FLOW_HOME)/platforms/asap7
 CELL_LEFS := $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS := $(shell tclsh scripts/setting.tcl $(SETTINGS) 'design(macro_lefs)')
+# The kit ships no layout of the fakeram macros, so they stay empty cells in
+# the top's GDS, black boxes to the decks.
+MACRO_GDS_aic_top := build/aic_tile/6_final.gds
+GDS_EMPTY_aic_top := fakeram_*
+MACRO_GDS := $(MACRO_GDS_$(LEVEL))
+GDS_EMPTY := $(GDS_EMPTY_$(LEVEL))
 finish: eco
 	@$(STAGE) --name $(LEVEL)/finish --stamp $(BUILD)/6_final.stamp --log $(BUILD)/logs/6_final.log \
 	  --report $(BUILD)/reports/6_final.rpt --outputs $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef \
@@ -46,8 +53,10 @@ finish: eco
 	@$(STAGE) --name $(LEVEL)/gds --stamp $(BUILD)/6_final_gds.stamp --log $(BUILD)/logs/6_final_gds.log \
 	  --outputs $(BUILD)/6_final.gds \
 	  --inputs flow/stream_gds.py $(BUILD)/6_final.def $(KIT)/KLayout/asap7.lyt $(KIT)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(CELL_GDS) \
+	    $(MACRO_LEFS) $(MACRO_GDS) \
 	  -- $(PYTHON_EXE) flow/stream_gds.py --def $(BUILD)/6_final.def --top $(LEVEL) --tech $(KIT)/KLayout/asap7.lyt \
-	    --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) --gds $(CELL_GDS) --out $(BUILD)/6_final.gds
+	    --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) \
+	    $(if $(GDS_EMPTY),--allow-empty '$(GDS_EMPTY)') --out $(BUILD)/6_final.gds
 
 # Picture of the routed level for the documents
 IMAGE := doc/images/$(LEVEL)_routed.png
@@ -59,3 +68,15 @@ layout-image:
 	convert $(BUILD)/image/full.png -colors 64 $(IMAGE)
 	@size=$$(stat -c %s $(IMAGE)); echo "layout-image: $(IMAGE), $$size bytes"; \
 	  test $$size -le 307200 || { echo "layout-image: $(IMAGE) is over 300 KB"; exit 1; }
+
+# Hand-off views of the routed level: GDS, abstract, Liberty for each corner,
+# netlist, parasitics and constraints
+HANDOFF := $(BUILD)/handoff
+handoff: finish
+	$(MAKE) LEVEL=$(LEVEL) views
+	@test -f $(BUILD)/views/$(LEVEL).lef || { echo "handoff: no abstract"; exit 1; }
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/views/$(LEVEL).lef \
+	  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(LEVEL)_$(corner).lib) $(HANDOFF)/
+	cp constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc $(HANDOFF)/
+	@ls -l $(HANDOFF)

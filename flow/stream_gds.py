@@ -2,6 +2,7 @@
 # GDS from the final DEF
 
 import argparse
+import fnmatch
 import os
 import sys
 
@@ -15,6 +16,7 @@ def main():
     parser.add_argument("--tech", required=True, help="the platform's KLayout technology file")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell LEFs")
     parser.add_argument("--gds", nargs="+", required=True, help="cell layouts")
+    parser.add_argument("--allow-empty", nargs="*", default=[], help="cells that may stay empty, as black boxes")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -45,13 +47,17 @@ def main():
     result.dbu = layout.dbu
     result_top = result.create_cell(args.top)
     result_top.copy_tree(layout.cell(args.top))
-    empty = [cell.name for cell in result.each_cell() if cell.is_empty()]
+    empty = [cell.name for cell in result.each_cell()
+             if cell.is_empty() and not any(fnmatch.fnmatch(cell.name, pattern) for pattern in args.allow_empty)]
     if empty:
         sys.exit(f"stream: {len(empty)} cells have no layout: {', '.join(sorted(empty)[:10])}")
     orphans = [cell.name for cell in result.each_cell() if cell.name != args.top and cell.parent_cells() == 0]
     if orphans:
         sys.exit(f"stream: {len(orphans)} cells are not placed in {args.top}: {', '.join(sorted(orphans)[:10])}")
 
+    blank = [cell.name for cell in result.each_cell() if cell.is_empty()]
+    if blank:
+        print(f"stream: {len(blank)} cells stay empty as black boxes: {', '.join(sorted(blank))}")
     result.write(args.out)
     print(f"stream: wrote {args.out} with {sum(1 for _ in result.each_cell())} cells")
 
