@@ -28,7 +28,7 @@ STAGE := $(PYTHON) scripts/stage.py
 RUN_ENV := LEVEL=$(LEVEL) BUILD_DIR=$(BUILD) OVERRIDES=$(OVERRIDES) PACKAGE=$(PACKAGE)
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: all synth floorplan pdn global_place place views placed-image check-floorplan test-check-floorplan ci-tile lanes clean-level
+.PHONY: all synth floorplan pdn global_place place views placed-image check-floorplan test-check-floorplan ci-tile lanes clean-level signoff
 
 all: place
 
@@ -144,3 +144,33 @@ clean-level:
 
 # Clock tree, routing, finish and views
 -include flow/backend.mk
+
+# The project's own sign-off scripts
+-include $(sort $(wildcard scripts/*.mk))
+
+# Both levels from RTL to GDS and their hand-off views, the sign-off command
+# on each, then the project's own scripts. Every step runs, and the target
+# fails if any of them failed.
+SIGNOFF_OUT := build/signoff
+OWN_CHECKS := scan-shift four-state area-report
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) LEVEL=aic_tile handoff
+	$(MAKE) LEVEL=aic_top handoff
+	@failed=; \
+	for level in aic_tile aic_top; do \
+	  echo "== signoff run signoff/$$level.toml"; \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1 \
+	    || failed="$$failed signoff:$$level"; \
+	  tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
+	  for check in $(OWN_CHECKS); do \
+	    echo "== make $$check LEVEL=$$level"; \
+	    $(MAKE) --no-print-directory LEVEL=$$level $$check || failed="$$failed $$check:$$level"; \
+	  done; \
+	done; \
+	for check in flat-timing clock-skew; do \
+	  echo "== make $$check"; \
+	  $(MAKE) --no-print-directory LEVEL=aic_top $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
