@@ -147,6 +147,10 @@ foreach suffix {L R SL} {
 }
 
 # Finish
-set eco(setup_margin) 0
+# The ECO repairs slew on the extracted wires too, with a margin under the
+# 120 ps limit, and keeps a setup margin for the nets that it routes again
+set eco(setup_margin) 15
 set eco(hold_margin) 4
+set eco(slew_margin) 15
+set eco(slew_dont_use) {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_*}
 set finish(spef_corners) {slow fast}

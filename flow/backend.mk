@@ -25,10 +25,11 @@ route: cts
 	  -- env $(RUN_ENV) $(BACKEND) flow/route.tcl
 
 # Timing repair on the extracted routed wires
+LEVEL_ECO := $(wildcard flow/$(LEVEL)/eco.tcl)
 eco: route
 	@$(STAGE) --name $(LEVEL)/eco --stamp $(BUILD)/5_eco.stamp --log $(BUILD)/logs/5_eco.log \
-	  --report $(BUILD)/reports/5_eco.rpt --outputs $(BUILD)/5_eco.odb \
-	  --inputs flow/eco.tcl flow/backend.tcl flow/report.tcl $(SESSION) $(BUILD)/5_route.odb $(BUILD)/5_route.spef \
+	  --report $(BUILD)/reports/5_eco.rpt --outputs $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef \
+	  --inputs flow/eco.tcl flow/backend.tcl flow/report.tcl $(LEVEL_ECO) $(SESSION) $(BUILD)/5_route.odb $(BUILD)/5_route.spef \
 	  --settings $(SETTINGS):Routing $(SETTINGS):Finish --values THREADS=$(BACKEND_THREADS) \
 	  -- env $(RUN_ENV) $(BACKEND) flow/eco.tcl
 

@@ -1,7 +1,15 @@
 # Timing ECO on the routed database
 
 set ::clock_tree_built 1
-set input $::env(BUILD_DIR)/5_route.odb
+
+# A later round starts from the round before
+set eco_source $::env(BUILD_DIR)/5_route
+set eco_result 5_eco
+if {[info exists ::env(ECO_SOURCE)]} {
+  set eco_source $::env(ECO_SOURCE)
+  set eco_result $::env(ECO_RESULT)
+}
+set input $eco_source.odb
 source flow/open.tcl
 source flow/checks.tcl
 source flow/report.tcl
@@ -14,7 +22,7 @@ set block [ord::get_db_block]
 
 # Time on the routed wires
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_route.spef
+  read_spef -corner $corner $eco_source.spef
 }
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
@@ -28,6 +36,18 @@ foreach inst [$block getInsts] {
 global_route
 global_route -start_incremental
 remove_fillers
+if {$eco_result eq "5_eco" && [file exists flow/$level/eco.tcl]} {
+  source flow/$level/eco.tcl
+}
+# Repair slew with strong buffers only
+# Weak repair buffers had landed in the chain of a long path across the die
+# and cost it 50 ps.
+if {[info exists eco(slew_margin)]} {
+  set_dont_use $eco(slew_dont_use)
+  repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(slew_margin)
+  unset_dont_use $eco(slew_dont_use)
+  set_dont_use $design(dont_use)
+}
 repair_timing -setup -setup_margin $eco(setup_margin) -hold -hold_margin $eco(hold_margin)
 
 # Legalize the new and resized cells alone, so that no other net needs routing again
@@ -69,27 +89,27 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 # The incremental global route counts the routed wires as blockages, so a
 # single edge can overflow by one track. The detailed router resolves that.
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/${eco_result}_congestion.rpt
 filler_placement $route(fill_cells)
 global_connect
 check_placement -verbose
-detailed_route -output_drc $build/reports/5_eco_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/${eco_result}_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
 }
-write_db $build/5_eco.odb
+write_db $build/$eco_result.odb
 
 # Report on extracted wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
-write_spef $build/5_eco.spef
+write_spef $build/$eco_result.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_eco.spef
+  read_spef -corner $corner $build/$eco_result.spef
 }
-set report [open $build/reports/5_eco.rpt w]
+set report [open $build/reports/$eco_result.rpt w]
 set markers 0
-if {[file exists $build/reports/5_eco_drc.rpt]} {
-  set file [open $build/reports/5_eco_drc.rpt]
+if {[file exists $build/reports/${eco_result}_drc.rpt]} {
+  set file [open $build/reports/${eco_result}_drc.rpt]
   set markers [regexp -all -line {^violation type} [read $file]]
   close $file
 }
