@@ -96,8 +96,8 @@ Findings of the plan's review
      - The 3% limit is split as 0.5% in the tile and 2.5% at the top, the M8
        and M9 mesh runs at 5.4 um over the whole core, the columns are apart,
        and each bump is modelled by feed points under its pad.
-     - sign-off ``ir`` at both levels, not yet run; an estimate with
-       ``analyze_power_grid`` on the placed top is in the floorplan guide
+     - sign-off ``ir``: 0.323% in the tile (tile_signoff_2) and 2.04% at the
+       top (top_route_2); the estimates are in ``runs/top_ir.rst``
    * - 11
      - The locked cell counts are twice the estimates.
      - judged, no change
@@ -107,9 +107,12 @@ Findings of the plan's review
    * - 12
      - The top clock tree estimate is optimistic.
      - minor
-     - The top tree is budgeted at 320 ps and a tile's at 150 ps.
-     - the project's clock insertion and skew script on flat timing, which
-       comes with the clock trees and has not been run
+     - The top has its own tree, balanced against each tile's own insertion
+       delay, budgeted at about 500 ps to the top's flip-flops and 150 ps in
+       a tile.
+     - ``make clock-skew`` on flat timing of both levels: insertion
+       519.6 ps and skew 63.1 ps at SS, 381.7 ps and 73.6 ps at FF, over
+       29,231 flip-flops (top_route_2)
 
 Cases settled in the specification
 ----------------------------------

@@ -3,9 +3,9 @@
 source flow/asap7.tcl
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
-set corner $::env(CORNER)
 set source $::env(SOURCE)
 source flow/$level.cfg.tcl
+set corner $::env(CORNER)
 set view_dir $build/views
 file mkdir $view_dir
 

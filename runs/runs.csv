@@ -18,3 +18,7 @@ tile_signoff_2,aic_tile,sign-off after the gatesim and structure fixes,signoff,1
 top_cts_stock,aic_top,stock tree with SRAMs hung on leaves,cts,,,,,,,,top_clock_tree.rst
 top_cts_1,aic_top,own tree with balanced taps,cts,12.5,0.0,2.8,,,,15428,top_clock_tree.rst
 top_ir,aic_top,M8 and M9 mesh at 5.4 um over the whole core,pdn,,,,,,,,top_ir.rst
+top_route_1,aic_top,routed with hold ECO; first whole sign-off run,signoff,0.3,0.0,3.8,0,0,2508.8,15728,top_route_1.rst
+top_eco_split,aic_top,ECO with a root buffer per trunk and slew repair,eco,-14.5,-26.3,-4.0,,0,,15768,top_route_1.rst
+top_eco_round2,aic_top,second ECO round with 15 ps setup margin,eco,-50.7,-178.7,4.0,,0,,,top_route_1.rst
+top_route_2,aic_top,one ECO round with strong slew buffers and 15 ps setup margin,signoff,4.8,0.0,-4.1,0,0,2524.2,15757,top_route_1.rst

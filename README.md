@@ -9,45 +9,56 @@ an ASAP7 hard macro at 1.06 GHz from twelve hardened tiles (`aic_tile`, one
 kernel each) and a top (`aic_top`) with eight line buffers, two kernel banks,
 the window register file, the sequencer and a register port.
 
-**Status: not signed off.** Both levels are synthesized and placed at the
-core clock with scan flip-flops and clock gates in. The tile is also routed,
-with hold met by a scripted ECO and its GDS streamed (run `tile_route_1`), but
-the sign-off command has not yet judged it. The top's clock tree, routing and
-GDS and the whole sign-off run at both levels are the next stage.
+**Status: not signed off. The tile is signed off (`SIGNOFF PASS aic_tile`, run `tile_signoff_2`). The top is routed with its GDS streamed, and the whole sign-off run (`top_route_2`) passed 27 checks and failed two: hold misses by 4.1 ps at FF on 8 ends, and one pin is 7.5 ps over the slew limit. Both are listed in `signoff/pending`, and a second ECO round is the fix.**
 
-![Placed top level](doc/images/aic_top_placed.png)
+![Routed top level](doc/images/aic_top_routed.png)
 
-The picture shows the placed top: the two rows of six tiles around the spine,
-the line buffers in the west strip, the kernel banks in the east strip, and
-the top's logic in its two fenced bands, coloured by unit.
+The picture shows the routed top with its power-only M8 and M9 mesh hidden:
+the two rows of six tiles around the spine with the broadcast and clock
+wiring, the line buffers in the west strip, the kernel banks in the east strip
+and the M7 power straps over the tiles.
+
+## RTL freeze
+
+The RTL is frozen at the commit that declares it in its message. Later RTL
+changes need a reason from a report, a review or a failing test. The outlines
+that the utilization targets give, and that join the locked limits with the
+freeze, are:
+
+| Outline | Size | Derivation |
+|---|---|---|
+| `aic_top` die | 438.264 x 228.960 um | tile array, SRAM strips and bands at 52% (floorplan guide, section Sizes) |
+| `aic_tile` die | 52.272 x 107.190 um | 58% of the core at the floorplan (`runs/tile_floorplan.rst`) |
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.csv`. The flow figures are at
-the slow corner (SS, 0.63 V, 100 C) with 5% derates and 28 ps of setup
-uncertainty, before the clock trees (ideal clocks).
+Figures come from the runs named in `runs/runs.csv` and from the sign-off
+command's reports. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup
+and the fast corner (FF) for hold, with 5% derates and 28 ps of setup
+uncertainty, on extracted wires.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, tile | 943 ps, placed slack within 5% (-47 ps) | +22.1 ps, TNS 0 | `tile_place_5`, 97dd61f |
-| Core clock, top | 943 ps, placed slack within 5% (-47 ps) | +29.5 ps, TNS 0 | `top_place_3`, 814d9b2 |
-| Throughput | 16 cycles a pixel | 16.0 | bench `test=workload`, `runs/function.rst` |
-| Tile size | about 27,000 placed cells | 22,551 at LANES = 4 | `tile_place_5`, 97dd61f |
-| Top size | about 16,000 placed cells | 12,670 | `top_place_3`, 814d9b2 |
-| Tile utilization | 58% at start | 58.4% at floorplan, 58.0% placed | `tile_place_5`, 97dd61f |
-| Top utilization | 52% of the logic regions at start | 52.1% at floorplan, 57.1% placed | `top_place_3`, 814d9b2 |
-| Die | one rectangle of about 2:1 | 438.3 x 229.0 um (1.91:1) | `top_place_3`, 814d9b2 |
-| Tile channels | at most 12 um | 9.97 to 10.04 um, spine 10.04 um | `top_place_3`, 814d9b2 |
-| Scan | every flip-flop, chains of about 2,000 at most | 27 chains, longest 1,254 | `top_place_3`, 814d9b2 |
-| SLVT share | at most 25% of cells | tile 1 cell, top 0.8% | `tile_place_5`, `top_place_3` |
-| Coefficient register file | area share reported | 34.2% of the tile's cell area | `tile_place_5`, 97dd61f |
-| Bench | bit-exact, every run passes | 9 of 9 runs at both levels | `runs/function.rst`, fab5841 |
-| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | `runs/function.rst` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `runs/function.rst`, fab5841 |
-| Clock insertion and skew | 600 ps, 100 ps over every flip-flop | tile alone 164.5 ps, 57.1 ps at SS; flat figure not measured | `tile_route_1`, 5ddb3f6 |
-| Static IR drop | 2.5% top, 0.5% tile | top estimate 45% VDD, 96% VSS, cause open | `doc/floorplan.rst` |
-| Hold | met at FF | tile +6.2 ps after the ECO; top not built yet | `tile_route_1`, 5ddb3f6 |
-| DRC, LVS, sign-off | SIGNOFF PASS | not run yet | |
+| Core clock, tile | 943 ps, setup met at SS | +17.7 ps | `tile_signoff_2`, 2191d56 |
+| Core clock, top | 943 ps, setup met at SS | +4.8 ps | `top_route_2`, 08c1b60 |
+| Hold, tile and top | met at FF | tile +6.2 ps, top -4.1 ps | `tile_signoff_2`, `top_route_2` |
+| Throughput | 16 cycles a pixel | 16 | bench `test=workload`, `top_route_2` |
+| Clock insertion and skew, top | 600 ps, 100 ps over every flip-flop | flat over 29,231 flip-flops: insertion 519.6 ps, skew 63.1 ps at SS (381.7 ps, 73.6 ps at FF); sign-off, tiles by their views: 446 ps mean, 62.4 ps | `top_route_2` |
+| Clock inside the tile | 150 ps at SS | 136 ps mean, 32.1 ps skew | `tile_signoff_2` |
+| Static IR drop | 2.5% top, 0.5% tile | top 2.04%, tile 0.323% | `top_route_2`, `tile_signoff_2` |
+| Power on the workload | reported | top 93.4 mW with twelve tiles at 2.02 mW each | `top_route_2` |
+| Die | one rectangle of about 2:1 | 438.264 x 228.960 um | `top_route_2` |
+| Placed cells | about 340,000 over all levels | 267,509 (top 15,757, each tile 23,899) | `top_route_2` |
+| Wire length | reported | top 301,923 um, tile 102,228 um | `top_route_2` |
+| DRC, LVS | no marker | 0 and 0 outside the stock rules; LVS clean at both levels | `top_route_2`, `tile_signoff_2` |
+| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | `top_route_2` |
+| Mutants | bars of the lock | 90% of all, 90% in control | `top_route_2` |
+| Utilization | 58% tile, 52% top logic regions at start | tile 60.4% routed, top logic regions 65.4% routed | `make area-report`, `tile_signoff_2`, `top_route_2` |
+| Tile channels | at most 12 um | 9.97 to 10.04 um, spine 10.04 um | `make area-report`, `top_route_2` |
+| SLVT share | at most 25% of cells | tile 1.5%, top 4.4% | `make area-report` |
+| Coefficient register file | area share and read slack reported | 32.8% of the tile's cell area, read paths +295.3 ps at SS | `make area-report`, `tile_signoff_2` |
+| Scan | every flip-flop, chains of about 2,000 at most | 27 chains, longest 1,254; all 27 shift with the right length, polarity and order | `make scan-shift`, `top_route_2` |
+| Four-state reset | no control output unknown after reset | passed at both levels | `make four-state`, `tile_signoff_2`, `top_route_2` |
 
 ## Test command
 
@@ -56,28 +67,44 @@ bash .ci/run
 ```
 
 It runs the model's self-test, the tile's unit bench, the sign-off command's
-lock, design, bench and mutant checks at both levels, the tile's flow through
-placement with its constraint, supply and floorplan checks, the top's
-synthesis, and the sign-off command's early constraint check on both levels.
-It ends with a line `N passed, N failed`.
+lock, design, bench, coverage and mutant checks at both levels, the tile's
+flow through placement with its constraint, supply and floorplan checks, the
+tile's views, the top's synthesis, and the sign-off command's early
+constraint check on both levels. It ends with a line `N passed, N failed`.
+CI does not route: the layouts are judged by `make signoff`.
 
 ## Building
 
 ```
-make synth LEVEL=aic_tile       # Yosys, build/aic_tile/synth.v
-make place LEVEL=aic_tile       # floorplan, power grid, placement
-make views LEVEL=aic_tile       # LEF abstract and Liberty for the top
-make place LEVEL=aic_top
+make place LEVEL=aic_tile       # synthesis, floorplan, power grid, placement
+make finish LEVEL=aic_tile      # clock tree, routing, ECO, GDS
+make handoff LEVEL=aic_tile     # GDS, LEF, Liberty for each corner, netlist, SPEF, SDC
+make finish LEVEL=aic_top       # the same for the top, after the tile's views
+make signoff                    # both levels from RTL, the sign-off command, own checks
 ```
 
 Every stage saves a database under `build/LEVEL/` and is rerun only when the
-content of its inputs changes. `build/` may be a link to a cache folder.
+content of its inputs changes. The back-end stages run on six threads
+(`BACKEND_THREADS`), because the detailed router's result depends on the
+count. `build/` may be a link to a cache folder.
+
+The project's own checks run on a level's final netlist or database, and
+each has a test target that must fail on a planted fault:
+
+| Target | Check |
+|---|---|
+| `scan-shift` | a pattern through every scan chain, with length, polarity and order |
+| `four-state` | every control output known after the resets, from all X |
+| `area-report` | utilization, channel widths, SLVT share, the coefficient register file's area and read slack |
+| `flat-timing` | top and tile netlists timed flat with their SPEFs, both corners and modes |
+| `clock-skew` | clock insertion and skew over every flip-flop, tile flip-flops included |
 
 ## Tools
 
 - `signoff` (the project's sign-off command; only `SIGNOFF PASS` counts as
   signed off)
-- Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout
+- Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog,
+  KLayout
 - the ASAP7 kit and its platform files as installed under `$FLOW_HOME`
 - Python 3 and GNU make
 
@@ -86,25 +113,46 @@ content of its inputs changes. `build/` may be a link to a cache folder.
 - `doc/specification.rst`: function, arithmetic, schedule, resets, clocks and scan
 - `doc/interface.rst`: ports, register map, handshakes, resets, tile contract
 - `doc/floorplan.rst`: die, strips, tile array, pins, power grid
-- `doc/verification.rst`: bench runs, coverage, mutants
+- `doc/verification.rst`: bench runs, coverage, mutants, the project's own checks
 - `doc/design_review.rst`: review findings and the runs that cover them
 - `runs/`: the table of runs and a record of each run that decided something
 
 ## Closed and open
 
-Closed: the specification and interface, the bit-exact model, the RTL of both
-levels with LANES = 4, the independent testbench with nine runs and its
-latency rule, the constraints of both levels in both modes, and placement of
-both levels within the placed-slack target with scan and clock gates in.
+Closed:
 
-Open, with their reasons in `signoff/pending`:
+- the specification, interface, bit-exact model and independent testbench;
+- RTL of both levels, frozen (section RTL freeze);
+- the tile, signed off: `SIGNOFF PASS aic_tile` with 26 checks passed (run
+  `tile_signoff_2`, `runs/tile_route_1.rst`);
+- the top's own clock tree, balanced against the tiles' insertion
+  (`runs/top_clock_tree.rst`), and its power mesh (`runs/top_ir.rst`);
+- the top routed with no router marker, its GDS streamed with the tile's
+  layout, and every sign-off check but two passed on it (`runs/top_route_1.rst`);
+- the project's scan shift (27 of 27 chains), four-state, area and clock
+  skew checks, passed on the final netlists of both levels.
 
-- the clock trees, routing, GDS and hand-off views of both levels, and the
-  whole sign-off run at both levels;
-- the top's static IR drop, whose estimate on the placed top is far over the
-  limit with a cause not yet found;
-- five surviving mutants, listed with the reason each escapes the bench in
-  `doc/verification.rst` (four cannot change any output);
-- the worst top path, a round trip across the die from the register core
-  through the sequencer to the output stage, has only 29.5 ps of slack before
-  the clock tree and is the first candidate for an RTL change.
+Open, with their figures in `signoff/pending`:
+
+- top hold: 4.1 ps short at FF on 8 of 8,037 ends, among them scan inputs
+  fed from the register core, left by the ECO; a second ECO round on the
+  routed top is the fix;
+- top slew: one repair buffer's input at 127.5 ps against 120 ps;
+- flat timing of both levels shows the same 8 hold ends, and nothing else.
+
+Noticed:
+
+- The worst setup path of the top is the round trip from the output stage
+  through the sequencer's slot start in the west band and back to the output
+  stage's issue counter, two crossings of the die. Each ECO that reroutes
+  its wire buffers moves its slack by tens of ps. Registering the slot
+  start would end that, at one cycle of latency, and needs an RTL change
+  with its reason from these reports.
+- The launch and capture registers of that path hang on different taps of
+  the top's tree and are clocked 81 ps apart at SS (500.6 ps against
+  419.2 ps), although the taps' mean arrivals agree within about 30 ps. The
+  taps are balanced on the mean of their sinks, which lets the kinds of sink
+  below one tap spread. The skew over every flip-flop stays within the limit.
+- Five surviving mutants at the top and six at the tile level are listed with
+  their reasons in `doc/verification.rst`.
+
