@@ -97,7 +97,7 @@ Findings of the plan's review
        and M9 mesh runs at 5.4 um over the whole core, the columns are apart,
        and each bump is modelled by feed points under its pad.
      - sign-off ``ir``: 0.323% in the tile (tile_signoff_2) and 2.04% at the
-       top (top_route_2); the estimates are in ``runs/top_ir.rst``
+       top (top_route_3); the estimates are in ``runs/top_ir.rst``
    * - 11
      - The locked cell counts are twice the estimates.
      - judged, no change
@@ -112,7 +112,7 @@ Findings of the plan's review
        a tile.
      - ``make clock-skew`` on flat timing of both levels: insertion
        519.6 ps and skew 63.1 ps at SS, 381.7 ps and 73.6 ps at FF, over
-       29,231 flip-flops (top_route_2)
+       29,231 flip-flops (top_route_3)
 
 Cases settled in the specification
 ----------------------------------

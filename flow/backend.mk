@@ -6,7 +6,7 @@ BACKEND_THREADS ?= 6
 BACKEND := openroad -threads $(BACKEND_THREADS) -no_init -exit
 TREE := $(wildcard flow/$(LEVEL)/clock_tree.tcl)
 
-.PHONY: cts route eco finish layout-image handoff
+.PHONY: cts route eco eco2 finish layout-image handoff
 
 # Clock tree and timing repair
 cts: place
@@ -33,8 +33,19 @@ eco: route
 	  --settings $(SETTINGS):Routing $(SETTINGS):Finish --values THREADS=$(BACKEND_THREADS) \
 	  -- env $(RUN_ENV) $(BACKEND) flow/eco.tcl
 
+# A second round on the first round's routed and extracted wires, for a
+# level whose first round rerouted enough nets to leave new misses
+eco2: eco
+	@$(STAGE) --name $(LEVEL)/eco2 --stamp $(BUILD)/5_eco2.stamp --log $(BUILD)/logs/5_eco2.log \
+	  --report $(BUILD)/reports/5_eco2.rpt --outputs $(BUILD)/5_eco2.odb $(BUILD)/5_eco2.spef \
+	  --inputs flow/eco.tcl flow/backend.tcl flow/report.tcl $(SESSION) $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef \
+	  --settings $(SETTINGS):Routing $(SETTINGS):Finish --values THREADS=$(BACKEND_THREADS) \
+	  -- env $(RUN_ENV) ECO_SOURCE=$(BUILD)/5_eco ECO_RESULT=5_eco2 $(BACKEND) flow/eco.tcl
+
 # Outputs, extraction and the final report
-FINISH_SOURCE := $(BUILD)/5_eco.odb
+ECO_LAST_aic_top := eco2
+ECO_LAST := $(or $(ECO_LAST_$(LEVEL)),eco)
+FINISH_SOURCE := $(BUILD)/5_$(ECO_LAST).odb
 KIT := $(FLOW_HOME)/platforms/asap7
 CELL_LEFS := $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -45,7 +56,7 @@ MACRO_GDS_aic_top := build/aic_tile/6_final.gds
 GDS_EMPTY_aic_top := fakeram_*
 MACRO_GDS := $(MACRO_GDS_$(LEVEL))
 GDS_EMPTY := $(GDS_EMPTY_$(LEVEL))
-finish: eco
+finish: $(ECO_LAST)
 	@$(STAGE) --name $(LEVEL)/finish --stamp $(BUILD)/6_final.stamp --log $(BUILD)/logs/6_final.log \
 	  --report $(BUILD)/reports/6_final.rpt --outputs $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef \
 	  --inputs flow/finish.tcl flow/backend.tcl flow/report.tcl $(SESSION) $(FINISH_SOURCE) \

@@ -22,3 +22,4 @@ top_route_1,aic_top,routed with hold ECO; first whole sign-off run,signoff,0.3,0
 top_eco_split,aic_top,ECO with a root buffer per trunk and slew repair,eco,-14.5,-26.3,-4.0,,0,,15768,top_route_1.rst
 top_eco_round2,aic_top,second ECO round with 15 ps setup margin,eco,-50.7,-178.7,4.0,,0,,,top_route_1.rst
 top_route_2,aic_top,one ECO round with strong slew buffers and 15 ps setup margin,signoff,4.8,0.0,-4.1,0,0,2524.2,15757,top_route_1.rst
+top_route_3,aic_top,second ECO round,signoff,15.9,0.0,4.0,0,0,2527.4,15792,top_route_1.rst

@@ -172,3 +172,60 @@ by default, and its 280,353 markers in rules that stock blocks also break were
 not judged. The fakeram macros are black boxes to DRC and LVS, and their
 timing and power rest on a typical view only.
 
+
+Second ECO round and third sign-off run (top_route_3)
+-----------------------------------------------------
+
+A second round of the same ECO (``make eco2``) on the first round's extracted
+wires added 7 slew buffers and 28 hold buffers and routed 71 nets again with
+no marker. The flow then read +15.9 ps of setup and +4.0 ps of hold
+(``5_eco2.rpt``). The whole sign-off run on that layout (48 minutes) passed
+28 checks and failed one pin's slew::
+
+    FAIL  electrical   7 of 13 items passed, 104 s
+            fail slew/func/SS: 1 pins over; worst wire13104/A 0.1275 ns (at most 0.12)
+    SIGNOFF FAIL aic_top (not signed off): 28 passed; failed: electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top_route_3
+     - Limit
+   * - setup slack, SS, both modes
+     - +15.9 ps
+     - at least 0
+   * - hold slack, FF, both modes
+     - +4.0 ps
+     - at least 0
+   * - pins over the slew limit, SS
+     - 1 (127.5 ps)
+     - none over 120 ps
+   * - mean clock arrival, skew, SS
+     - 446 ps, 62.4 ps
+     - 600 ps, 100 ps
+   * - static IR drop
+     - 2.04%
+     - 2.5%
+   * - power on the workload
+     - 93.4 mW
+     -
+   * - wire length, vias
+     - 302,036 um, 180,453
+     -
+   * - router markers, DRC markers outside the stock rules
+     - 0, 0
+     - 0
+
+The pin left over is the input of a wire buffer in the channel beside tile 7,
+driven by another (BUFx12f) 62 um away across the tile, where only M6 and M7
+are free. In a scratch session on the final database with the extracted
+wires, an SLVT driver read 121.3 ps and a BUFx24 driver 116.8 ps. The BUFx24
+needs a legal place and its nets routed again, which is one more ECO round.
+
+The project's own checks on this netlist and database all passed:
+``scan-shift`` (27 of 27 chains), ``four-state``, ``area-report`` (logic
+regions at 65.5%, SLVT 4.4% of the cells), ``flat-timing`` (setup +15.9 ps at
+SS, hold +4.0 ps at FF, +6.2 ps inside every tile) and ``clock-skew``
+(insertion 519.6 ps and skew 63.1 ps at SS, 381.7 ps and 73.6 ps at FF, over
+29,231 flip-flops).

@@ -9,7 +9,7 @@ an ASAP7 hard macro at 1.06 GHz from twelve hardened tiles (`aic_tile`, one
 kernel each) and a top (`aic_top`) with eight line buffers, two kernel banks,
 the window register file, the sequencer and a register port.
 
-**Status: not signed off. The tile is signed off (`SIGNOFF PASS aic_tile`, run `tile_signoff_2`). The top is routed with its GDS streamed, and the whole sign-off run (`top_route_2`) passed 27 checks and failed two: hold misses by 4.1 ps at FF on 8 ends, and one pin is 7.5 ps over the slew limit. Both are listed in `signoff/pending`, and a second ECO round is the fix.**
+**Status: not signed off. The tile is signed off (`SIGNOFF PASS aic_tile`, run `tile_signoff_2`). The top is routed with its GDS streamed, and its whole sign-off run (`top_route_3`) passed 28 checks and failed one: a single pin is 7.5 ps over the 120 ps slew limit. It is listed in `signoff/pending` with its fix.**
 
 ![Routed top level](doc/images/aic_top_routed.png)
 
@@ -40,25 +40,25 @@ uncertainty, on extracted wires.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, tile | 943 ps, setup met at SS | +17.7 ps | `tile_signoff_2`, 2191d56 |
-| Core clock, top | 943 ps, setup met at SS | +4.8 ps | `top_route_2`, 08c1b60 |
-| Hold, tile and top | met at FF | tile +6.2 ps, top -4.1 ps | `tile_signoff_2`, `top_route_2` |
-| Throughput | 16 cycles a pixel | 16 | bench `test=workload`, `top_route_2` |
-| Clock insertion and skew, top | 600 ps, 100 ps over every flip-flop | flat over 29,231 flip-flops: insertion 519.6 ps, skew 63.1 ps at SS (381.7 ps, 73.6 ps at FF); sign-off, tiles by their views: 446 ps mean, 62.4 ps | `top_route_2` |
+| Core clock, top | 943 ps, setup met at SS | +15.9 ps | `top_route_3` |
+| Hold, tile and top | met at FF | tile +6.2 ps, top +4.0 ps; flat, both levels: +4.0 ps, +6.2 ps inside every tile | `tile_signoff_2`, `top_route_3`, `make flat-timing` |
+| Throughput | 16 cycles a pixel | 16 | bench `test=workload`, `top_route_3` |
+| Clock insertion and skew, top | 600 ps, 100 ps over every flip-flop | flat over 29,231 flip-flops: insertion 519.6 ps, skew 63.1 ps at SS (381.7 ps, 73.6 ps at FF); sign-off, tiles by their views: 446 ps mean, 62.4 ps | `top_route_3` |
 | Clock inside the tile | 150 ps at SS | 136 ps mean, 32.1 ps skew | `tile_signoff_2` |
-| Static IR drop | 2.5% top, 0.5% tile | top 2.04%, tile 0.323% | `top_route_2`, `tile_signoff_2` |
-| Power on the workload | reported | top 93.4 mW with twelve tiles at 2.02 mW each | `top_route_2` |
-| Die | one rectangle of about 2:1 | 438.264 x 228.960 um | `top_route_2` |
-| Placed cells | about 340,000 over all levels | 267,509 (top 15,757, each tile 23,899) | `top_route_2` |
-| Wire length | reported | top 301,923 um, tile 102,228 um | `top_route_2` |
-| DRC, LVS | no marker | 0 and 0 outside the stock rules; LVS clean at both levels | `top_route_2`, `tile_signoff_2` |
-| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | `top_route_2` |
-| Mutants | bars of the lock | 90% of all, 90% in control | `top_route_2` |
-| Utilization | 58% tile, 52% top logic regions at start | tile 60.4% routed, top logic regions 65.4% routed | `make area-report`, `tile_signoff_2`, `top_route_2` |
-| Tile channels | at most 12 um | 9.97 to 10.04 um, spine 10.04 um | `make area-report`, `top_route_2` |
+| Static IR drop | 2.5% top, 0.5% tile | top 2.04%, tile 0.323% | `top_route_3`, `tile_signoff_2` |
+| Power on the workload | reported | top 93.4 mW with twelve tiles at 2.02 mW each | `top_route_3` |
+| Die | one rectangle of about 2:1 | 438.264 x 228.960 um | `top_route_3` |
+| Placed cells | about 340,000 over all levels | 267,509 by the sign-off count over all levels; placed, the top 15,792 and each tile 23,899 | `top_route_3` |
+| Wire length | reported | top 301,923 um, tile 102,228 um | `top_route_3` |
+| DRC, LVS | no marker | 0 and 0 outside the stock rules; LVS clean at both levels | `top_route_3`, `tile_signoff_2` |
+| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | `top_route_3` |
+| Mutants | bars of the lock | 90% of all, 90% in control | `top_route_3` |
+| Utilization | 58% tile, 52% top logic regions at start | tile 60.4% routed, top logic regions 65.4% routed | `make area-report`, `tile_signoff_2`, `top_route_3` |
+| Tile channels | at most 12 um | 9.97 to 10.04 um, spine 10.04 um | `make area-report`, `top_route_3` |
 | SLVT share | at most 25% of cells | tile 1.5%, top 4.4% | `make area-report` |
 | Coefficient register file | area share and read slack reported | 32.8% of the tile's cell area, read paths +295.3 ps at SS | `make area-report`, `tile_signoff_2` |
-| Scan | every flip-flop, chains of about 2,000 at most | 27 chains, longest 1,254; all 27 shift with the right length, polarity and order | `make scan-shift`, `top_route_2` |
-| Four-state reset | no control output unknown after reset | passed at both levels | `make four-state`, `tile_signoff_2`, `top_route_2` |
+| Scan | every flip-flop, chains of about 2,000 at most | 27 chains, longest 1,254; all 27 shift with the right length, polarity and order | `make scan-shift`, `top_route_3` |
+| Four-state reset | no control output unknown after reset | passed at both levels | `make four-state`, `tile_signoff_2`, `top_route_3` |
 
 ## Test command
 
@@ -128,17 +128,24 @@ Closed:
 - the top's own clock tree, balanced against the tiles' insertion
   (`runs/top_clock_tree.rst`), and its power mesh (`runs/top_ir.rst`);
 - the top routed with no router marker, its GDS streamed with the tile's
-  layout, and every sign-off check but two passed on it (`runs/top_route_1.rst`);
+  layout, and every sign-off check but one passed on it, setup, hold, DRC,
+  LVS, IR drop and clocks among them (`runs/top_route_1.rst`);
+- the hand-off views of both levels (`make handoff`);
 - the project's scan shift (27 of 27 chains), four-state, area and clock
   skew checks, passed on the final netlists of both levels.
 
 Open, with their figures in `signoff/pending`:
 
-- top hold: 4.1 ps short at FF on 8 of 8,037 ends, among them scan inputs
-  fed from the register core, left by the ECO; a second ECO round on the
-  routed top is the fix;
-- top slew: one repair buffer's input at 127.5 ps against 120 ps;
-- flat timing of both levels shows the same 8 hold ends, and nothing else.
+- top slew: one repair buffer's input at 127.5 ps against 120 ps at SS, on
+  a net that crosses tile 7 on M6 and M7. A BUFx24 driver reads 116.8 ps,
+  which needs one more ECO round with its detailed route;
+- the top's typical Liberty view is written without the macros' typical
+  views, which the top's settings name for the slow and fast corners only;
+- `make signoff` has not yet run end to end from a clean checkout (about
+  four hours of flow and 80 minutes of sign-off). Each level was built stage
+  by stage, and the tile's stage stamps predate the last edits of the
+  back-end scripts (fence joining, the ECO's parameters, the views' corner),
+  so a clean rebuild of the tile may differ slightly from `tile_route_1`.
 
 Noticed:
 
