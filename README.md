@@ -49,11 +49,11 @@ uncertainty, on extracted wires.
 | Power on the workload | reported | top 93.4 mW with twelve tiles at 2.02 mW each | `top_route_3` |
 | Die | one rectangle of about 2:1 | 438.264 x 228.960 um | `top_route_3` |
 | Placed cells | about 340,000 over all levels | 267,509 by the sign-off count over all levels; placed, the top 15,792 and each tile 23,899 | `top_route_3` |
-| Wire length | reported | top 301,923 um, tile 102,228 um | `top_route_3` |
+| Wire length | reported | top 302,036 um, tile 102,228 um | `top_route_3` |
 | DRC, LVS | no marker | 0 and 0 outside the stock rules; LVS clean at both levels | `top_route_3`, `tile_signoff_2` |
 | Coverage | 90% of lines and branches | 100% lines, 99.5% branches | `top_route_3` |
 | Mutants | bars of the lock | 90% of all, 90% in control | `top_route_3` |
-| Utilization | 58% tile, 52% top logic regions at start | tile 60.4% routed, top logic regions 65.4% routed | `make area-report`, `tile_signoff_2`, `top_route_3` |
+| Utilization | 58% tile, 52% top logic regions at start | tile 60.4% routed, top logic regions 65.5% routed | `make area-report`, `tile_signoff_2`, `top_route_3` |
 | Tile channels | at most 12 um | 9.97 to 10.04 um, spine 10.04 um | `make area-report`, `top_route_3` |
 | SLVT share | at most 25% of cells | tile 1.5%, top 4.4% | `make area-report` |
 | Coefficient register file | area share and read slack reported | 32.8% of the tile's cell area, read paths +295.3 ps at SS | `make area-report`, `tile_signoff_2` |
@@ -130,11 +130,12 @@ Closed:
 - the top routed with no router marker, its GDS streamed with the tile's
   layout, and every sign-off check but one passed on it, setup, hold, DRC,
   LVS, IR drop and clocks among them (`runs/top_route_1.rst`);
-- the hand-off views of both levels (`make handoff`);
+- the top's hand-off views (`make handoff`), and the tile's views from its
+  routed database;
 - the project's scan shift (27 of 27 chains), four-state, area and clock
   skew checks, passed on the final netlists of both levels.
 
-Open, with their figures in `signoff/pending`:
+Open (the first stands in `signoff/pending` with its figure):
 
 - top slew: one repair buffer's input at 127.5 ps against 120 ps at SS, on
   a net that crosses tile 7 on M6 and M7. A BUFx24 driver reads 116.8 ps,
