@@ -12,7 +12,7 @@ TREE := $(wildcard flow/$(LEVEL)/clock_tree.tcl)
 cts: place
 	@$(STAGE) --name $(LEVEL)/cts --stamp $(BUILD)/4_cts.stamp --log $(BUILD)/logs/4_cts.log \
 	  --report $(BUILD)/reports/4_cts.rpt --outputs $(BUILD)/4_cts.odb \
-	  --inputs flow/cts.tcl flow/backend.tcl flow/report.tcl $(TREE) $(SESSION) $(BUILD)/3_place.odb \
+	  --inputs flow/cts.tcl flow/backend.tcl flow/fences.tcl flow/report.tcl $(TREE) $(SESSION) $(BUILD)/3_place.odb \
 	  --settings "$(SETTINGS):Clock tree" --values THREADS=$(BACKEND_THREADS) \
 	  -- env $(RUN_ENV) $(BACKEND) flow/cts.tcl
 
@@ -20,7 +20,7 @@ cts: place
 route: cts
 	@$(STAGE) --name $(LEVEL)/route --stamp $(BUILD)/5_route.stamp --log $(BUILD)/logs/5_route.log \
 	  --report $(BUILD)/reports/5_route.rpt --outputs $(BUILD)/5_route.odb $(BUILD)/5_route.spef \
-	  --inputs flow/route.tcl flow/backend.tcl flow/report.tcl $(SESSION) $(BUILD)/4_cts.odb \
+	  --inputs flow/route.tcl flow/backend.tcl flow/fences.tcl flow/report.tcl $(SESSION) $(BUILD)/4_cts.odb \
 	  --settings $(SETTINGS):Routing --values THREADS=$(BACKEND_THREADS) \
 	  -- env $(RUN_ENV) $(BACKEND) flow/route.tcl
 
@@ -29,7 +29,7 @@ LEVEL_ECO := $(wildcard flow/$(LEVEL)/eco.tcl)
 eco: route
 	@$(STAGE) --name $(LEVEL)/eco --stamp $(BUILD)/5_eco.stamp --log $(BUILD)/logs/5_eco.log \
 	  --report $(BUILD)/reports/5_eco.rpt --outputs $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef \
-	  --inputs flow/eco.tcl flow/backend.tcl flow/report.tcl $(LEVEL_ECO) $(SESSION) $(BUILD)/5_route.odb $(BUILD)/5_route.spef \
+	  --inputs flow/eco.tcl flow/backend.tcl flow/fences.tcl flow/report.tcl $(LEVEL_ECO) $(SESSION) $(BUILD)/5_route.odb $(BUILD)/5_route.spef \
 	  --settings $(SETTINGS):Routing $(SETTINGS):Finish --values THREADS=$(BACKEND_THREADS) \
 	  -- env $(RUN_ENV) $(BACKEND) flow/eco.tcl
 
@@ -38,7 +38,7 @@ eco: route
 eco2: eco
 	@$(STAGE) --name $(LEVEL)/eco2 --stamp $(BUILD)/5_eco2.stamp --log $(BUILD)/logs/5_eco2.log \
 	  --report $(BUILD)/reports/5_eco2.rpt --outputs $(BUILD)/5_eco2.odb $(BUILD)/5_eco2.spef \
-	  --inputs flow/eco.tcl flow/backend.tcl flow/report.tcl $(SESSION) $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef \
+	  --inputs flow/eco.tcl flow/backend.tcl flow/fences.tcl flow/report.tcl $(SESSION) $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef \
 	  --settings $(SETTINGS):Routing $(SETTINGS):Finish --values THREADS=$(BACKEND_THREADS) \
 	  -- env $(RUN_ENV) ECO_SOURCE=$(BUILD)/5_eco ECO_RESULT=5_eco2 $(BACKEND) flow/eco.tcl
 
@@ -59,7 +59,7 @@ GDS_EMPTY := $(GDS_EMPTY_$(LEVEL))
 finish: $(ECO_LAST)
 	@$(STAGE) --name $(LEVEL)/finish --stamp $(BUILD)/6_final.stamp --log $(BUILD)/logs/6_final.log \
 	  --report $(BUILD)/reports/6_final.rpt --outputs $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef \
-	  --inputs flow/finish.tcl flow/backend.tcl flow/report.tcl $(SESSION) $(FINISH_SOURCE) \
+	  --inputs flow/finish.tcl flow/backend.tcl flow/fences.tcl flow/report.tcl $(SESSION) $(FINISH_SOURCE) \
 	  --settings $(SETTINGS):Finish $(SETTINGS):Routing --values THREADS=$(BACKEND_THREADS) SOURCE=$(FINISH_SOURCE) \
 	  -- env $(RUN_ENV) SOURCE=$(FINISH_SOURCE) $(BACKEND) flow/finish.tcl
 	@$(STAGE) --name $(LEVEL)/gds --stamp $(BUILD)/6_final_gds.stamp --log $(BUILD)/logs/6_final_gds.log \

@@ -36,4 +36,43 @@ proc join_fences {} {
     }
   }
   puts "fences: $joined free cells joined the fence they stand in"
+  keep_inside_fences $fences
+}
+
+# Move each fence member that sticks out of its fence back inside it
+# A cell that the clock tree or repair widens keeps its origin, so a mirrored
+# cell at a fence's edge grows across it. The legalizer cannot place such a
+# cell from where it stands, and then places the whole fence again from its
+# edges: in the top's clock tree stage the east band was packed against its
+# north and south edges (90% of the rows there, 20% in the middle), which the
+# detailed router could not wire.
+proc keep_inside_fences {fences} {
+  set moved 0
+  foreach fence $fences {
+    lassign $fence group x0 y0 x1 y1
+    foreach inst [$group getInsts] {
+      if {[$inst isFixed]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set dx 0
+      set dy 0
+      if {[$box xMin] < $x0} {
+        set dx [expr {$x0 - [$box xMin]}]
+      } elseif {[$box xMax] > $x1} {
+        set dx [expr {$x1 - [$box xMax]}]
+      }
+      if {[$box yMin] < $y0} {
+        set dy [expr {$y0 - [$box yMin]}]
+      } elseif {[$box yMax] > $y1} {
+        set dy [expr {$y1 - [$box yMax]}]
+      }
+      if {$dx != 0 || $dy != 0} {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+        incr moved
+      }
+    }
+  }
+  puts "fences: $moved fence cells moved back inside their fence"
 }
