@@ -31,3 +31,5 @@ tile_signoff_3,aic_tile,sign-off of the rebuilt tile,signoff,17.7,0.0,6.2,,0,317
 top_place_5,aic_top,registered credit loop; no wire length limit,place,35.2,0.0,-3.8,,,2202.2,12698,top_route_4.rst
 top_cts_3,aic_top,taps balanced on their range,cts,10.4,0.0,2.2,,,,14851,top_route_4.rst
 top_gr_5,aic_top,global route of the closure run,route,2.3,0.0,3.9,0,,,15102,top_route_4.rst
+top_place_6,aic_top,fence members kept inside their fence,place,36.5,0.0,-3.8,,,2202.2,12698,top_route_5.rst
+top_cts_4,aic_top,fence members kept inside their fence,cts,15.9,0.0,2.2,,,,14991,top_route_5.rst
