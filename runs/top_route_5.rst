@@ -95,7 +95,7 @@ The same RTL and flow otherwise (commit 0e145a8), from placement on:
      - 14,991 cells; 14 slew misses on estimated wires, against 210 in
        ``top_cts_3``
 
-Detailed routing markers after each pass:
+Detailed routing markers after each pass (``DRT-0199``):
 
 .. list-table::
    :header-rows: 1
@@ -113,8 +113,8 @@ Detailed routing markers after each pass:
      - 5,155
      - 4,721
    * - with the fix
-     - 3,583
-     - 903
-     - 683
+     - 5,280
+     - 1,025
+     - 760
 
 The first pass took 7 min 47 s against 13 min 25 s before.
