@@ -75,7 +75,7 @@ IMAGE := doc/images/$(LEVEL)_routed.png
 layout-image:
 	@test -f $(BUILD)/6_final.odb || { echo "layout-image: no $(BUILD)/6_final.odb, run make finish"; exit 1; }
 	@mkdir -p $(dir $(IMAGE)) $(BUILD)/image
-	env QT_QPA_PLATFORM=offscreen SOURCE=$(BUILD)/6_final.odb IMAGE=$(BUILD)/image/full.png WIDTH=500 \
+	env QT_QPA_PLATFORM=offscreen SOURCE=$(BUILD)/6_final.odb IMAGE=$(BUILD)/image/full.png WIDTH=1000 \
 	  openroad -threads 1 -no_init -exit flow/layout_image.tcl
 	convert $(BUILD)/image/full.png -colors 64 $(IMAGE)
 	@size=$$(stat -c %s $(IMAGE)); echo "layout-image: $(IMAGE), $$size bytes"; \

@@ -33,3 +33,6 @@ top_cts_3,aic_top,taps balanced on their range,cts,10.4,0.0,2.2,,,,14851,top_rou
 top_gr_5,aic_top,global route of the closure run,route,2.3,0.0,3.9,0,,,15102,top_route_4.rst
 top_place_6,aic_top,fence members kept inside their fence,place,36.5,0.0,-3.8,,,2202.2,12698,top_route_5.rst
 top_cts_4,aic_top,fence members kept inside their fence,cts,15.9,0.0,2.2,,,,14991,top_route_5.rst
+top_route_5,aic_top,routed with fence members kept inside; markers 0 after pass 6,route,52.7,0.0,-17.8,0,0,,15196,top_route_5.rst
+top_eco_5,aic_top,first ECO round on the routed top,eco,25.6,0.0,-8.7,,0,,,top_route_5.rst
+top_eco2_5,aic_top,second ECO round; finish and GDS,finish,25.6,0.0,4.0,,0,78172.4,15521,top_route_5.rst
