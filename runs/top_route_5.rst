@@ -118,3 +118,54 @@ Detailed routing markers after each pass (``DRT-0199``):
      - 760
 
 The first pass took 7 min 47 s against 13 min 25 s before.
+
+Routing, ECO rounds and finish
+------------------------------
+
+The routing stage reached 0 markers after its seventh pass (5,280, 1,025,
+760, 36, 4, 4, 0) in 28.8 minutes, the whole stage included, with no
+global-route overflow. Figures from the stage reports (SS setup, FF hold,
+extracted wires from the routing stage on):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold
+     - Slew misses
+     - Router markers
+     - Note
+   * - routing
+     - +52.7 ps
+     - -17.8 ps, 75 ends
+     - 53, the worst 104.8 ps over its limit
+     - 0
+     - hold misses on ``img_ready`` into the output stage and on a tile
+       scan input
+   * - first ECO round
+     - +25.6 ps
+     - -8.7 ps, 48 ends
+     - 0
+     - 0 after 4 passes
+     - 465 nets rerouted; 151 buffers for slew, 63 hold buffers; the chain
+       end's hold misses (``g_tile[11]`` ``sum_out`` into the output stage's
+       ``sum_1``) appeared on the new wires
+   * - second ECO round (``top_eco2_5``)
+     - +25.6 ps
+     - +4.0 ps
+     - 0, the nearest 15.1 ps within its limit
+     - 0
+     - 164 nets rerouted, 83 hold buffers
+   * - finish
+     - +25.6 ps
+     - +4.0 ps
+     - 0
+     - 0
+     - 15,521 cells, 462 clock buffers
+
+The ECO's slew-driver step found one net in each round
+(``u_output_stage/net12720`` at 102.1 ps in the second, driven by a
+BUFx12f), and made its driver stronger. The slow corner's worst path after
+finish runs from the sequencer's ``swath_shift`` copy to the output stage's
+rounding registers.
