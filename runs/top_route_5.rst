@@ -166,6 +166,8 @@ extracted wires from the routing stage on):
 
 The ECO's slew-driver step found one net in each round
 (``u_output_stage/net12720`` at 102.1 ps in the second, driven by a
-BUFx12f), and made its driver stronger. The slow corner's worst path after
-finish runs from the sequencer's ``swath_shift`` copy to the output stage's
-rounding registers.
+BUFx12f), and made its driver stronger. After finish the slow corner's
+worst path of the clock group is the input ``img_ready`` into the output
+stage's ``retired`` count (+25.6 ps against its port budget), and the next
+ones run from the sequencer's ``swath_shift`` copy to the output stage's
+rounding registers (+54.0 ps).
