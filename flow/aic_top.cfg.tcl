@@ -159,5 +159,11 @@ set eco(slew_dont_use) {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_*}
 # reached 127.5 ps at SS (top_route_3). The resizer judges a net on its own
 # estimate of the wire and left it, while a BUFx24 reads 116.8 ps on it.
 set eco(slew_buffer) BUFx24_ASAP7_75t_SL
+# The tile's fast view gives the chain end's outputs about 7 ps later than
+# flat timing of both levels: in closure_1 the views gave sum_1[0] a hold
+# slack of +2.8 ps and flat timing -4.2 ps. The view's 165 ps clock-to-output
+# arc is derated early from the SDC's 0.95 to 0.87 (13 ps) while the ECO
+# repairs hold, which leaves the chain end about 6 ps of margin flat.
+set eco(block_early_derate) {aic_tile 0.87}
 set eco(slew_inverter) INVx13_ASAP7_75t_SL
 set finish(spef_corners) {slow fast}

@@ -24,6 +24,16 @@ set block [ord::get_db_block]
 foreach corner {slow fast} {
   read_spef -corner $corner $eco_source.spef
 }
+# Time the hardened blocks' outputs earlier than their views give them
+# A block's fast view can read a path launched inside it later than flat
+# timing of both levels does, so hold repair here would stop short of what
+# flat timing needs.
+if {[info exists eco(block_early_derate)]} {
+  foreach {master derate} $eco(block_early_derate) {
+    set_timing_derate -early -cell_delay $derate [get_lib_cells */$master]
+    puts "eco: early cell delays of $master derated to $derate for repair"
+  }
+}
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" [worst_slack -max] [worst_slack -min] \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
