@@ -29,22 +29,30 @@ the tables of this guide and the pin table, which is generated.
    * - Run
      - Level
      - What it is
-   * - ``top_route_3``
+   * - ``closure_1``
      - ``aic_top``
-     - the routed top after its second ECO round, its whole sign-off run
-       (28 checks passed, one pin's slew open) and the hand-off views written
-       from its final database
-   * - ``tile_route_1``
+     - the top built from RTL at commit 0e145a8 through both ECO rounds, its
+       whole sign-off run with commit 1631924 (29 checks passed), the
+       project's own checks and the hand-off views written from its final
+       database
+   * - ``closure_1``
      - ``aic_tile``
-     - the routed tile whose layout, netlist, parasitics and views enter the top
-   * - ``tile_signoff_2``
-     - ``aic_tile``
-     - the tile's sign-off on the ``tile_route_1`` layout, ``SIGNOFF PASS``
+     - the tile built in the same run, whose layout, netlist, parasitics and
+       views enter the top, and its sign-off (27 checks passed). Its GDS,
+       LEF, Liberty views and database are byte for byte those of
+       ``tile_route_1``.
 
-The block is not signed off. In ``top_route_3`` one repair buffer's input
-(``wire13104/A``) reads 127.5 ps of slew at SS against the limit of 120 ps,
-and that miss stands in ``signoff/pending``. It is inside the block and does
-not move a pin, the outline or a budget.
+The two commits differ in nothing that the layout or the views depend on.
+
+The block is signed off in ``closure_1``. The sign-off command ends in
+``SIGNOFF PASS`` for ``aic_top`` and for ``aic_tile``, and
+``signoff/pending`` is empty. Two of the project's own checks on the top
+failed in the same run. ``make flat-timing`` reads -4.2 ps of hold at FF on
+seven paths from the last tile's running sum into the output stage, where
+the sign-off, which times each tile by its view, reads +2.8 ps at worst.
+``make rf-report`` fails on the worst of these paths (section Timing on the
+tile's views and flat). The paths are inside the block and do not move a
+pin, the outline or a budget.
 
 Figures marked *estimate* rest on the fakeram macros, which have an abstract
 and a typical Liberty view only. The sign-off times every path into and out of
@@ -64,7 +72,7 @@ east edges, and reach 0.084 um into the block (``clk`` and ``rst_n``
 tracks. The north edge has no pins.
 
 The tables below were written by ``scripts/pin_table.py`` from the abstract
-that ``make handoff`` wrote for run ``top_route_3``. Positions are pin centres
+that ``make handoff`` wrote for run ``closure_1``. Positions are pin centres
 in um along the edge, from its west end for the south edge and from its south
 end for the west and east edges. Run it again on a new abstract and replace
 both tables with its output.
@@ -73,7 +81,7 @@ both tables with its output.
 
    python3 scripts/pin_table.py build/aic_top/views/aic_top.lef
 
-.. Written by scripts/pin_table.py from build/aic_top2/views/aic_top.lef
+.. Written by scripts/pin_table.py from build/aic_top/views/aic_top.lef of closure_1
 
 .. table:: Signal pins of aic_top, 438.264 x 228.960 um, along each edge from its west or south end
 
@@ -86,22 +94,22 @@ both tables with its output.
    south  ``scan_in[26:24]``   input      M5     6.492      6.876    3
    south  ``reg_clk``          input      M5     30.876     30.876   1
    south  ``test_mode``        input      M5     31.068     31.068   1
-   south  ``reg_wdata[31:0]``  input      M5     31.260     44.316   32
-   south  ``reg_req``          input      M5     33.756     33.756   1
-   south  ``reg_rdata[31:0]``  output     M5     33.948     44.508   32
-   south  ``scan_out[26:24]``  output     M5     37.404     37.980   3
-   south  ``reg_we``           input      M5     40.476     40.476   1
-   south  ``reg_rst_n``        input      M5     42.204     42.204   1
+   south  ``reg_we``           input      M5     31.260     31.260   1
+   south  ``reg_wdata[31:0]``  input      M5     31.452     44.316   32
+   south  ``reg_req``          input      M5     33.180     33.180   1
+   south  ``reg_rdata[31:0]``  output     M5     33.372     44.508   32
+   south  ``scan_out[26:24]``  output     M5     38.172     38.940   3
+   south  ``reg_rst_n``        input      M5     41.820     41.820   1
    south  ``reg_addr[11:0]``   input      M5     44.700     46.812   12
    south  ``reg_ack``          output     M5     47.004     47.004   1
    south  ``scan_out[23:0]``   output     M5     51.420     410.652  24
    south  ``scan_in[23:0]``    input      M5     52.188     409.884  24
-   west   ``pix_data[31:0]``   input      M4     92.700     104.796  32
+   west   ``pix_data[31:0]``   input      M4     92.700     104.028  32
    west   ``pix_valid``        input      M4     98.076     98.076   1
    west   ``pix_ready``        output     M4     98.268     98.268   1
-   east   ``img_ready``        input      M4     106.140    106.140  1
-   east   ``img_data[15:0]``   output     M4     106.332    111.516  16
-   east   ``img_valid``        output     M4     106.908    106.908  1
+   east   ``img_data[15:0]``   output     M4     106.140    111.132  16
+   east   ``img_ready``        input      M4     107.292    107.292  1
+   east   ``img_valid``        output     M4     108.828    108.828  1
    =====  ===================  =========  =====  =========  =======  ====
 
 .. table:: Supply pins of aic_top
@@ -148,10 +156,10 @@ keeps 2.16 um between the die edge and the block's core, with no cells in it.
      - a channel from which you reach the pins on M5, with the chip's clock
        spine ending at ``clk``
    * - west
-     - 34 pins on M4, ``pix_*``, 92.700 to 104.796 um
+     - 34 pins on M4, ``pix_*``, 92.700 to 104.028 um
      - a channel to the renderer, which the pixel budget takes as adjacent
    * - east
-     - 18 pins on M4, ``img_*``, 106.140 to 111.516 um
+     - 18 pins on M4, ``img_*``, 106.140 to 111.132 um
      - a channel towards the comparator
 
 Two copies placed side by side put one copy's intensity pins against the next
@@ -221,12 +229,12 @@ Clocks
      - south, M5, x = 4.140 um
      - 943 ps
      - 10 ns
-     - 4.16 fF
+     - 4.96 fF
    * - ``reg_clk``
      - south, M5, x = 30.876 um
      - 4.0 ns, asynchronous to ``clk``
      - 10 ns
-     - 3.57 fF
+     - 4.41 fF
 
 The chip's clock spine ends at the block's southwest corner, beside the
 renderer, and the specification limits the insertion to 600 ps and the skew to
@@ -245,40 +253,40 @@ within the port skew of that mean.
      - FF
      - Run
    * - mean arrival at the top's own registers, the budgets' reference
-     - 445.9 ps
-     - 353.2 ps
-     - 303.5 ps
-     - ``top_route_3``, sign-off
+     - 445.6 ps
+     - 352.0 ps
+     - 301.8 ps
+     - ``closure_1``, sign-off
    * - port registers' largest distance from that mean
-     - 10.2 ps
-     - 22.4 ps
-     - 31.5 ps
-     - ``top_route_3``, sign-off
+     - 26.9 ps
+     - 37.3 ps
+     - 43.2 ps
+     - ``closure_1``, sign-off
    * - mean midpoint over every flip-flop, tiles included
-     - 453.0 ps
+     - 450.6 ps
      -
-     - 320.5 ps
-     - ``top_route_3`` with ``tile_route_1``, ``make clock-skew``
+     - 318.7 ps
+     - ``closure_1``, ``make clock-skew``
    * - insertion, latest late arrival over every flip-flop
-     - 519.6 ps
+     - 521.3 ps
      -
-     - 381.7 ps
-     - ``top_route_3`` with ``tile_route_1``, ``make clock-skew``
+     - 379.6 ps
+     - ``closure_1``, ``make clock-skew``
    * - skew over every flip-flop
-     - 63.1 ps
+     - 64.3 ps
      -
-     - 73.6 ps
-     - ``top_route_3`` with ``tile_route_1``, ``make clock-skew``
+     - 75.5 ps
+     - ``closure_1``, ``make clock-skew``
    * - Liberty ``min_clock_tree_path``, rise and fall
-     - 287.9, 316.9 ps
+     - 286.0, 313.2 ps
      -
-     - 269.5, 275.8 ps
-     - ``top_route_3``, hand-off views
+     - 266.3, 271.9 ps
+     - ``closure_1``, hand-off views
    * - Liberty ``max_clock_tree_path``, rise and fall
-     - 328.4, 365.4 ps
+     - 475.4, 519.4 ps
      -
-     - 245.8, 266.7 ps
-     - ``top_route_3``, hand-off views
+     - 352.0, 380.0 ps
+     - ``closure_1``, hand-off views
 
 .. list-table::
    :header-rows: 1
@@ -289,28 +297,29 @@ within the port skew of that mean.
      - FF
      - Run
    * - mean arrival at its registers, the budgets' reference
-     - 169.3 ps
-     - 135.5 ps
-     - 117.3 ps
-     - ``top_route_3``, sign-off
+     - 172.3 ps
+     - 137.2 ps
+     - 118.4 ps
+     - ``closure_1``, sign-off
    * - insertion, latest late arrival
-     - 185.1 ps
+     - 188.5 ps
      -
-     - 128.1 ps
-     - ``top_route_3``, ``make clock-skew``
+     - 129.4 ps
+     - ``closure_1``, ``make clock-skew``
    * - Liberty clock tree path, min and max
-     - 148.0 to 179.2 ps
+     - 148.2 to 179.1 ps
      -
-     - 105.8 to 119.6 ps
-     - ``top_route_3``, hand-off views
+     - 105.9 to 119.4 ps
+     - ``closure_1``, hand-off views
 
-Do not balance against the Liberty's clock tree paths of ``clk``. The timing
-model finds the latest flip-flop inside a tile, but writes only the arrival
-at that tile's clock pin, without the tile's own tree (103.5 to 156.4 ps at
-SS, 71.1 to 115.0 ps at FF, from the tile's views of ``tile_route_1``). At FF
-the latest tile pin, 266.7 ps, plus the tile's 115.0 ps gives exactly the flat
-insertion of 381.7 ps, and the maximum there falls below the minimum. The
-data arcs of the views were written with propagated clocks and already hold
+Do not balance against the Liberty's clock tree paths of ``clk``. For a
+flip-flop inside a tile the timing model writes only the arrival at that
+tile's clock pin, without the tile's own tree (103.5 to 156.4 ps at SS,
+71.1 to 115.0 ps at FF, from the tile's views of ``closure_1``). At SS the
+minimum of 286.0 ps therefore lies about one tile tree below the earliest
+flip-flop, a tile flip-flop with an early arrival of 390.7 ps. The latest
+flip-flops are the top's own register-core registers, so the maximum lies
+within 2 ps of the flat insertion at both corners. The data arcs of the views were written with propagated clocks and already hold
 the whole latency, so time the chip with propagated clocks. With an ideal
 clock at the block's pin, a timer takes the clock-tree-path figure off every
 arc, and that figure is not the latency of the port registers.
@@ -378,11 +387,11 @@ views also hold the scan arcs. The table gives the worst value of each group
 of pins, with clock-to-output at 10 fF, read between the table's 5.76 and
 11.52 fF points. A negative setup means that data may arrive after the clock
 edge at the pin, because the register sees that edge later through the
-block's tree. Hold values of 220 to 300 ps show what an unbalanced neighbour
+block's tree. Hold values of 220 to 310 ps show what an unbalanced neighbour
 would cost. A renderer clocked at the block's pin would need that much delay
 on every pixel wire.
 
-.. list-table:: Liberty arcs, ``top_route_3`` hand-off views
+.. list-table:: Liberty arcs, ``closure_1`` hand-off views
    :header-rows: 1
 
    * - Pins
@@ -393,76 +402,76 @@ on every pixel wire.
    * - ``pix_valid``, ``pix_data``
      - ``clk``
      - setup, hold
-     - -171.2, 289.5 ps
-     - -156.4, 223.8 ps
+     - -165.6, 283.6 ps
+     - -152.5, 222.3 ps
    * - ``img_ready``
      - ``clk``
      - setup, hold
-     - -88.1, 235.6 ps
-     - -144.5, 228.5 ps
+     - -84.7, 226.8 ps
+     - -141.1, 223.1 ps
    * - ``pix_ready``
      - ``clk``
      - clock to output
-     - 615.9 ps
-     - 385.7 ps
+     - 619.2 ps
+     - 385.5 ps
    * - ``img_valid``, ``img_data``
      - ``clk``
      - clock to output
-     - 637.7 ps
-     - 431.5 ps
+     - 667.5 ps
+     - 446.4 ps
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - setup, hold
-     - 105.0, 102.3 ps
-     - 41.1, 78.6 ps
+     - 89.4, 103.7 ps
+     - 30.1, 77.7 ps
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - clock to output
-     - 413.9 ps
-     - 255.4 ps
+     - 415.3 ps
+     - 256.9 ps
    * - ``rst_n``
      - ``clk``
      - setup
-     - 380.9 ps
-     - 164.8 ps
+     - 319.7 ps
+     - 131.0 ps
    * - ``reg_rst_n``
      - ``reg_clk``
      - setup
-     - 99.0 ps
-     - 37.1 ps
+     - 93.6 ps
+     - 36.0 ps
    * - ``scan_in[25:0]``
      - ``clk``
      - setup, hold
-     - -198.2, 299.8 ps
-     - -158.1, 234.6 ps
+     - -191.7, 307.6 ps
+     - -157.7, 233.7 ps
    * - ``scan_in[26]``
      - ``reg_clk``
      - setup, hold
-     - -24.3, 59.4 ps
-     - -28.6, 50.8 ps
+     - -28.5, 61.6 ps
+     - -33.6, 55.4 ps
    * - ``scan_out[25:0]``
      - ``clk``
      - clock to output
-     - 790.1 ps
-     - 520.2 ps
+     - 815.4 ps
+     - 544.9 ps
    * - ``scan_out[26]``
      - ``reg_clk``
      - clock to output
-     - 412.7 ps
-     - 249.5 ps
+     - 388.8 ps
+     - 238.6 ps
    * - ``scan_en``
      - ``clk``
      - setup
-     - 3,083.6 ps
-     - 1,633.2 ps
+     - 3,082.3 ps
+     - 1,642.0 ps
    * - ``test_mode``
      - ``clk``
      - setup
-     - 1,021.8 ps
-     - 457.1 ps
+     - 978.3 ps
+     - 434.3 ps
 
-Input capacitances at SS are 0.83 to 5.34 fF on ``pix_data`` and at most
-4.79 fF on any other input. The views carry no ``max_transition`` and no
+Input capacitances at SS are 0.71 to 5.04 fF on ``pix_data`` and at most
+4.96 fF on any other input (``clk``). The views carry no ``max_transition`` and no
 ``max_capacitance``, so the 120 ps slew limit at the block's pins is yours to
 apply. ``scan_en`` must settle about 3.1 ns before a ``clk`` edge at SS, which
 the 10 ns shift period allows and the core clock does not.
@@ -524,8 +533,8 @@ bump pads down and nothing above them.
    :header-rows: 1
 
    * - Rail
-     - Top, ``top_route_3``
-     - Tile, ``tile_signoff_2``
+     - Top, ``closure_1``
+     - Tile, ``closure_1``
      - Sum
      - Limit
    * - ``VDD``
@@ -534,9 +543,9 @@ bump pads down and nothing above them.
      - 1.76%, *estimate*
      - 3%
    * - ``VSS``
-     - 2.044% (14.3 mV), *estimate*
+     - 2.061% (14.4 mV), *estimate*
      - 0.323% (2.26 mV)
-     - 2.37%, *estimate*
+     - 2.38%, *estimate*
      - 3%
 
 The sums add the worst points of both levels, which lie in different places,
@@ -556,19 +565,19 @@ places the bumps from the die's corner and has no setting for an offset.
      - Run
    * - whole block
      - 93.4 mW, *estimate*
-     - ``top_route_3``
+     - ``closure_1``
    * - tiles and SRAMs within it
      - 88.1 mW, *estimate*
-     - ``top_route_3``
+     - ``closure_1``
    * - one tile, counted twelve times
      - 2.02 mW
-     - ``tile_signoff_2``
+     - ``closure_1``
    * - the top's own clock network
      - 4.0 mW
-     - ``top_route_3``
+     - ``closure_1``
    * - 32 copies
      - 2.99 W, *estimate*
-     - ``top_route_3``, times 32
+     - ``closure_1``, times 32
 
 The workload is the bench run ``test=workload`` at the core clock, with
 activity from a simulation without cell delays, so glitch power is left out.
@@ -609,14 +618,14 @@ synchronizers are bypassed.
 Scan
 ----
 
-Every flip-flop is on a scan chain, 29,317 in all. The block has 27 chains,
+Every flip-flop is on a scan chain, 29,321 in all. The block has 27 chains,
 each with its own ``scan_in`` and ``scan_out`` pin and one clock. Shift runs at
 100 MHz on both clocks. Drive ``scan_en`` and ``test_mode`` high in shift and
 both low in mode ``func``, where ``scan_in`` may take any value and
 ``scan_out`` is not defined. The clock gates take their test enable from
 ``scan_en``.
 
-.. list-table:: Scan chains, ``make scan-shift`` on ``top_route_3``
+.. list-table:: Scan chains, ``make scan-shift`` on ``closure_1``
    :header-rows: 1
 
    * - Chains
@@ -637,12 +646,12 @@ both low in mode ``func``, where ``scan_in`` may take any value and
    * - 24
      - the top's own ``clk`` flip-flops
      - ``clk``
-     - 1,253
+     - 1,255
      - inverted
    * - 25
      - the top's own ``clk`` flip-flops
      - ``clk``
-     - 1,254
+     - 1,256
      - true
    * - 26
      - the register port's flip-flops
@@ -650,10 +659,10 @@ both low in mode ``func``, where ``scan_in`` may take any value and
      - 86
      - true
 
-A full load takes 1,254 shift cycles, 12.54 us at 100 MHz. All 27 chains
+A full load takes 1,256 shift cycles, 12.56 us at 100 MHz. All 27 chains
 shifted a random pattern with the right length, polarity and order. Mode
-``shift`` signed off at +5.55 ns of setup at SS and +4.0 ps of hold at FF
-(``top_route_3``). Capture with ``test_mode`` high is not a mode of the
+``shift`` signed off at +5.55 ns of setup at SS and +2.8 ps of hold at FF
+(``closure_1``). Capture with ``test_mode`` high is not a mode of the
 sign-off, so its timing is not yet measured.
 
 Hand-off views
@@ -662,7 +671,7 @@ Hand-off views
 ``make handoff LEVEL=aic_tile`` and then ``make handoff LEVEL=aic_top`` build
 each level's views from its routed database and copy them, with the
 constraints, into ``build/LEVEL/handoff/``. The top's folder of run
-``top_route_3`` holds the files below. The Liberty corners are those that the
+``closure_1`` holds the files below. The Liberty corners are those that the
 views' headers state.
 
 .. list-table::
@@ -672,7 +681,7 @@ views' headers state.
      - Content
      - Corner
    * - ``6_final.gds``
-     - the top's layout with the tile's layout of ``tile_route_1`` merged in;
+     - the top's layout with the tile's layout of ``closure_1`` merged in;
        the two fakeram cells are empty
      - none
    * - ``aic_top.lef``
@@ -682,7 +691,7 @@ views' headers state.
      - timing model
      - SS, 0.63 V, 100 C
    * - ``aic_top_typical.lib``
-     - timing model, incomplete (see below)
+     - timing model
      - TT, 0.70 V, 25 C
    * - ``aic_top_fast.lib``
      - timing model
@@ -697,18 +706,20 @@ views' headers state.
    * - ``aic_top.func.sdc``, ``aic_top.shift.sdc``
      - constraints of each mode
      - every corner
-   * - manifest
-     - not in the folder of ``top_route_3``
-     -
+   * - ``MANIFEST``
+     - the run, the commit, and each file's SHA-256 checksum with the step
+       that wrote it
+     - none
 
 Note the following before you use them:
 
-- The typical Liberty view was written without the SRAMs' and the tile's
-  timing views, so it has no arcs through them and only 2 of the 26 ``clk``
-  scan inputs, and its area (2,527.7 um2) is the top's cells alone. Use the
-  slow and fast views.
-- The folder of ``top_route_3`` holds no manifest, so check its files
-  against this table.
+- The three Liberty views hold the same pins and the same 306 arcs, the
+  typical one included.
+- The top's ``MANIFEST`` names the run as the ``aic_top`` build of
+  2026-12-25 and the commit as 16319246d1c1, the commit of the sign-off,
+  although the layout was built at 0e145a8. The tile's ``MANIFEST`` names
+  commit 0e145a86376e. The checksums in both match the files in the
+  folders.
 - The SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, and
   read only where the sign-off command is installed.
 - The tile's netlist, parasitics and views come from the tile's own hand-off
@@ -722,62 +733,78 @@ Timing on the tile's views and flat
 -----------------------------------
 
 The sign-off times the top with each tile as its Liberty view. ``make
-flat-timing`` times the top's netlist of ``top_route_3`` with twelve copies of
-the tile's netlist of ``tile_route_1``, each with its own parasitics, with the
+flat-timing`` times the top's netlist of ``closure_1`` with twelve copies of
+the tile's netlist of the same run, each with its own parasitics, with the
 same constraints. Both read the SRAMs' typical view.
 
 .. list-table::
    :header-rows: 1
 
    * - Worst slack, mode ``func``
-     - Sign-off, tiles by their views, ``top_route_3``
-     - Flat, ``top_route_3`` with ``tile_route_1``
+     - Sign-off, tiles by their views, ``closure_1``
+     - Flat, ``closure_1``
    * - setup, SS
-     - +15.9 ps
-     - +15.9 ps
+     - +22.7 ps
+     - +16.3 ps
    * - hold, SS
-     - +19.9 ps
-     - +19.9 ps
+     - +18.7 ps
+     - +18.7 ps
    * - setup, FF
-     - +244.6 ps
-     - +224.8 ps
+     - +246.3 ps
+     - +222.0 ps
    * - hold, FF
-     - +4.0 ps
-     - +4.0 ps
+     - +2.8 ps
+     - -4.2 ps, 7 ends, -18.9 ps in total
    * - hold inside each tile, SS
-     - +26.7 ps (``tile_signoff_2``, the tile alone)
+     - +26.7 ps (``closure_1``, the tile alone)
      - +26.7 ps
    * - hold inside each tile, FF
-     - +6.2 ps (``tile_signoff_2``, the tile alone)
+     - +6.2 ps (``closure_1``, the tile alone)
      - +6.2 ps
 
 .. list-table::
    :header-rows: 1
 
    * - Worst slack, mode ``shift``
-     - Sign-off, ``top_route_3``
-     - Flat, ``top_route_3`` with ``tile_route_1``
+     - Sign-off, ``closure_1``
+     - Flat, ``closure_1``
    * - setup, SS
-     - +5,553.1 ps
-     - +5,550.8 ps
+     - +5,551.7 ps
+     - +5,552.1 ps
    * - hold, SS
-     - +19.9 ps
-     - +24.5 ps
+     - +18.7 ps
+     - +25.5 ps
    * - setup, FF
-     - +5,737.2 ps
-     - +5,761.9 ps
+     - +5,704.9 ps
+     - +5,763.4 ps
    * - hold, FF
-     - +4.0 ps
-     - +5.0 ps
+     - +2.8 ps
+     - +4.6 ps
 
-In mode ``func`` the worst paths between registers are the same paths with
-the same slack in both analyses, inside the tiles as well. The difference of
-19.8 ps in setup at FF is on a port path, ``img_ready`` into the output
-stage's read pointer. Port budgets count from the mean clock arrival, which
-the sign-off takes over the top's own registers and the flat run over every
-flip-flop, tile flip-flops included (303.5 against 320.5 ps at FF), so the
-flat run moves the reference about 17 ps later. That also fits the shift
-setup at FF, where the sign-off's worst end is an output (``scan_out[25]``)
-and the flat run reads more slack. The shift hold figures differ by 4.6 ps at
-SS, where the sign-off's worst end is a register-port input, and by 1.0 ps at
-FF, where it is a register. Neither difference was traced.
+In mode ``func`` the paths between registers inside the tiles have the same
+slack in both analyses. The flat run's worst of them at SS, +44.0 ps inside
+the tiles, is the tile's own sign-off figure, and hold inside each tile stays
+at the tile's own value.
+
+The setup differences in mode ``func`` are on one port path, ``img_ready``
+into the output stage's ``retired`` count. The SDC refers each input delay to
+the clock pin of a register near the mean arrival, which the sign-off takes
+over the top's own registers and the flat run over every flip-flop, tile
+flip-flops included (301.8 against 318.7 ps at FF). The flat run's reference
+pin sees its clock 24.3 ps later at FF (342.4 against 318.1 ps) and 6.4 ps
+later at SS, which is the whole difference. In mode ``shift`` the setup
+figures at SS differ by 0.4 ps on the same path. At FF the sign-off's worst
+shift end is an output (``scan_out[25]``), and the flat run reads more slack.
+
+Hold at FF fails in the flat run. The seven failing ends run from the last
+tile's running sum (``g_tile[11]``, ``sum_out``) into the output stage's
+``sum_1`` register, and the worst is ``sum_out[0]`` into ``sum_1[0]``. The
+sign-off reads +2.8 ps on the same path. Both analyses give the capture
+clock the same arrival (361.0 ps), but the data arrives 7.2 ps earlier in the
+flat run (366.7 against 373.9 ps). The tile's fast view gives 156.8 ps from
+its clock pin to ``sum_out[0]``, while the flat netlist takes about 150 ps
+over the same stretch. The cause was not traced. ``make rf-report``, which
+times the chain end flat, fails on the same path. The shift hold figures
+differ by 6.8 ps at SS, where the sign-off's worst end is a register-port
+input, and by 1.8 ps at FF, where it is the same chain-end path. Neither
+difference was traced.
