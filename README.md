@@ -9,14 +9,14 @@ an ASAP7 hard macro at 1.06 GHz from twelve hardened tiles (`aic_tile`, one
 kernel each) and a top (`aic_top`) with eight line buffers, two kernel banks,
 the window register file, the sequencer and a register port.
 
-**Status: not signed off. The tile is signed off (`SIGNOFF PASS aic_tile`, 28 checks, run `tile_signoff_3` on the tile rebuilt from synthesis). The top's last whole sign-off run (`top_route_3`, on the RTL before the registered credit loop) passed 28 checks and failed one slew pin. The top is being rebuilt on the current RTL with the closure fixes of `runs/top_route_4.rst`, and its routing had not finished when this was written. `make signoff` has not yet completed from a clean checkout.**
+**Status: not closed, release 1.0 not declared. The first `make signoff` from a clean checkout (run `closure_1`, `runs/closure_1.rst`) gives `SIGNOFF PASS aic_tile` and `SIGNOFF PASS aic_top`, but two of the project's own scripts fail on one path: flat timing of both levels gives the chain end (tile 11 into the output stage) -4.2 ps of hold at FF, where the tile's views give +2.8 ps. The flow now repairs that path with the views' error allowed for (commit 3ab3d33), and its clean run (`closure_2`) had not finished when this was written.**
 
 ![Routed top level](doc/images/aic_top_routed.png)
 
-The picture shows the routed top with its power-only M8 and M9 mesh hidden:
-the two rows of six tiles around the spine with the broadcast and clock
-wiring, the line buffers in the west strip, the kernel banks in the east strip
-and the M7 power straps over the tiles.
+The picture shows the routed top of `closure_1` with its power-only M8 and M9
+mesh hidden: the two rows of six tiles around the spine with the broadcast
+and clock wiring, the line buffers in the west strip, the kernel banks in the
+east strip and the M7 power straps over the tiles.
 
 ## RTL freeze
 
@@ -39,35 +39,58 @@ and the sequencer (west band) is registered in each direction (commit
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.csv` and from the sign-off
-command's reports. The top's figures are from `top_route_3`, on the RTL
-before the registered credit loop; they will be replaced by the run that
-closes the top on the current RTL. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup
-and the fast corner (FF) for hold, with 5% derates and 28 ps of setup
-uncertainty, on extracted wires.
+Figures come from run `closure_1`, one `make signoff RECORD=1` from a clean
+checkout: both levels built from RTL at commit 0e145a8 and signed off at
+commit 1631924, which changes no file that the build reads
+(`runs/closure_1.rst`). Timing is at the slow corner (SS, 0.63 V, 100 C) for
+setup and the fast corner (FF) for hold, with 5% derates and 28 ps of setup
+uncertainty, on extracted wires. Figures that rest on the fakeram macros'
+abstract and typical-only model are estimates.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured in `closure_1` | Met |
 |---|---|---|---|
-| Core clock, tile | 943 ps, setup met at SS | +17.7 ps | `tile_signoff_3` (same layout as `tile_signoff_2`, 2191d56) |
-| Core clock, top | 943 ps, setup met at SS | +15.9 ps | `top_route_3` |
-| Hold, tile and top | met at FF | tile +6.2 ps, top +4.0 ps; flat, both levels: +4.0 ps, +6.2 ps inside every tile | `tile_signoff_2`, `top_route_3`, `make flat-timing` |
-| Throughput | 16 cycles a pixel | 16 | bench `test=workload`, `top_route_3` |
-| Clock insertion and skew, top | 600 ps, 100 ps over every flip-flop | flat over 29,231 flip-flops: insertion 519.6 ps, skew 63.1 ps at SS (381.7 ps, 73.6 ps at FF); sign-off, tiles by their views: 446 ps mean, 62.4 ps | `top_route_3` |
-| Clock inside the tile | 150 ps at SS | 136 ps mean, 32.1 ps skew | `tile_signoff_2` |
-| Static IR drop | 2.5% top, 0.5% tile | top 2.04%, tile 0.323% | `top_route_3`, `tile_signoff_2` |
-| Power on the workload | reported | top 93.4 mW with twelve tiles at 2.02 mW each | `top_route_3` |
-| Die | one rectangle of about 2:1 | 438.264 x 228.960 um | `top_route_3` |
-| Placed cells | about 340,000 over all levels | 267,509 by the sign-off count over all levels; placed, the top 15,792 and each tile 23,899 | `top_route_3` |
-| Wire length | reported | top 302,036 um, tile 102,228 um | `top_route_3` |
-| DRC, LVS | no marker | 0 and 0 outside the stock rules; LVS clean at both levels | `top_route_3`, `tile_signoff_2` |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches on the current RTL | sign-off `coverage` at 278bb40 |
-| Mutants | bars of the lock | 90% of all, 90% in control on the current RTL | sign-off `mutants` at 278bb40 |
-| Utilization | 58% tile, 52% top logic regions at start | tile 60.4% routed, top logic regions 65.5% routed | `make area-report`, `tile_signoff_2`, `top_route_3` |
-| Tile channels | at most 12 um | 9.97 to 10.04 um, spine 10.04 um | `make area-report`, `top_route_3` |
-| SLVT share | at most 25% of cells | tile 1.5%, top 4.4% | `make area-report` |
-| Coefficient register file | area share and read slack reported | 32.8% of the tile's cell area, read paths +295.3 ps at SS in each of the twelve tiles timed flat; running-sum hops +228.5 ps setup, +17.2 ps hold at worst, chain end +562.4 ps and +36.2 ps | `make area-report`, `make rf-report` on `top_route_3` and `tile_route_1` |
-| Scan | every flip-flop, chains of about 2,000 at most | 27 chains, longest 1,254; all 27 shift with the right length, polarity and order | `make scan-shift`, `top_route_3` |
-| Four-state reset | no control output unknown after reset | passed at both levels | `make four-state`, `tile_signoff_2`, `top_route_3` |
+| Core clock, tile | 943 ps, setup met at SS | +17.7 ps | yes |
+| Core clock, top | 943 ps, setup met at SS | +22.7 ps by sign-off; +16.3 ps flat, both levels | yes |
+| Hold, tile and top | met at FF | tile +6.2 ps; top +2.8 ps by sign-off on the tile's views; flat, both levels: **-4.2 ps** at the chain end (18.9 ps over four ends) | **no, flat** |
+| Throughput | 16 cycles a pixel | 16 | yes |
+| Clock insertion and skew, top | 600 ps, 100 ps over every flip-flop | flat over 29,235 flip-flops: insertion 521.3 ps, skew 64.3 ps at SS (379.6 ps, 75.5 ps at FF) | yes |
+| Clock inside the tile | 150 ps at SS | skew 32.1 ps (sign-off); mean insertion 136 ps (`tile_route_1`, the same layout) | yes |
+| Static IR drop | 2.5% top, 0.5% tile | top 2.061% (estimate), tile 0.323% | yes |
+| Power on the workload | reported | top 93.43 mW (estimate) with twelve tiles at 2.023 mW each | reported |
+| Die | one rectangle of about 2:1 | 438.264 x 228.960 um | yes |
+| Placed cells | about 340,000 over all levels | 302,247 placed (the top's 15,459 and twelve tiles of 23,899); 267,565 by the sign-off count, buffers and ties aside | planned size (specification, section Sizes) |
+| Wire length | reported | top 301,324 um, tile 102,228 um | reported |
+| DRC, LVS | no marker | none outside the rules that stock blocks break (the check's 203 of 1,012 windows at the top); LVS clean at both levels, SRAMs as black boxes | yes |
+| Coverage | 90% of lines and branches | top 100% lines, 99.6% branches; tile 100% and 100% | yes |
+| Mutants | bars of the lock | top 90% of all, 90% in control; tile 93.3% and 80% | yes |
+| Utilization | 58% tile, 52% top logic regions at start | tile 60.4%, top logic regions 64.5% routed | yes |
+| Tile channels | at most 12 um | 9.972 to 10.044 um | yes |
+| SLVT share | at most 25% of cells | tile 1.5%, top 4.2% | yes |
+| Coefficient register file | area share and read slack reported | 32.8% of the tile's cell area; read paths +295.3 ps at SS in each of the twelve tiles, timed flat; running-sum hops +233.8 ps setup and +26.5 ps hold at worst; chain end +629.3 ps setup and **-4.2 ps** hold | **no, chain end hold** |
+| Scan | every flip-flop, chains of about 2,000 at most | 27 chains, all shift with the right length, polarity and order | yes |
+| Four-state reset | no control output unknown after reset | passed at both levels | yes |
+
+The register file report of `closure_1` (`make rf-report`):
+
+| Tile | RF share | Read setup | Hop setup | Hop hold |
+|---|---|---|---|---|
+| 0 | 32.8% | +295.3 ps | +323.3 ps | +157.1 ps |
+| 1 | 32.8% | +295.3 ps | +291.7 ps | +27.5 ps |
+| 2 | 32.8% | +295.3 ps | +258.8 ps | +53.2 ps |
+| 3 | 32.8% | +295.3 ps | +248.0 ps | +63.8 ps |
+| 4 | 32.8% | +295.3 ps | +279.9 ps | +42.4 ps |
+| 5 | 32.8% | +295.3 ps | +266.8 ps | +52.7 ps |
+| 6 | 32.8% | +295.3 ps | +233.8 ps | +101.8 ps |
+| 7 | 32.8% | +295.3 ps | +269.6 ps | +42.0 ps |
+| 8 | 32.8% | +295.3 ps | +255.9 ps | +51.5 ps |
+| 9 | 32.8% | +295.3 ps | +286.5 ps | +26.5 ps |
+| 10 | 32.8% | +295.3 ps | +272.9 ps | +33.8 ps |
+| 11 | 32.8% | +295.3 ps | +241.7 ps | +60.7 ps |
+| chain end | | | +629.3 ps | **-4.2 ps** |
+
+The hop into tile k starts at a register of tile k-1, and hop 0 at the top's
+chain start. The worst paths of both levels are excerpted in
+`runs/closure_1.rst`.
 
 ## Test command
 
@@ -146,45 +169,39 @@ Closed:
   with eleven bench runs;
 - RTL of both levels, frozen, and one reviewed change after the freeze
   (section RTL freeze);
-- the tile, signed off: `SIGNOFF PASS aic_tile` with 28 checks passed (run
-  `tile_signoff_3`, `runs/tile_rebuild_1.rst`), on a tile rebuilt from
-  synthesis that matched the earlier build byte for byte;
+- `SIGNOFF PASS` of both levels from a clean checkout (`closure_1`), with
+  `signoff/pending` empty;
+- the top's router hot spot: the legalizer packed the east band against its
+  edges after the clock tree, because a widened clock gate stuck out of its
+  fence (`runs/top_route_5.rst`). Routing now reaches 0 markers after seven
+  or eight passes;
+- the slew misses of earlier top runs: the ECO sizes slew drivers on the
+  extracted wires, and no pin misses the limit at either level;
 - reproducible stages: content stamps without date lines and a GDS without
-  timestamps;
-- the top's own clock tree, now balanced on each tap's range
-  (`runs/top_route_4.rst`), and its power mesh (`runs/top_ir.rst`);
-- the project's scan shift, four-state, area, clock skew and register file
-  checks, each seen to fail on a planted fault;
-- the hand-off target with its manifest, and the integration guide
-  (`doc/integration.rst`, figures from `top_route_3`).
+  timestamps; the tile rebuilt byte for byte in `closure_1`;
+- the project's scan shift, four-state, area, clock skew, flat timing and
+  register file checks, each seen to fail on a planted fault;
+- the hand-off target with its manifest, and the integration guide.
 
-Open (`signoff/pending` holds the top's last whole-run miss):
+Open:
 
-- the top on the current RTL: placed with +35.2 ps of setup, clock tree
-  +10.4 ps and +2.2 ps of hold, global route +2.3 ps with no overflow; its
-  detailed routing converges slowly (10,360 markers after the first pass,
-  1,446 after the twelfth) and was still running when this was written.
-  Two thirds of the markers lie at the east band's south edge, on the output
-  stage's nets (`runs/top_route_4.rst`); two quick attempts to spread the
-  output stage there did not reach routing;
-- the slew pin of `top_route_3` (127.5 ps): the ECO now sizes slew drivers
-  on the extracted wires, which took it to 116.8 ps before routing in a
-  trial, but no routed top has shown the fix yet;
-- `make signoff` from a clean checkout: started twice and
-  stopped both times for flow changes (the wire-length limit, then the ECO
-  sizing); it needs about five hours;
-- release 1.0 (it follows the clean sign-off).
+- hold at the chain end in flat timing (-4.2 ps in `closure_1`): the
+  tile's fast view reads tile outputs about 7 ps later than flat timing, and
+  the ECO repaired hold on the views. The ECO now derates the tile's early
+  delays while it repairs (commit 3ab3d33); `closure_2`, a clean
+  `make signoff` of that commit, was running when this was written;
+- release 1.0: it needs a clean `SIGNOFF PASS` with every project script
+  passing, and then one more clean run of the release commit.
 
 Noticed:
 
-- The new worst path at the clock tree stage of the current top runs from
-  the sequencer's `swath_shift` copy (west band) to the output stage's
-  rounding registers (east band). The copy changes only at a swath start,
-  about 800 cycles before the first value needs it, so a copy in the output
-  stage would take it off the critical list.
-- Detailed routing of the top needs more passes than in `top_route_1`
-  (5,303 markers after the first pass, 0 after the eighth) at nearly the
-  same global-route usage (M2 18.3%, M3 19.0%).
+- The top's clock tree stage did not repeat exactly between two builds from
+  the same placement database (6,943 and 6,945 cells mirrored), so the
+  routed top differs in detail between runs. The tile repeats byte for byte.
+- The next worst top paths after the `img_ready` port run from the
+  sequencer's `swath_shift` copy (west band) to the output stage's rounding
+  registers (east band). The copy changes only at a swath start, so a copy in
+  the output stage would take it off the critical list.
+- The sign-off DRC check runs the deck on 203 of the top's 1,012 windows.
 - Five surviving mutants at the top and six at the tile level are listed with
-  their reasons in `doc/verification.rst`; the current RTL leaves the same
-  five at the top.
+  their reasons in `doc/verification.rst`.
