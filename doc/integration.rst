@@ -803,8 +803,11 @@ sign-off reads +2.8 ps on the same path. Both analyses give the capture
 clock the same arrival (361.0 ps), but the data arrives 7.2 ps earlier in the
 flat run (366.7 against 373.9 ps). The tile's fast view gives 156.8 ps from
 its clock pin to ``sum_out[0]``, while the flat netlist takes about 150 ps
-over the same stretch. The cause was not traced. ``make rf-report``, which
-times the chain end flat, fails on the same path. The shift hold figures
-differ by 6.8 ps at SS, where the sign-off's worst end is a register-port
-input, and by 1.8 ps at FF, where it is the same chain-end path. Neither
-difference was traced.
+over the same stretch. The view's arc depends only on the load and not on the
+slew at the tile's clock pin (the run record of ``closure_1``, section The
+chain end's hold). ``make rf-report``, which times the chain end flat, fails
+on the same path.
+
+The shift hold figures differ by 6.8 ps at SS, where the sign-off's worst end
+is a register-port input, and by 1.8 ps at FF, where it is the same chain-end
+path. Neither difference was traced.

@@ -116,7 +116,8 @@ make signoff RECORD=1           # both levels from RTL, the sign-off command, ow
 ```
 
 `make signoff` signs off the tile while the top is built, and runs the top's
-own scripts beside the top's sign-off run. It leaves each level's log and
+own scripts beside the top's sign-off run. From an empty build folder it took 3 h 0 min
+on this machine (`closure_1`). It leaves each level's log and
 summary in `build/signoff/`, and fails if any step failed. `RECORD=1` writes
 the levels' figures into `runs/signoff.csv`, which the command's `record`
 check compares later runs with.
