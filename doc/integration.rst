@@ -319,10 +319,11 @@ tile's clock pin, without the tile's own tree (103.5 to 156.4 ps at SS,
 minimum of 286.0 ps therefore lies about one tile tree below the earliest
 flip-flop, a tile flip-flop with an early arrival of 390.7 ps. The latest
 flip-flops are the top's own register-core registers, so the maximum lies
-within 2 ps of the flat insertion at both corners. The data arcs of the views were written with propagated clocks and already hold
-the whole latency, so time the chip with propagated clocks. With an ideal
-clock at the block's pin, a timer takes the clock-tree-path figure off every
-arc, and that figure is not the latency of the port registers.
+within 2 ps of the flat insertion at both corners. The data arcs of the
+views were written with propagated clocks and already hold the whole latency,
+so time the chip with propagated clocks. With an ideal clock at the block's
+pin, a timer takes the clock-tree-path figure off every arc, and that figure
+is not the latency of the port registers.
 
 Port budgets
 ------------
@@ -471,10 +472,10 @@ on every pixel wire.
      - 434.3 ps
 
 Input capacitances at SS are 0.71 to 5.04 fF on ``pix_data`` and at most
-4.96 fF on any other input (``clk``). The views carry no ``max_transition`` and no
-``max_capacitance``, so the 120 ps slew limit at the block's pins is yours to
-apply. ``scan_en`` must settle about 3.1 ns before a ``clk`` edge at SS, which
-the 10 ns shift period allows and the core clock does not.
+4.96 fF on any other input (``clk``). The views carry no ``max_transition``
+and no ``max_capacitance``, so the 120 ps slew limit at the block's pins is
+yours to apply. ``scan_en`` must settle about 3.1 ns before a ``clk`` edge
+at SS, which the 10 ns shift period allows and the core clock does not.
 
 Power
 -----
