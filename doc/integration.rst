@@ -804,10 +804,16 @@ sign-off reads +2.8 ps on the same path. Both analyses give the capture
 clock the same arrival (361.0 ps), but the data arrives 7.2 ps earlier in the
 flat run (366.7 against 373.9 ps). The tile's fast view gives 156.8 ps from
 its clock pin to ``sum_out[0]``, while the flat netlist takes about 150 ps
-over the same stretch. The view's arc depends only on the load and not on the
-slew at the tile's clock pin (the run record of ``closure_1``, section The
-chain end's hold). ``make rf-report``, which times the chain end flat, fails
-on the same path.
+over the same stretch. OpenROAD's ``write_timing_model`` writes one table for
+each output edge from the slower path, and the Liberty arc has no separate
+minimum, so a view reads an output late for hold. On this pin the tile's
+rising output is 155.7 ps alone and 164.6 ps in the view (the run record of
+``closure_1``, section The chain end's hold). ``make rf-report``, which times
+the chain end flat, fails on the same path.
+
+The top's own views are written the same way. When you time hold on paths
+that leave this block through its views, allow up to about 9 ps for that
+error, or time the block flat with its netlist and SPEF.
 
 The shift hold figures differ by 6.8 ps at SS, where the sign-off's worst end
 is a register-port input, and by 1.8 ps at FF, where it is the same chain-end

@@ -39,13 +39,28 @@ The chain end's hold
 The sign-off command times the top with the tile's Liberty views and gives
 the chain end (tile 11's ``sum_out`` into the output stage's ``sum_1``)
 +2.8 ps of hold at FF. Flat timing of both netlists with both SPEFs gives
-the same path -4.2 ps. The view's clock-to-output arc for ``sum_out[0]`` is
-157 ps at FF and depends only on the load, not on the slew at the tile's
-clock pin, and reads the tile's output about 7 ps later than flat timing.
-The ECO rounds repaired hold to 4 ps on the views, which left nothing for
-that error. The fix (commit 3ab3d33) derates the tile's early cell delays
-from 0.95 to 0.87 while the ECO repairs, about 13 ps on that arc, and is
-judged by the next clean run (``closure_2``).
+the same path -4.2 ps. The capture clock agrees in both (361.0 ps); the
+launch differs.
+
+Timed alone at FF without derates, with its SPEF and 6.07 fF on the pin, the
+tile's path from ``clk`` to ``sum_out[0]`` is 155.7 ps for a rising output
+and 166.5 ps for a falling one (158.1 and 168.8 ps with 13 ps of slew at the
+clock pin). The fast view's arc for that pin gives 164.6 ps rising and
+165.5 ps falling at that load: ``write_timing_model`` writes one table for
+each output edge, from the slower of the paths, and the Liberty arc has no
+separate minimum. At the top the arc is derated by the SDC's 0.95 (156.8 ps),
+while flat timing derates the tile's own rising path (about 149 ps), so the
+view reads the tile's output about 8 ps late for hold. Writing the view
+without the SDC's derates gave byte-identical tables, so the derate is not
+the cause. The ECO rounds repaired hold to 4 ps on the views, which left
+nothing for that error.
+
+The fix (commit 3ab3d33) derates the tile's early cell delays from 0.95 to
+0.87 while the ECO rounds repair, about 13 ps on the 165 ps arc. Sign-off and
+flat timing keep the SDC's derates. It is judged by the next clean run
+(``closure_2``). The top's own views carry the same kind of arc, so an
+integrator's hold on paths out of this block should allow for it
+(integration guide, section Timing on the tile's views and flat).
 
 Figures
 -------
