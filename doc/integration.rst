@@ -811,9 +811,10 @@ rising output is 155.7 ps alone and 164.6 ps in the view (the run record of
 ``closure_1``, section The chain end's hold). ``make rf-report``, which times
 the chain end flat, fails on the same path.
 
-The top's own views are written the same way. When you time hold on paths
-that leave this block through its views, allow up to about 9 ps for that
-error, or time the block flat with its netlist and SPEF.
+The top's own views are written the same way, and their error was not
+measured. When you time hold on paths that leave this block through its
+views, allow a margin of the size seen here (8.9 ps on the tile's pin), or
+time the block flat with its netlist and SPEF.
 
 The shift hold figures differ by 6.8 ps at SS, where the sign-off's worst end
 is a register-port input, and by 1.8 ps at FF, where it is the same chain-end
