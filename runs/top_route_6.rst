@@ -16,7 +16,7 @@ while the ECO rounds repair. This run tried it on the routed top of
      - Nets routed again
    * - first ECO round
      - +31.1 ps
-     - -7.0 ps, 27 ends, all at the chain end
+     - -7.0 ps, 27 ends, the worst five at the chain end
      - 586
    * - second ECO round
      - +31.1 ps
