@@ -9,7 +9,7 @@ an ASAP7 hard macro at 1.06 GHz from twelve hardened tiles (`aic_tile`, one
 kernel each) and a top (`aic_top`) with eight line buffers, two kernel banks,
 the window register file, the sequencer and a register port.
 
-**Status: not closed, release 1.0 not declared. The first `make signoff` from a clean checkout (run `closure_1`, `runs/closure_1.rst`) gives `SIGNOFF PASS aic_tile` and `SIGNOFF PASS aic_top`, but two of the project's own scripts fail on one path: flat timing of both levels gives the chain end (tile 11 into the output stage) -4.2 ps of hold at FF, where the tile's views give +2.8 ps. The flow now repairs that path with the views' error allowed for (commit 3ab3d33), and its clean run (`closure_2`) had not finished when this was written.**
+**Status: not closed, release 1.0 not declared. The first `make signoff` from a clean checkout (run `closure_1`, `runs/closure_1.rst`) gives `SIGNOFF PASS aic_tile` and `SIGNOFF PASS aic_top`, but two of the project's own scripts fail on one path: flat timing of both levels gives the chain end (tile 11 into the output stage) -4.2 ps of hold at FF, where the tile's views give +2.8 ps. The tile's view gives that output about 8 ps late for hold, because it carries one arc per edge from the slower path. The ECO now repairs with the tile's early delays derated (commit 3ab3d33); on a routed top that left flat hold at +4.0 ps and the chain end at +14.4 ps (`runs/top_route_6.rst`). The clean run of that commit (`closure_2`) had not finished when this was written.**
 
 ![Routed top level](doc/images/aic_top_routed.png)
 
@@ -187,10 +187,11 @@ Closed:
 Open:
 
 - hold at the chain end in flat timing (-4.2 ps in `closure_1`): the
-  tile's fast view reads tile outputs about 7 ps later than flat timing, and
-  the ECO repaired hold on the views. The ECO now derates the tile's early
-  delays while it repairs (commit 3ab3d33); `closure_2`, a clean
-  `make signoff` of that commit, was running when this was written;
+  tile's fast view reads its rising output 8.9 ps later than the tile's own
+  timing, and the ECO repaired hold on the views. The ECO now derates the
+  tile's early delays while it repairs (commit 3ab3d33), which passed flat
+  timing on `top_route_6`; `closure_2`, a clean `make signoff` of that
+  commit, was running when this was written;
 - release 1.0: it needs a clean `SIGNOFF PASS` with every project script
   passing, and then one more clean run of the release commit.
 
