@@ -188,7 +188,13 @@ Noticed
   same clock tree report, but the detailed placer mirrored 6,943 cells in one
   and 6,945 in the other, so routing and the ECO rounds differed in detail
   (router markers 5,280 against 5,135 after the first pass; sign-off setup
-  +20.1 ps against +22.7 ps). ``optimize_mirroring`` alone repeats on the
-  same database, so the difference arises earlier in that stage. The tile
-  repeated byte for byte.
+  +20.1 ps against +22.7 ps). Two more runs of the stage on the same
+  placement database wrote byte-identical databases just before
+  ``optimize_mirroring`` and then mirrored 6,944 and 6,945 cells. Run in a
+  fresh session on that saved database, ``optimize_mirroring`` mirrored 6,945
+  cells three times out of three. So the command does not repeat within a
+  session in which the clock tree has just created cells, and repeats after a
+  reload. Running it in a session of its own, or leaving it out of the clock
+  tree stage, would make the stage repeat; neither is in the flow yet. The
+  tile repeated byte for byte.
 - The sign-off DRC check runs the deck on 203 of the top's 1,012 windows.
