@@ -197,9 +197,11 @@ Open:
 
 Noticed:
 
-- The top's clock tree stage did not repeat exactly between two builds from
-  the same placement database (6,943 and 6,945 cells mirrored), so the
-  routed top differs in detail between runs. The tile repeats byte for byte.
+- The top's clock tree stage does not repeat exactly: `optimize_mirroring`
+  mirrored 6,943 to 6,945 cells from byte-identical databases in four runs,
+  while on the saved database in a fresh session it repeated. The routed top
+  therefore differs in detail between runs (`runs/closure_1.rst`). The tile
+  repeats byte for byte.
 - The next worst top paths after the `img_ready` port run from the
   sequencer's `swath_shift` copy (west band) to the output stage's rounding
   registers (east band). The copy changes only at a swath start, so a copy in
