@@ -38,3 +38,4 @@ top_eco_5,aic_top,first ECO round on the routed top,eco,25.6,0.0,-8.7,,0,,,top_r
 top_eco2_5,aic_top,second ECO round; finish and GDS,finish,25.6,0.0,4.0,,0,78172.4,15521,top_route_5.rst
 closure_1,both,make signoff from a clean checkout (0e145a8); both levels SIGNOFF PASS; flat hold -4.2 ps at the chain end,signoff,22.7,0.0,2.8,0,0,2504.6,15459,closure_1.rst
 top_route_6,aic_top,ECO with the tile's early delays derated to 0.87; flat hold +4.0 ps and chain end +14.4 ps,finish,31.1,0.0,4.0,,0,,,top_route_6.rst
+closure_2,both,make signoff from a clean checkout (3ab3d33); both levels SIGNOFF PASS and every project script passes,signoff,22.2,0.0,4.0,0,0,2510.3,15545,closure_2.rst
