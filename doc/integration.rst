@@ -29,30 +29,34 @@ the tables of this guide and the pin table, which is generated.
    * - Run
      - Level
      - What it is
-   * - ``closure_1``
+   * - ``closure_2``
      - ``aic_top``
-     - the top built from RTL at commit 0e145a8 through both ECO rounds, its
-       whole sign-off run with commit 1631924 (29 checks passed), the
+     - the top built from RTL at commit 3ab3d33 through both ECO rounds, its
+       whole sign-off run at the same commit (29 checks passed), the
        project's own checks and the hand-off views written from its final
        database
-   * - ``closure_1``
+   * - ``closure_2``
      - ``aic_tile``
      - the tile built in the same run, whose layout, netlist, parasitics and
        views enter the top, and its sign-off (27 checks passed). Its GDS,
        LEF, Liberty views and database are byte for byte those of
        ``tile_route_1``.
 
-The two commits differ in nothing that the layout or the views depend on.
+The block is signed off in ``closure_2``. The sign-off command ends with
+these two lines, and ``signoff/pending`` is empty.
 
-The block is signed off in ``closure_1``. The sign-off command ends in
-``SIGNOFF PASS`` for ``aic_top`` and for ``aic_tile``, and
-``signoff/pending`` is empty. Two of the project's own checks on the top
-failed in the same run. ``make flat-timing`` reads -4.2 ps of hold at FF on
-seven paths from the last tile's running sum into the output stage, where
-the sign-off, which times each tile by its view, reads +2.8 ps at worst.
-``make rf-report`` fails on the worst of these paths (section Timing on the
-tile's views and flat). The paths are inside the block and do not move a
-pin, the outline or a budget.
+::
+
+    SIGNOFF PASS aic_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS aic_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every one of the project's own checks passed in the same run. On the tile
+these are ``make scan-shift``, ``make four-state`` and ``make area-report``.
+On the top they are the same three, ``make flat-timing`` at both corners,
+``make clock-skew`` and ``make rf-report``. The flat timing of both
+netlists passes hold at FF with +4.0 ps. The chain end from the last
+tile into the output stage, which failed in ``closure_1``, has a hold slack
+of +12.4 ps (section Timing on the tile's views and flat).
 
 Figures marked *estimate* rest on the fakeram macros, which have an abstract
 and a typical Liberty view only. The sign-off times every path into and out of
@@ -72,7 +76,7 @@ east edges, and reach 0.084 um into the block (``clk`` and ``rst_n``
 tracks. The north edge has no pins.
 
 The tables below were written by ``scripts/pin_table.py`` from the abstract
-that ``make handoff`` wrote for run ``closure_1``. Positions are pin centres
+that ``make handoff`` wrote for run ``closure_2``. Positions are pin centres
 in um along the edge, from its west end for the south edge and from its south
 end for the west and east edges. Run it again on a new abstract and replace
 both tables with its output.
@@ -81,7 +85,7 @@ both tables with its output.
 
    python3 scripts/pin_table.py build/aic_top/views/aic_top.lef
 
-.. Written by scripts/pin_table.py from build/aic_top/views/aic_top.lef of closure_1
+.. Written by scripts/pin_table.py from build/aic_top/views/aic_top.lef of closure_2
 
 .. table:: Signal pins of aic_top, 438.264 x 228.960 um, along each edge from its west or south end
 
@@ -229,12 +233,12 @@ Clocks
      - south, M5, x = 4.140 um
      - 943 ps
      - 10 ns
-     - 4.96 fF
+     - 4.95 fF
    * - ``reg_clk``
      - south, M5, x = 30.876 um
      - 4.0 ns, asynchronous to ``clk``
      - 10 ns
-     - 4.41 fF
+     - 4.39 fF
 
 The chip's clock spine ends at the block's southwest corner, beside the
 renderer, and the specification limits the insertion to 600 ps and the skew to
@@ -253,40 +257,40 @@ within the port skew of that mean.
      - FF
      - Run
    * - mean arrival at the top's own registers, the budgets' reference
-     - 445.6 ps
-     - 352.0 ps
-     - 301.8 ps
-     - ``closure_1``, sign-off
+     - 447.2 ps
+     - 353.3 ps
+     - 302.9 ps
+     - ``closure_2``, sign-off
    * - port registers' largest distance from that mean
-     - 26.9 ps
-     - 37.3 ps
-     - 43.2 ps
-     - ``closure_1``, sign-off
+     - 25.2 ps
+     - 35.4 ps
+     - 41.6 ps
+     - ``closure_2``, sign-off
    * - mean midpoint over every flip-flop, tiles included
-     - 450.6 ps
+     - 451.3 ps
      -
-     - 318.7 ps
-     - ``closure_1``, ``make clock-skew``
+     - 319.4 ps
+     - ``closure_2``, ``make clock-skew``
    * - insertion, latest late arrival over every flip-flop
-     - 521.3 ps
+     - 520.7 ps
      -
-     - 379.6 ps
-     - ``closure_1``, ``make clock-skew``
+     - 381.8 ps
+     - ``closure_2``, ``make clock-skew``
    * - skew over every flip-flop
-     - 64.3 ps
+     - 63.3 ps
      -
-     - 75.5 ps
-     - ``closure_1``, ``make clock-skew``
+     - 74.7 ps
+     - ``closure_2``, ``make clock-skew``
    * - Liberty ``min_clock_tree_path``, rise and fall
-     - 286.0, 313.2 ps
+     - 285.1, 311.9 ps
      -
-     - 266.3, 271.9 ps
-     - ``closure_1``, hand-off views
+     - 268.0, 273.6 ps
+     - ``closure_2``, hand-off views
    * - Liberty ``max_clock_tree_path``, rise and fall
-     - 475.4, 519.4 ps
+     - 474.4, 520.7 ps
      -
-     - 352.0, 380.0 ps
-     - ``closure_1``, hand-off views
+     - 245.0, 266.1 ps
+     - ``closure_2``, hand-off views
 
 .. list-table::
    :header-rows: 1
@@ -297,29 +301,30 @@ within the port skew of that mean.
      - FF
      - Run
    * - mean arrival at its registers, the budgets' reference
-     - 172.3 ps
-     - 137.2 ps
-     - 118.4 ps
-     - ``closure_1``, sign-off
+     - 167.4 ps
+     - 132.7 ps
+     - 114.2 ps
+     - ``closure_2``, sign-off
    * - insertion, latest late arrival
-     - 188.5 ps
+     - 183.3 ps
      -
-     - 129.4 ps
-     - ``closure_1``, ``make clock-skew``
+     - 124.9 ps
+     - ``closure_2``, ``make clock-skew``
    * - Liberty clock tree path, min and max
-     - 148.2 to 179.1 ps
+     - 143.1 to 173.4 ps
      -
-     - 105.9 to 119.4 ps
-     - ``closure_1``, hand-off views
+     - 101.4 to 114.3 ps
+     - ``closure_2``, hand-off views
 
 Do not balance against the Liberty's clock tree paths of ``clk``. For a
 flip-flop inside a tile the timing model writes only the arrival at that
 tile's clock pin, without the tile's own tree (103.5 to 156.4 ps at SS,
-71.1 to 115.0 ps at FF, from the tile's views of ``closure_1``). At SS the
-minimum of 286.0 ps therefore lies about one tile tree below the earliest
-flip-flop, a tile flip-flop with an early arrival of 390.7 ps. The latest
-flip-flops are the top's own register-core registers, so the maximum lies
-within 2 ps of the flat insertion at both corners. The data arcs of the
+71.1 to 115.0 ps at FF, from the tile's views of ``closure_2``). At SS the
+minimum of 285.1 ps therefore lies about one tile tree below the earliest
+flip-flop, a tile flip-flop with an early arrival of 390.6 ps. At SS the
+maximum equals the flat insertion of 520.7 ps. At FF the maximum of
+266.1 ps lies 115.7 ps below the flat insertion of 381.8 ps, and even below
+the minimum, for a reason that was not traced. The data arcs of the
 views were written with propagated clocks and already hold the whole latency,
 so time the chip with propagated clocks. With an ideal clock at the block's
 pin, a timer takes the clock-tree-path figure off every arc, and that figure
@@ -392,7 +397,7 @@ block's tree. Hold values of 220 to 310 ps show what an unbalanced neighbour
 would cost. A renderer clocked at the block's pin would need that much delay
 on every pixel wire.
 
-.. list-table:: Liberty arcs, ``closure_1`` hand-off views
+.. list-table:: Liberty arcs, ``closure_2`` hand-off views
    :header-rows: 1
 
    * - Pins
@@ -403,76 +408,76 @@ on every pixel wire.
    * - ``pix_valid``, ``pix_data``
      - ``clk``
      - setup, hold
-     - -165.6, 283.6 ps
-     - -152.5, 222.3 ps
+     - -164.2, 285.9 ps
+     - -151.5, 223.1 ps
    * - ``img_ready``
      - ``clk``
      - setup, hold
-     - -84.7, 226.8 ps
-     - -141.1, 223.1 ps
+     - -84.7, 227.3 ps
+     - -140.9, 223.2 ps
    * - ``pix_ready``
      - ``clk``
      - clock to output
-     - 619.2 ps
-     - 385.5 ps
+     - 619.4 ps
+     - 386.0 ps
    * - ``img_valid``, ``img_data``
      - ``clk``
      - clock to output
-     - 667.5 ps
-     - 446.4 ps
+     - 668.2 ps
+     - 446.9 ps
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - setup, hold
-     - 89.4, 103.7 ps
-     - 30.1, 77.7 ps
+     - 89.6, 97.5 ps
+     - 31.7, 74.9 ps
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - clock to output
-     - 415.3 ps
-     - 256.9 ps
+     - 414.7 ps
+     - 254.2 ps
    * - ``rst_n``
      - ``clk``
      - setup
-     - 319.7 ps
-     - 131.0 ps
+     - 331.7 ps
+     - 138.1 ps
    * - ``reg_rst_n``
      - ``reg_clk``
      - setup
-     - 93.6 ps
-     - 36.0 ps
+     - 95.2 ps
+     - 37.7 ps
    * - ``scan_in[25:0]``
      - ``clk``
      - setup, hold
-     - -191.7, 307.6 ps
-     - -157.7, 233.7 ps
+     - -200.3, 309.1 ps
+     - -156.2, 237.4 ps
    * - ``scan_in[26]``
      - ``reg_clk``
      - setup, hold
-     - -28.5, 61.6 ps
-     - -33.6, 55.4 ps
+     - -23.3, 56.7 ps
+     - -29.1, 51.0 ps
    * - ``scan_out[25:0]``
      - ``clk``
      - clock to output
-     - 815.4 ps
-     - 544.9 ps
+     - 820.3 ps
+     - 549.0 ps
    * - ``scan_out[26]``
      - ``reg_clk``
      - clock to output
-     - 388.8 ps
-     - 238.6 ps
+     - 399.8 ps
+     - 243.4 ps
    * - ``scan_en``
      - ``clk``
      - setup
-     - 3,082.3 ps
-     - 1,642.0 ps
+     - 3,118.8 ps
+     - 1,658.8 ps
    * - ``test_mode``
      - ``clk``
      - setup
-     - 978.3 ps
-     - 434.3 ps
+     - 988.5 ps
+     - 440.2 ps
 
-Input capacitances at SS are 0.71 to 5.04 fF on ``pix_data`` and at most
-4.96 fF on any other input (``clk``). The views carry no ``max_transition``
+Input capacitances at SS are 0.78 to 6.15 fF on ``pix_data`` and at most
+4.95 fF on any other input (``clk``). The views carry no ``max_transition``
 and no ``max_capacitance``, so the 120 ps slew limit at the block's pins is
 yours to apply. ``scan_en`` must settle about 3.1 ns before a ``clk`` edge
 at SS, which the 10 ns shift period allows and the core clock does not.
@@ -534,8 +539,8 @@ bump pads down and nothing above them.
    :header-rows: 1
 
    * - Rail
-     - Top, ``closure_1``
-     - Tile, ``closure_1``
+     - Top, ``closure_2``
+     - Tile, ``closure_2``
      - Sum
      - Limit
    * - ``VDD``
@@ -544,7 +549,7 @@ bump pads down and nothing above them.
      - 1.76%, *estimate*
      - 3%
    * - ``VSS``
-     - 2.061% (14.4 mV), *estimate*
+     - 2.057% (14.4 mV), *estimate*
      - 0.323% (2.26 mV)
      - 2.38%, *estimate*
      - 3%
@@ -566,19 +571,19 @@ places the bumps from the die's corner and has no setting for an offset.
      - Run
    * - whole block
      - 93.4 mW, *estimate*
-     - ``closure_1``
+     - ``closure_2``
    * - tiles and SRAMs within it
      - 88.1 mW, *estimate*
-     - ``closure_1``
+     - ``closure_2``
    * - one tile, counted twelve times
      - 2.02 mW
-     - ``closure_1``
+     - ``closure_2``
    * - the top's own clock network
      - 4.0 mW
-     - ``closure_1``
+     - ``closure_2``
    * - 32 copies
      - 2.99 W, *estimate*
-     - ``closure_1``, times 32
+     - ``closure_2``, times 32
 
 The workload is the bench run ``test=workload`` at the core clock, with
 activity from a simulation without cell delays, so glitch power is left out.
@@ -626,7 +631,7 @@ both low in mode ``func``, where ``scan_in`` may take any value and
 ``scan_out`` is not defined. The clock gates take their test enable from
 ``scan_en``.
 
-.. list-table:: Scan chains, ``make scan-shift`` on ``closure_1``
+.. list-table:: Scan chains, ``make scan-shift`` on ``closure_2``
    :header-rows: 1
 
    * - Chains
@@ -662,8 +667,8 @@ both low in mode ``func``, where ``scan_in`` may take any value and
 
 A full load takes 1,256 shift cycles, 12.56 us at 100 MHz. All 27 chains
 shifted a random pattern with the right length, polarity and order. Mode
-``shift`` signed off at +5.55 ns of setup at SS and +2.8 ps of hold at FF
-(``closure_1``). Capture with ``test_mode`` high is not a mode of the
+``shift`` signed off at +5.55 ns of setup at SS and +4.0 ps of hold at FF
+(``closure_2``). Capture with ``test_mode`` high is not a mode of the
 sign-off, so its timing is not yet measured.
 
 Hand-off views
@@ -672,7 +677,7 @@ Hand-off views
 ``make handoff LEVEL=aic_tile`` and then ``make handoff LEVEL=aic_top`` build
 each level's views from its routed database and copy them, with the
 constraints, into ``build/LEVEL/handoff/``. The top's folder of run
-``closure_1`` holds the files below. The Liberty corners are those that the
+``closure_2`` holds the files below. The Liberty corners are those that the
 views' headers state.
 
 .. list-table::
@@ -682,7 +687,7 @@ views' headers state.
      - Content
      - Corner
    * - ``6_final.gds``
-     - the top's layout with the tile's layout of ``closure_1`` merged in;
+     - the top's layout with the tile's layout of ``closure_2`` merged in;
        the two fakeram cells are empty
      - none
    * - ``aic_top.lef``
@@ -717,10 +722,9 @@ Note the following before you use them:
 - The three Liberty views hold the same pins and the same 306 arcs, the
   typical one included.
 - The top's ``MANIFEST`` names the run as the ``aic_top`` build of
-  2026-12-25 and the commit as 16319246d1c1, the commit of the sign-off,
-  although the layout was built at 0e145a8. The tile's ``MANIFEST`` names
-  commit 0e145a86376e. The checksums in both match the files in the
-  folders.
+  2026-12-25, and both ``MANIFEST`` files name commit 3ab3d33f0ea2, at
+  which both levels were built and signed off. The checksums in both match
+  the files in the folders.
 - The SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, and
   read only where the sign-off command is installed.
 - The tile's netlist, parasitics and views come from the tile's own hand-off
@@ -734,7 +738,7 @@ Timing on the tile's views and flat
 -----------------------------------
 
 The sign-off times the top with each tile as its Liberty view. ``make
-flat-timing`` times the top's netlist of ``closure_1`` with twelve copies of
+flat-timing`` times the top's netlist of ``closure_2`` with twelve copies of
 the tile's netlist of the same run, each with its own parasitics, with the
 same constraints. Both read the SRAMs' typical view.
 
@@ -742,80 +746,91 @@ same constraints. Both read the SRAMs' typical view.
    :header-rows: 1
 
    * - Worst slack, mode ``func``
-     - Sign-off, tiles by their views, ``closure_1``
-     - Flat, ``closure_1``
+     - Sign-off, tiles by their views, ``closure_2``
+     - Flat, ``closure_2``
    * - setup, SS
-     - +22.7 ps
-     - +16.3 ps
+     - +22.2 ps
+     - +15.8 ps
    * - hold, SS
-     - +18.7 ps
-     - +18.7 ps
+     - +19.8 ps
+     - +19.8 ps
    * - setup, FF
-     - +246.3 ps
-     - +222.0 ps
+     - +240.2 ps
+     - +220.5 ps
    * - hold, FF
-     - +2.8 ps
-     - -4.2 ps, 7 ends, -18.9 ps in total
+     - +4.0 ps
+     - +4.0 ps
    * - hold inside each tile, SS
-     - +26.7 ps (``closure_1``, the tile alone)
+     - +26.7 ps (``closure_2``, the tile alone)
      - +26.7 ps
    * - hold inside each tile, FF
-     - +6.2 ps (``closure_1``, the tile alone)
+     - +6.2 ps (``closure_2``, the tile alone)
      - +6.2 ps
 
 .. list-table::
    :header-rows: 1
 
    * - Worst slack, mode ``shift``
-     - Sign-off, ``closure_1``
-     - Flat, ``closure_1``
+     - Sign-off, ``closure_2``
+     - Flat, ``closure_2``
    * - setup, SS
-     - +5,551.7 ps
-     - +5,552.1 ps
+     - +5,551.2 ps
+     - +5,550.3 ps
    * - hold, SS
-     - +18.7 ps
+     - +19.8 ps
      - +25.5 ps
    * - setup, FF
-     - +5,704.9 ps
-     - +5,763.4 ps
+     - +5,706.7 ps
+     - +5,761.5 ps
    * - hold, FF
-     - +2.8 ps
-     - +4.6 ps
+     - +4.0 ps
+     - +4.7 ps
 
 In mode ``func`` the paths between registers inside the tiles have the same
 slack in both analyses. The flat run's worst of them at SS, +44.0 ps inside
 the tiles, is the tile's own sign-off figure, and hold inside each tile stays
-at the tile's own value.
+at the tile's own value. Hold at FF has its worst end on the same path in
+both analyses, inside the window (``u_window``, ``g_stage[4].word[13]`` into
+``g_row[4].g_column[4].pixel[13]``).
 
 The setup differences in mode ``func`` are on one port path, ``img_ready``
 into the output stage's ``retired`` count. The SDC refers each input delay to
 the clock pin of a register near the mean arrival, which the sign-off takes
 over the top's own registers and the flat run over every flip-flop, tile
-flip-flops included (301.8 against 318.7 ps at FF). The flat run's reference
-pin sees its clock 24.3 ps later at FF (342.4 against 318.1 ps) and 6.4 ps
-later at SS, which is the whole difference. In mode ``shift`` the setup
-figures at SS differ by 0.4 ps on the same path. At FF the sign-off's worst
-shift end is an output (``scan_out[25]``), and the flat run reads more slack.
+flip-flops included (302.9 against 319.4 ps at FF). The flat run's reference
+pin sees its clock 19.6 ps later at FF (343.7 against 324.1 ps) and 6.5 ps
+later at SS (485.1 against 478.6 ps), which is the whole difference to within
+0.1 ps. In mode ``shift`` the setup figures at SS differ by 0.9 ps on the
+same path. At FF the sign-off's worst shift end is an output
+(``scan_out[25]``), and the flat run reads more slack.
 
-Hold at FF fails in the flat run. The seven failing ends run from the last
-tile's running sum (``g_tile[11]``, ``sum_out``) into the output stage's
-``sum_1`` register, and the worst is ``sum_out[0]`` into ``sum_1[0]``. The
-sign-off reads +2.8 ps on the same path. Both analyses give the capture
-clock the same arrival (361.0 ps), but the data arrives 7.2 ps earlier in the
-flat run (366.7 against 373.9 ps). The tile's fast view gives 156.8 ps from
-its clock pin to ``sum_out[0]``, while the flat netlist takes about 150 ps
-over the same stretch. OpenROAD's ``write_timing_model`` writes one table for
-each output edge from the slower path, and the Liberty arc has no separate
+The tile's views read its outputs late for hold. In ``closure_1`` the flat
+run failed hold at FF by 4.2 ps on seven ends from the last tile's running
+sum (``g_tile[11]``, ``sum_out``) into the output stage's ``sum_1``
+register, and the worst was ``sum_out[0]`` into ``sum_1[0]``, where the
+sign-off read +2.8 ps. Both analyses gave the capture clock the same
+arrival (361.0 ps), but the data arrived 7.2 ps earlier in the flat run
+(366.7 against 373.9 ps). The tile's fast view gives 156.8 ps from its clock
+pin to ``sum_out[0]``, while the flat netlist takes about 150 ps over the
+same stretch. OpenROAD's ``write_timing_model`` writes one table for each
+output edge from the slower path, and the Liberty arc has no separate
 minimum, so a view reads an output late for hold. On this pin the tile's
 rising output is 155.7 ps alone and 164.6 ps in the view (the run record of
-``closure_1``, section The chain end's hold). ``make rf-report``, which times
-the chain end flat, fails on the same path.
+``closure_1``, section The chain end's hold).
+
+To leave room for that error, the top's ECO rounds in ``closure_2`` derate
+the tile's early cell delays to 0.87 instead of 0.95 while they repair hold.
+The sign-off and the flat run keep the SDC's derates. The chain end now
+passes flat hold at FF with +12.4 ps (``make rf-report``, ``sum_out[44]``
+into ``sum_1[44]``), and the sign-off reads 7.3 ps more (+19.7 ps) on the
+same path.
 
 The top's own views are written the same way, and their error was not
 measured. When you time hold on paths that leave this block through its
 views, allow a margin of the size seen here (8.9 ps on the tile's pin), or
 time the block flat with its netlist and SPEF.
 
-The shift hold figures differ by 6.8 ps at SS, where the sign-off's worst end
-is a register-port input, and by 1.8 ps at FF, where it is the same chain-end
-path. Neither difference was traced.
+The shift hold figures differ by 5.7 ps at SS, where the sign-off's worst
+end is a register-port input, and by 0.7 ps at FF, where the sign-off's
+worst end is the window path above and the flat run's is in the sequencer.
+Neither difference was traced.

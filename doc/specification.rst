@@ -441,8 +441,8 @@ records give the synthesis settings and the figures of each run.
 
 The statement of work estimates about 340,000 placed cells for the whole
 block. At LANES = 4, the largest setting, the routed
-design has 302,247 placed cells (the top's 15,459 and twelve tiles of 23,899)
+design has 302,333 placed cells (the top's 15,545 and twelve tiles of 23,899)
 and 267,565 cells by the sign-off command's count over all levels, buffers and
-ties aside (the top's 9,241 and twelve tiles of 21,527, run ``closure_1``). The estimate is the planned size, and these figures are
+ties aside (the top's 9,241 and twelve tiles of 21,527, run ``closure_2``). The estimate is the planned size, and these figures are
 the same plan built. The design is neither padded to reach the estimate nor
 cut in function to stay under it.

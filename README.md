@@ -9,11 +9,11 @@ an ASAP7 hard macro at 1.06 GHz from twelve hardened tiles (`aic_tile`, one
 kernel each) and a top (`aic_top`) with eight line buffers, two kernel banks,
 the window register file, the sequencer and a register port.
 
-**Status: not closed, release 1.0 not declared. The first `make signoff` from a clean checkout (run `closure_1`, `runs/closure_1.rst`) gives `SIGNOFF PASS aic_tile` and `SIGNOFF PASS aic_top`, but two of the project's own scripts fail on one path: flat timing of both levels gives the chain end (tile 11 into the output stage) -4.2 ps of hold at FF, where the tile's views give +2.8 ps. The tile's view gives that output about 8 ps late for hold, because it carries one arc per edge from the slower path. The ECO now repairs with the tile's early delays derated (commit 3ab3d33); on a routed top that left flat hold at +4.0 ps and the chain end at +14.4 ps (`runs/top_route_6.rst`). The clean run of that commit (`closure_2`) had not finished when this was written.**
+**Status: closed at both levels, release 1.0 not yet declared. One `make signoff` from a clean checkout of commit 3ab3d33 (run `closure_2`, `runs/closure_2.rst`) gives `SIGNOFF PASS aic_tile` and `SIGNOFF PASS aic_top`, and every project script passes. Release 1.0 needs one more clean run of the release commit, which has not been started.**
 
 ![Routed top level](doc/images/aic_top_routed.png)
 
-The picture shows the routed top of `closure_1` with its power-only M8 and M9
+The picture shows the routed top of `closure_2` with its power-only M8 and M9
 mesh hidden: the two rows of six tiles around the spine with the broadcast
 and clock wiring, the line buffers in the west strip, the kernel banks in the
 east strip and the M7 power straps over the tiles.
@@ -39,58 +39,57 @@ and the sequencer (west band) is registered in each direction (commit
 
 ## Targets and results
 
-Figures come from run `closure_1`, one `make signoff RECORD=1` from a clean
-checkout: both levels built from RTL at commit 0e145a8 and signed off at
-commit 1631924, which changes no file that the build reads
-(`runs/closure_1.rst`). Timing is at the slow corner (SS, 0.63 V, 100 C) for
-setup and the fast corner (FF) for hold, with 5% derates and 28 ps of setup
-uncertainty, on extracted wires. Figures that rest on the fakeram macros'
-abstract and typical-only model are estimates.
+Figures come from run `closure_2`, one `make signoff RECORD=1` from a clean
+checkout of commit 3ab3d33 that built both levels from RTL and signed them
+off (`runs/closure_2.rst`). Timing is at the slow corner (SS, 0.63 V, 100 C)
+for setup and the fast corner (FF) for hold, with 5% derates and 28 ps of
+setup uncertainty, on extracted wires. Figures that rest on the fakeram
+macros' abstract and typical-only model are estimates.
 
-| Target | Specification | Measured in `closure_1` | Met |
+| Target | Specification | Measured in `closure_2` | Met |
 |---|---|---|---|
 | Core clock, tile | 943 ps, setup met at SS | +17.7 ps | yes |
-| Core clock, top | 943 ps, setup met at SS | +22.7 ps by sign-off; +16.3 ps flat, both levels | yes |
-| Hold, tile and top | met at FF | tile +6.2 ps; top +2.8 ps by sign-off on the tile's views; flat, both levels: **-4.2 ps** at the chain end (18.9 ps over four ends) | **no, flat** |
+| Core clock, top | 943 ps, setup met at SS | +22.2 ps by sign-off; +15.8 ps flat, both levels | yes |
+| Hold, tile and top | met at FF | tile +6.2 ps; top +4.0 ps by sign-off; flat, both levels: +4.0 ps, chain end +12.4 ps | yes |
 | Throughput | 16 cycles a pixel | 16 | yes |
-| Clock insertion and skew, top | 600 ps, 100 ps over every flip-flop | flat over 29,235 flip-flops: insertion 521.3 ps, skew 64.3 ps at SS (379.6 ps, 75.5 ps at FF) | yes |
+| Clock insertion and skew, top | 600 ps, 100 ps over every flip-flop | flat over 29,235 flip-flops: insertion 520.7 ps, skew 63.3 ps at SS (381.8 ps, 74.7 ps at FF) | yes |
 | Clock inside the tile | 150 ps at SS | skew 32.1 ps (sign-off); mean insertion 136 ps (`tile_route_1`, the same layout) | yes |
-| Static IR drop | 2.5% top, 0.5% tile | top 2.061% (estimate), tile 0.323% | yes |
+| Static IR drop | 2.5% top, 0.5% tile | top 2.057% (estimate), tile 0.323% | yes |
 | Power on the workload | reported | top 93.43 mW (estimate) with twelve tiles at 2.023 mW each | reported |
 | Die | one rectangle of about 2:1 | 438.264 x 228.960 um | yes |
-| Placed cells | about 340,000 over all levels | 302,247 placed (the top's 15,459 and twelve tiles of 23,899); 267,565 by the sign-off count, buffers and ties aside | planned size (specification, section Sizes) |
-| Wire length | reported | top 301,324 um, tile 102,228 um | reported |
-| DRC, LVS | no marker | none outside the rules that stock blocks break (the check's 203 of 1,012 windows at the top); LVS clean at both levels, SRAMs as black boxes | yes |
+| Placed cells | about 340,000 over all levels | 302,333 placed (the top's 15,545 and twelve tiles of 23,899); 267,565 by the sign-off count, buffers and ties aside | planned size (specification, section Sizes) |
+| Wire length | reported | top 301,578 um, tile 102,228 um | reported |
+| DRC, LVS | no marker | none outside the rules that stock blocks break (at the top the check samples 203 of 1,012 windows); LVS clean at both levels, SRAMs as black boxes | yes |
 | Coverage | 90% of lines and branches | top 100% lines, 99.6% branches; tile 100% and 100% | yes |
 | Mutants | bars of the lock | top 90% of all, 90% in control; tile 93.3% and 80% | yes |
-| Utilization | 58% tile, 52% top logic regions at start | tile 60.4%, top logic regions 64.5% routed | yes |
+| Utilization | 58% tile, 52% top logic regions at start | tile 60.4%, top logic regions 64.6% routed | yes |
 | Tile channels | at most 12 um | 9.972 to 10.044 um | yes |
-| SLVT share | at most 25% of cells | tile 1.5%, top 4.2% | yes |
-| Coefficient register file | area share and read slack reported | 32.8% of the tile's cell area; read paths +295.3 ps at SS in each of the twelve tiles, timed flat; running-sum hops +233.8 ps setup and +26.5 ps hold at worst; chain end +629.3 ps setup and **-4.2 ps** hold | **no, chain end hold** |
+| SLVT share | at most 25% of cells | tile 1.5%, top 4.1% | yes |
+| Coefficient register file | area share and read slack reported | 32.8% of the tile's cell area; read paths +295.3 ps at SS in each of the twelve tiles, timed flat; running-sum hops +230.4 ps setup and +22.7 ps hold at worst; chain end +605.7 ps setup and +12.4 ps hold | yes |
 | Scan | every flip-flop, chains of about 2,000 at most | 27 chains, all shift with the right length, polarity and order | yes |
 | Four-state reset | no control output unknown after reset | passed at both levels | yes |
 
-The register file report of `closure_1` (`make rf-report`):
+The register file report of `closure_2` (`make rf-report`):
 
 | Tile | RF share | Read setup | Hop setup | Hop hold |
 |---|---|---|---|---|
-| 0 | 32.8% | +295.3 ps | +323.3 ps | +157.1 ps |
-| 1 | 32.8% | +295.3 ps | +291.7 ps | +27.5 ps |
-| 2 | 32.8% | +295.3 ps | +258.8 ps | +53.2 ps |
-| 3 | 32.8% | +295.3 ps | +248.0 ps | +63.8 ps |
-| 4 | 32.8% | +295.3 ps | +279.9 ps | +42.4 ps |
-| 5 | 32.8% | +295.3 ps | +266.8 ps | +52.7 ps |
-| 6 | 32.8% | +295.3 ps | +233.8 ps | +101.8 ps |
-| 7 | 32.8% | +295.3 ps | +269.6 ps | +42.0 ps |
-| 8 | 32.8% | +295.3 ps | +255.9 ps | +51.5 ps |
-| 9 | 32.8% | +295.3 ps | +286.5 ps | +26.5 ps |
-| 10 | 32.8% | +295.3 ps | +272.9 ps | +33.8 ps |
-| 11 | 32.8% | +295.3 ps | +241.7 ps | +60.7 ps |
-| chain end | | | +629.3 ps | **-4.2 ps** |
+| 0 | 32.8% | +295.3 ps | +321.8 ps | +158.1 ps |
+| 1 | 32.8% | +295.3 ps | +297.4 ps | +22.7 ps |
+| 2 | 32.8% | +295.3 ps | +250.0 ps | +60.9 ps |
+| 3 | 32.8% | +295.3 ps | +254.6 ps | +58.3 ps |
+| 4 | 32.8% | +295.3 ps | +282.1 ps | +40.6 ps |
+| 5 | 32.8% | +295.3 ps | +261.3 ps | +56.7 ps |
+| 6 | 32.8% | +295.3 ps | +230.4 ps | +95.0 ps |
+| 7 | 32.8% | +295.3 ps | +275.2 ps | +37.6 ps |
+| 8 | 32.8% | +295.3 ps | +253.4 ps | +52.8 ps |
+| 9 | 32.8% | +295.3 ps | +280.2 ps | +32.3 ps |
+| 10 | 32.8% | +295.3 ps | +281.8 ps | +26.2 ps |
+| 11 | 32.8% | +295.3 ps | +236.5 ps | +65.1 ps |
+| chain end | | | +605.7 ps | +12.4 ps |
 
 The hop into tile k starts at a register of tile k-1, and hop 0 at the top's
 chain start. The worst paths of both levels are excerpted in
-`runs/closure_1.rst`.
+`runs/closure_1.rst` (tile) and `runs/closure_2.rst` (top).
 
 ## Test command
 
@@ -117,7 +116,7 @@ make signoff RECORD=1           # both levels from RTL, the sign-off command, ow
 
 `make signoff` signs off the tile while the top is built, and runs the top's
 own scripts beside the top's sign-off run. From an empty build folder it took 3 h 0 min
-on this machine (`closure_1`). It leaves each level's log and
+(`closure_1`) and 3 h 26 min (`closure_2`) on this machine. It leaves each level's log and
 summary in `build/signoff/`, and fails if any step failed. `RECORD=1` writes
 the levels' figures into `runs/signoff.csv`, which the command's `record`
 check compares later runs with.
@@ -170,8 +169,14 @@ Closed:
   with eleven bench runs;
 - RTL of both levels, frozen, and one reviewed change after the freeze
   (section RTL freeze);
-- `SIGNOFF PASS` of both levels from a clean checkout (`closure_1`), with
-  `signoff/pending` empty;
+- closure: one clean `make signoff` (`closure_2`) gives `SIGNOFF PASS` at
+  both levels with every project script passing, and `signoff/pending` is
+  empty;
+- the chain end's hold in flat timing (-4.2 ps in `closure_1`, +12.4 ps in
+  `closure_2`). The tile's fast view reads its rising output 8.9 ps later
+  than the tile's own timing, because it carries one arc per edge from the
+  slower path, so the ECO now repairs hold with the tile's early delays
+  derated to 0.87 (`runs/closure_1.rst`, `runs/top_route_6.rst`);
 - the top's router hot spot: the legalizer packed the east band against its
   edges after the clock tree, because a widened clock gate stuck out of its
   fence (`runs/top_route_5.rst`). Routing now reaches 0 markers after seven
@@ -179,21 +184,19 @@ Closed:
 - the slew misses of earlier top runs: the ECO sizes slew drivers on the
   extracted wires, and no pin misses the limit at either level;
 - reproducible stages: content stamps without date lines and a GDS without
-  timestamps; the tile rebuilt byte for byte in `closure_1`;
+  timestamps; the tile rebuilt byte for byte in `closure_1` and `closure_2`;
 - the project's scan shift, four-state, area, clock skew, flat timing and
   register file checks, each seen to fail on a planted fault;
 - the hand-off target with its manifest, and the integration guide.
 
 Open:
 
-- hold at the chain end in flat timing (-4.2 ps in `closure_1`): the
-  tile's fast view reads its rising output 8.9 ps later than the tile's own
-  timing, and the ECO repaired hold on the views. The ECO now derates the
-  tile's early delays while it repairs (commit 3ab3d33), which passed flat
-  timing on `top_route_6`; `closure_2`, a clean `make signoff` of that
-  commit, was running when this was written;
-- release 1.0: it needs a clean `SIGNOFF PASS` with every project script
-  passing, and then one more clean run of the release commit.
+- release 1.0: it needs one more clean `make signoff` of the release commit
+  (about three and a half hours), which has not been started;
+- the fast view of the top gives `clk` a largest clock tree path of
+  266.1 ps, below its own smallest (273.6 ps) and 115.7 ps below flat
+  insertion; in `closure_1` it was 380.0 ps. The cause was not traced
+  (integration guide).
 
 Noticed:
 
