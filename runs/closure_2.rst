@@ -116,3 +116,9 @@ Not done in this run
 - The top's clock tree stage still drifts between runs
   (``closure_1.rst``, section Noticed), so a rerun of this commit will give a
   routed top that differs in detail.
+
+CI
+--
+
+``bash .ci/run`` in a fresh clone of commit dee0453 (the documents of this
+run) with an empty ``HOME`` ended with ``9 passed, 0 failed`` after 877 s.
