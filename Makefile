@@ -156,8 +156,9 @@ clean-level:
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
 # RECORD=1 writes each level's figures into runs/signoff.csv, after a change
-# that moves them
-SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
+# that moves them. RELEASE=1 applies the sign-off command's release bars, under
+# which nothing may be open; the release run uses it.
+SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
 OWN_CHECKS_aic_tile := scan-shift four-state area-report
 OWN_CHECKS_aic_top := scan-shift four-state area-report flat-timing clock-skew rf-report
 .PHONY: signoff-level own-checks

@@ -112,6 +112,7 @@ make finish LEVEL=aic_tile      # clock tree, routing, ECO, GDS
 make handoff LEVEL=aic_tile     # GDS, LEF, Liberty for each corner, netlist, SPEF, SDC
 make finish LEVEL=aic_top       # the same for the top, after the tile's views
 make signoff RECORD=1           # both levels from RTL, the sign-off command, own checks
+make signoff RELEASE=1          # the same under the sign-off command's release bars
 ```
 
 `make signoff` signs off the tile while the top is built, and runs the top's
