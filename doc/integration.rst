@@ -316,17 +316,47 @@ within the port skew of that mean.
      - 101.4 to 114.3 ps
      - ``closure_2``, hand-off views
 
-Do not balance against the Liberty's clock tree paths of ``clk``. For a
-flip-flop inside a tile the timing model writes only the arrival at that
-tile's clock pin, without the tile's own tree (103.5 to 156.4 ps at SS,
-71.1 to 115.0 ps at FF, from the tile's views of ``closure_2``). At SS the
-minimum of 285.1 ps therefore lies about one tile tree below the earliest
-flip-flop, a tile flip-flop with an early arrival of 390.6 ps. At SS the
-maximum equals the flat insertion of 520.7 ps. At FF the maximum of
-266.1 ps lies 115.7 ps below the flat insertion of 381.8 ps, and even below
-the minimum, for a reason that was not traced. The data arcs of the
-views were written with propagated clocks and already hold the whole latency,
-so time the chip with propagated clocks. With an ideal clock at the block's
+Do not balance against the Liberty's clock tree paths of ``clk``. The
+timing model picks the sink with the earliest and the latest whole latency,
+a tile's own tree included, but writes only the part up to that sink's pin.
+When the chosen sink is a tile's clock pin, the figure therefore lacks the
+tile's tree (103.5 to 144.9 ps at SS, 71.1 to 107.3 ps at FF, from the
+tile's views of ``closure_2``). The Liberty figures also carry no derates,
+since the model sets the SDC's derates aside, while ``make clock-skew``
+keeps them. ``make view-error`` compares them, without derates on either
+side, with the flat arrivals at every register clock pin of ``clk``, the
+tiles' flip-flops and the SRAMs included (rising edge, databases of
+``closure_2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Liberty min
+     - flat earliest
+     - Liberty max
+     - flat latest
+   * - SS
+     - 285.1 ps
+     - 392.2 ps
+     - 474.4 ps
+     - 475.0 ps
+   * - FF
+     - 268.0 ps
+     - 268.0 ps
+     - 245.0 ps
+     - 354.1 ps
+
+At SS the minimum is the arrival at ``g_tile[0].u_tile/clk`` without the
+tile's tree, and the maximum is a port register of the register file
+(``u_reg_core``), which is right. At FF the minimum is a window register,
+which is right, and the maximum is the arrival at ``g_tile[10].u_tile/clk``
+without that tile's 107.3 ps, which is why it lies below the minimum. The
+tile's own views have no macro inside and are not affected. The views are
+left as written.
+
+The data arcs of the views were written with propagated clocks and already
+hold the whole latency, so time the chip with propagated clocks. With an ideal clock at the block's
 pin, a timer takes the clock-tree-path figure off every arc, and that figure
 is not the latency of the port registers.
 
@@ -825,10 +855,47 @@ passes flat hold at FF with +12.4 ps (``make rf-report``, ``sum_out[44]``
 into ``sum_1[44]``), and the sign-off reads 7.3 ps more (+19.7 ps) on the
 same path.
 
-The top's own views are written the same way, and their error was not
-measured. When you time hold on paths that leave this block through its
-views, allow a margin of the size seen here (8.9 ps on the tile's pin), or
-time the block flat with its netlist and SPEF.
+The top's own views are written the same way. ``make view-error`` measures
+their error on the databases of ``closure_2``: it times the top flat and as
+its own view of each corner in a one-instance wrapper, both on the views'
+constraints without derates and with the port budgets counted from the
+clock ports, and compares each port's worst slack (view minus flat, so a
+positive figure is an optimistic view):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - setup error, SS
+     - hold error, FF
+   * - ``img_data``, ``img_valid``, ``pix_ready``
+     - +3.2 to +4.8 ps
+     - +10.9 to +13.6 ps
+   * - ``reg_rdata``, ``reg_ack``
+     - +0.7 to +2.7 ps
+     - +5.3 to +5.8 ps
+   * - ``scan_out``
+     - +6.6 ps
+     - +15.2 ps
+   * - ``pix_data``, ``pix_valid``, ``img_ready``, ``reg_addr``,
+       ``reg_wdata``, ``reg_req``, ``reg_we``
+     - 0.0 ps
+     - 0.0 ps
+   * - ``scan_in``
+     - +19.4 ps
+     - 0.0 ps
+   * - ``rst_n``, ``reg_rst_n``
+     - +418.1 and +106.5 ps
+     - none (no hold check)
+
+The outputs read up to 15.2 ps late for hold on the views, so allow that
+margin, or time the block flat with its netlist and SPEF, when you time hold
+on paths that leave this block. The reset inputs are bounded from the port
+without clock latency (``set_max_delay -ignore_clock_latency``), and a
+Liberty setup arc holds the block's clock latency, so that bound can't be
+judged on the views. The block's sign-off and flat timing judge it on the
+netlist; the chip needs only to deliver each reset at the pin as the
+section Resets says.
 
 The shift hold figures differ by 5.7 ps at SS, where the sign-off's worst
 end is a register-port input, and by 0.7 ps at FF, where the sign-off's

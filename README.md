@@ -100,8 +100,9 @@ bash .ci/run
 It runs the model's self-test, the tile's unit bench, the sign-off command's
 lock, design, bench, coverage and mutant checks at both levels, the tile's
 flow through placement with its constraint, supply and floorplan checks, the
-tile's views, the top's synthesis, and the sign-off command's early
-constraint check on both levels. It ends with a line `N passed, N failed`.
+tile's views, the top's synthesis, the sign-off command's early
+constraint check on both levels, and the planted-fault tests of the register
+file report and the view comparison. It ends with a line `N passed, N failed`.
 CI does not route: the layouts are judged by `make signoff`.
 
 ## Building
@@ -142,6 +143,12 @@ each has a test target that must fail on a planted fault:
 | `flat-timing` | top and tile netlists timed flat with their SPEFs, both corners and modes |
 | `clock-skew` | clock insertion and skew over every flip-flop, tile flip-flops included, and the launch-to-capture skew of the top's worst 100 setup and hold paths |
 | `rf-report` | for each of the twelve tiles, the coefficient register file's area share and read slack, and each running-sum hop's setup and hold, timed flat |
+
+`make view-error` is a measurement rather than a check: it compares the
+top's own Liberty views with flat timing, port by port, and the views'
+clock tree paths with the flat clock arrivals (integration guide, section
+Timing on the tile's views and flat). It fails when a session stops or a
+line doesn't parse, and `make test-view-error` plants five such faults.
 
 ## Tools
 
@@ -194,10 +201,18 @@ Open:
 
 - release 1.0: it needs one more clean `make signoff` of the release commit
   (about three and a half hours), which has not been started;
-- the fast view of the top gives `clk` a largest clock tree path of
-  266.1 ps, below its own smallest (273.6 ps) and 115.7 ps below flat
-  insertion; in `closure_1` it was 380.0 ps. The cause was not traced
-  (integration guide).
+- the top's Liberty views give `clk` clock tree paths that leave out a
+  tile's own tree whenever a tile's clock pin is the earliest or latest sink:
+  at FF the maximum is 245.0 ps against 354.1 ps flat, at SS the minimum
+  285.1 ps against 392.2 ps (`make view-error` on `closure_2`, derates off on
+  both sides). The timing model writer picks the sink by its whole latency
+  but writes only the part up to the tile's pin. The views are left as
+  written, and the integration guide says what to balance against;
+- the top's own views read its outputs up to 15.2 ps late for hold at FF
+  (`scan_out`; 13.6 ps on `img_valid`), because the model writes each
+  output edge's arc from its latest path, which a timer then uses for hold
+  too. The integration guide gives the margin
+  by port (`make view-error` on `closure_2`).
 
 Noticed:
 
