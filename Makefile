@@ -160,7 +160,7 @@ SIGNOFF_JOBS ?= 8
 # which nothing may be open; the release run uses it.
 SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
 OWN_CHECKS_aic_tile := scan-shift four-state area-report
-OWN_CHECKS_aic_top := scan-shift four-state area-report flat-timing clock-skew rf-report
+OWN_CHECKS_aic_top := scan-shift four-state area-report flat-timing clock-skew rf-report view-error
 .PHONY: signoff-level own-checks
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)

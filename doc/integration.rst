@@ -352,8 +352,12 @@ tile's tree, and the maximum is a port register of the register file
 (``u_reg_core``), which is right. At FF the minimum is a window register,
 which is right, and the maximum is the arrival at ``g_tile[10].u_tile/clk``
 without that tile's 107.3 ps, which is why it lies below the minimum. The
-tile's own views have no macro inside and are not affected. The views are
-left as written.
+tile's own views have no macro inside and are not affected. The views step
+therefore replaces each clock tree path with the whole latency that
+``report_clock_latency -include_internal_latency`` gives without derates. On
+``closure_2``'s database that makes the FF maximum 352.3 ps and the SS
+minimum 388.6 ps, and leaves the other figures and the tile's views as they
+were.
 
 The data arcs of the views were written with propagated clocks and already
 hold the whole latency, so time the chip with propagated clocks. With an ideal clock at the block's

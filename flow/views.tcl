@@ -72,6 +72,65 @@ if {[file exists $spef]} {
 # Liberty of this corner, and the abstract with the slow corner
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
 puts "views: wrote $view_dir/${level}_$corner.lib"
+
+# Correct the clock tree paths
+# write_timing_model picks the earliest and latest sink by their whole
+# latency, a hardened block's own tree included, but writes only the arrival
+# at that block's clock pin. Replace each figure with the whole latency,
+# without derates as in the rest of the model. Figures within 0.01 ps are
+# left as written, so that a level without hardened blocks keeps its file.
+unset_timing_derate
+set file [open $view_dir/${level}_$corner.lib]
+set liberty [read $file]
+close $file
+set corrected 0
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  array unset latency
+  set text [sta::redirect_string_begin; report_clock_latency -clock $name -include_internal_latency -digits 5; sta::redirect_string_end]
+  set section ""
+  foreach line [split $text \n] {
+    if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+      set section [expr {$from eq $to ? $from : ""}]
+    } elseif {$section ne "" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> early late]} {
+      set latency(min,$section) $early
+      set latency(max,$section) $late
+      set section ""
+    }
+  }
+  foreach edge {rise fall} {
+    if {![info exists latency(min,$edge)]} {
+      error "views: report_clock_latency gives no $edge -> $edge latency of $name"
+    }
+  }
+  set pin_start [string first "pin(\"$name\") \{" $liberty]
+  if {$pin_start < 0} {
+    error "views: no pin $name in the model"
+  }
+  set pin_end [string first "\n    \}\n" $liberty $pin_start]
+  set pin [string range $liberty $pin_start $pin_end]
+  foreach side {min max} {
+    foreach {edge table} {rise cell_rise fall cell_fall} {
+      set pattern [string map [list SIDE $side TABLE $table] {(timing_type : SIDE_clock_tree_path;\s*(?:cell_rise\(scalar\) \{\s*values\("[^"]*"\);\s*\}\s*)?TABLE\(scalar\) \{\s*values\(")([^"]*)(")}]
+      if {![regexp -indices $pattern $pin -> head value]} {
+        error "views: no ${side}_clock_tree_path $table on pin $name"
+      }
+      set written [string range $pin {*}$value]
+      if {abs($written - $latency($side,$edge)) > 0.01} {
+        puts [format "views: %s %s_clock_tree_path %s %.3f replaced by %.3f" $name $side $table $written $latency($side,$edge)]
+        set pin [string replace $pin {*}$value [format %.5f $latency($side,$edge)]]
+        incr corrected
+      }
+    }
+  }
+  set liberty [string replace $liberty $pin_start $pin_end $pin]
+}
+if {$corrected} {
+  set file [open $view_dir/${level}_$corner.lib w]
+  puts -nonewline $file $liberty
+  close $file
+}
+puts "views: $corrected clock tree path figures corrected"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
   puts "views: wrote $view_dir/$level.lef"

@@ -144,11 +144,12 @@ each has a test target that must fail on a planted fault:
 | `clock-skew` | clock insertion and skew over every flip-flop, tile flip-flops included, and the launch-to-capture skew of the top's worst 100 setup and hold paths |
 | `rf-report` | for each of the twelve tiles, the coefficient register file's area share and read slack, and each running-sum hop's setup and hold, timed flat |
 
-`make view-error` is a measurement rather than a check: it compares the
-top's own Liberty views with flat timing, port by port, and the views'
-clock tree paths with the flat clock arrivals (integration guide, section
-Timing on the tile's views and flat). It fails when a session stops or a
-line doesn't parse, and `make test-view-error` plants five such faults.
+`make view-error`, which `make signoff` runs on the top too, is a
+measurement rather than a check with a bar: it compares the top's own
+Liberty views with flat timing, port by port, and the views' clock tree
+paths with the flat clock arrivals (integration guide, section Timing on the
+tile's views and flat). It fails when a session stops or a line doesn't
+parse, and `make test-view-error` plants five such faults.
 
 ## Tools
 
@@ -201,13 +202,16 @@ Open:
 
 - release 1.0: it needs one more clean `make signoff` of the release commit
   (about three and a half hours), which has not been started;
-- the top's Liberty views give `clk` clock tree paths that leave out a
-  tile's own tree whenever a tile's clock pin is the earliest or latest sink:
-  at FF the maximum is 245.0 ps against 354.1 ps flat, at SS the minimum
-  285.1 ps against 392.2 ps (`make view-error` on `closure_2`, derates off on
-  both sides). The timing model writer picks the sink by its whole latency
-  but writes only the part up to the tile's pin. The views are left as
-  written, and the integration guide says what to balance against;
+- the clock tree paths of the top's Liberty views: as written by the timing
+  model they leave out a tile's own tree whenever a tile's clock pin is the
+  earliest or latest sink (at FF a maximum of 245.0 ps against 354.1 ps
+  flat, at SS a minimum of 285.1 ps against 392.2 ps, `make view-error` on
+  `closure_2`). The model picks the sink by its whole latency but writes
+  only the part up to the tile's pin. The views step now replaces each such
+  figure with the whole latency from `report_clock_latency
+  -include_internal_latency` (352.3 and 388.6 ps on `closure_2`'s database);
+  the tile's views and the top's typical view come out unchanged. The
+  release run is the first to build with it;
 - the top's own views read its outputs up to 15.2 ps late for hold at FF
   (`scan_out`; 13.6 ps on `img_valid`), because the model writes each
   output edge's arc from its latest path, which a timer then uses for hold
