@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work began, by reviewers who had no part in
 it and who worked concrete cases through it. Each row gives the failing case,
 its severity, the fix that the design carries and the bench run or flow run
-that covers it. Bench runs are named by their plusargs (``test=NAME``); flow
-runs are make targets and their records under ``runs/``.
+that covers it. Bench runs are named by their plusargs (``test=NAME``). Flow
+runs are named as in the table of runs, and checks by their make targets.
 
 Findings of the plan's review
 -----------------------------
@@ -55,8 +55,8 @@ Findings of the plan's review
      - LANES below 4 misses the locked 16 cycles a pixel, and LANES = 3 gives no
        whole slot.
      - serious
-     - LANES is 2 or 4. It is 4, chosen at first synthesis (``runs/``, the
-       LANES record).
+     - LANES is 2 or 4. It is 4, chosen at first synthesis (the record Tile
+       lane count).
      - sign-off goal ``bench_cycles_per_pixel`` from ``test=workload``
    * - 6
      - A core reset during a register read clears the read-data register before
@@ -80,39 +80,42 @@ Findings of the plan's review
      - Every gate whose registers have a reset has its enable ORed with the
        reset, and the minimum reset length counts those edges.
      - bench ``test=both_resets`` (resets from states reached by random
-       traffic); the sign-off gate-level simulation from random and all-ones
-       starts and the four-state Icarus run need the routed netlist and have
-       not been run
+       traffic). Sign-off ``gatesim`` ran the synthesized and final netlists
+       from three random starts and from all ones (run ``closure_2``, 22 of
+       22 at the top, 18 of 18 in the tile), and ``make four-state`` passed
+       at both levels in ``closure_2``.
    * - 9
      - The first floorplan leaves the top's logic regions at about 14% instead
        of 52%.
      - serious
      - The strips are sized from the SRAM footprints and the top's cell area
        at 52%, and the tile aspect brings the die to 2:1.
-     - floorplan check in CI (utilization of top and tile)
+     - floorplan check in CI for the tile, and ``make area-report`` in
+       ``make signoff`` for the top (64.6% in run ``closure_2``)
    * - 10
      - IR drop over the line-buffer columns exceeds the top's share.
      - serious
      - The 3% limit is split as 0.5% in the tile and 2.5% at the top, the M8
-       and M9 mesh runs at 5.4 um over the whole core, the columns are apart,
-       and each bump is modelled by feed points under its pad.
-     - sign-off ``ir``: 0.323% in the tile (tile_signoff_2) and 2.04% at the
-       top (top_route_3); the estimates are in ``runs/top_ir.rst``
+       and M9 mesh runs at 5.4 um over the core, the columns are apart, and
+       each bump is modelled by feed points under its pad.
+     - sign-off ``ir`` in run ``closure_2``: 0.323% in the tile and 2.057%
+       at the top (an estimate, since it rests on the SRAMs' power). The
+       placed top's estimates are in the run record of ``top_ir``.
    * - 11
      - The locked cell counts are twice the estimates.
      - judged, no change
      - The limit is a ceiling on the synthesized netlist. The estimate is held
        by the choice of LANES and by the size report of placed cells.
-     - size report at every flow run (``runs/``)
+     - size report at every flow run (the table of runs)
    * - 12
      - The top clock tree estimate is optimistic.
      - minor
      - The top has its own tree, balanced against each tile's own insertion
        delay, budgeted at about 500 ps to the top's flip-flops and 150 ps in
        a tile.
-     - ``make clock-skew`` on flat timing of both levels: insertion
-       519.6 ps and skew 63.1 ps at SS, 381.7 ps and 73.6 ps at FF, over
-       29,231 flip-flops (top_route_3)
+     - ``make clock-skew`` on flat timing of both levels in run
+       ``closure_2``: insertion 520.7 ps and skew 63.3 ps at SS, 381.8 ps
+       and 74.7 ps at FF, over 29,235 flip-flops
 
 Cases settled in the specification
 ----------------------------------
@@ -173,13 +176,12 @@ Review of the registered credit loop
 After the RTL freeze the routed top's worst path was one cycle across the die
 and back: the output stage's ``room``, the register core's ``running`` and the
 set loader's ``loading`` (east band) fed the sequencer's ``go`` (west band),
-and ``slot_start`` returned to the output stage's count in the same cycle
-(857 ps at placement, about 540 ps of it wire buffers; +0.3 to +15.9 ps at
-sign-off over three ECO rounds, ``top_place_1`` and ``top_route_1`` to
-``top_route_3``). The proposed change registers each crossing. It was read
-against the specification for the hazards of a delayed credit before the RTL
-was written, with cycle-by-cycle cases and a scratch simulation of the
-proposal, and the change carries each fix below.
+and ``slot_start`` returned to the output stage's count in the same cycle.
+The path took 857 ps at placement in run ``top_place_3``, about 540 ps of it
+wire buffers, and sign-off read only +0.3 to +15.9 ps of setup in runs
+``top_route_1`` to ``top_route_3``. The change registers each crossing.
+The rows below read it against the specification for the hazards of a
+delayed credit, and the change carries each fix.
 
 .. list-table::
    :header-rows: 1

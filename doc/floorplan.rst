@@ -170,10 +170,15 @@ with every flip-flop counted at the size of its scan twin and taps left out.
      - 52.1%
      - 57.1%
 
-The target of 52% is met over both bands. The east band is sparse because its
-height is what the two banks leave of the core and only the units that work
-with the banks belong there. The placed figures include the buffers that
-joined a fence. Another 471 um2 of buffers and ties stand outside the bands.
+The floorplan columns come from the run record of ``top_global_place_1``
+(section Utilization) and the placed column from run ``top_place_3``, both on
+the netlist before the registered credit loop. The target of 52% is met over
+both bands. The east band is sparse because its height is what the two banks
+leave of the core and only the units that work with the banks belong there.
+The placed figures include the buffers that joined a fence, and another 471
+um2 of buffers and ties stood outside the bands. Routed in run ``closure_2``,
+the top reads 73.8% in the west band, 48.2% in the east band and 64.6% over
+both, with 552.7 um2 of cells outside the bands.
 
 Pins
 ----
@@ -280,12 +285,13 @@ and one over every tile. M8 and M9 carry only power.
      - horizontal
      - 1.6 um
      - 5.4 um
-     - everywhere
+     - from the core's bottom edge to about 2 um below the tile array's top
+       edge
    * - M9
      - vertical
      - 1.6 um
      - 5.4 um
-     - everywhere; the block's supply pins
+     - everywhere, with the block's supply pins
 
 The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias one of
 0.114 um, because pdngen's default arrays break the deck's cut spacing. M8 and
@@ -295,18 +301,19 @@ that has read the Liberty files, as the flow's stages do, because
 ``set_layer_rc`` takes its units from them.
 
 M8 and M9 carry only power, so they run at 5.4 um (``pdn(mesh_pitch)`` in
-``flow/aic_top.cfg.tcl``) over the whole core, which costs no signal track. A
-bump pad of 16 um then covers two or three straps of each net in both
-directions. The M8 pairs are shifted so that the edges of the tile rows fall
-between two straps, because an M8 strap across the end of the tile grid's M7
-gets M7 to M8 vias only a few nm high.
+``flow/aic_top.cfg.tcl``) over the core, which costs no signal track. A bump
+pad of 16 um then covers two or three straps of each net in both directions.
+The M8 pairs are shifted so that the edges of the tile rows fall between two
+straps, because an M8 strap across the end of the tile grid's M7 gets M7 to
+M8 vias only a few nm high. For the same reason the last pair ends below the
+array's top edge, which lies at the core's top edge, so the top 2 um of the
+core has no M8.
 
 The dense M6 and M7 over the tiles come from the way the IR-drop solver models
 a hardened block. It feeds each of the tile's M5 supply straps at its midpoint
-only, so the whole tile current enters the top grid along the tile's middle.
-On the first trial floorplan, with a stand-in tile of 15 mW, M6 at 5.4 um over
-the tiles left 1.8% of drop in the M5 straps alone, and M6 at 1.35 um with M7
-at 5.4 um brought the total below 0.9%.
+only, so the whole tile current enters the top grid along the tile's middle
+and crosses the few M6 and M7 straps there. M6 therefore runs four times and
+M7 twice as dense over the tiles as elsewhere.
 
 Bump model and IR drop
 ----------------------
@@ -335,15 +342,15 @@ the west strip (the first is at x = 50 um, beside the array) or on the east
 strip (the last VSS points are at x = 408 um), so both SRAM strips take their
 VSS current through the horizontal M8 straps.
 
-The drop is estimated with ``analyze_power_grid`` on the placed top, with
-these feed points, the sign-off sheet resistances, 3 mW and 5 mW for the
-SRAMs, 7.5 mW for each 1,000 um2 of top cells and two figures for the tile.
-2.02 mW is the routed tile's sign-off power on the workload, and 36.5 mW is
-its report_power at the typical corner with an input activity of 0.2. Run the
-estimate in a session that has read no Liberty file. ``analyze_power_grid``
-adds the power that OpenSTA finds for each instance to the power that
-``psm::set_inst_power`` gives it, and reports only the latter, so with the
-Liberty files read and no workload each SRAM drew about 140 mW.
+The drop is estimated with ``analyze_power_grid`` on the placed top (the run
+record of ``top_ir``), with these feed points, the sign-off sheet resistances,
+3 mW and 5 mW for the SRAMs, 7.5 mW for each 1,000 um2 of top cells and two
+figures for the tile. 2.02 mW is the routed tile's sign-off power on the
+workload, and 36.5 mW is its report_power at the typical corner with an input
+activity of 0.2. Run the estimate in a session that has read no Liberty file.
+``analyze_power_grid`` adds the power that OpenSTA finds for each instance to
+the power that ``psm::set_inst_power`` gives it, and reports only the latter,
+so with the Liberty files read and no workload each SRAM drew about 140 mW.
 
 .. list-table::
    :header-rows: 1
@@ -366,4 +373,6 @@ over the limit at the tiles' centres. Sign-off takes the top's power from the
 workload and adds the 3 mW and 5 mW to each SRAM's own Liberty power, which is
 about 3 mW more for an SRAM clocked every cycle. With the SRAMs at twice the
 figures above, the estimate reads 1.36% on VDD and 1.94% on VSS at 2.02 mW a
-tile.
+tile. The sign-off ``ir`` check of the routed top in run ``closure_2`` reads
+1.46% on VDD and 2.06% on VSS, which are estimates as well, because they rest
+on the SRAMs' power.

@@ -8,7 +8,7 @@ along its east edge. Mask pixels enter on the west edge, intensity leaves on
 the east edge, and the clocks, resets, register port and scan ports sit on the
 south edge. The core clock ``clk`` runs at 943 ps, the register-port clock
 ``reg_clk`` at 4.0 ns, asynchronous to it. Signals are routed on M2 to M7, and
-M8 and M9 carry the block's power mesh over the whole core. The block has one
+M8 and M9 carry the block's power mesh. The block has one
 supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal.
 
 The chip places 32 copies side by side and sees each copy only through the
@@ -137,7 +137,8 @@ Edges, keep-outs and blockages
 The abstract obstructs every metal layer from M1 to M9, and the threshold
 layers, over the rectangle from (0, 0) to (438.264, 226.823). You cannot
 route over the block on any layer, M8 and M9 included, because the block's
-own power mesh fills both over the whole core. The block is fed only from
+own power mesh fills both (M9 over the whole core, M8 up to the top of the
+tile array). The block is fed only from
 above M9, through its M9 supply straps (section Power). It has no supply pin
 on an edge, so a chip grid cannot join it from the side.
 
@@ -519,9 +520,10 @@ at SS, which the 10 ns shift period allows and the core clock does not.
 Power
 -----
 
-The M8 and M9 mesh covers the whole core and carries only power. Below it the
-block has M5, M6 and M7 straps over its logic, denser M6 and M7 over the tiles
-and M5 straps over the SRAMs (the floorplan guide, section Power grid).
+The M8 and M9 mesh carries only power. M9 covers the whole core and M8 the
+core up to the top of the tile array. Below it the block has M5, M6 and M7
+straps over its logic, denser M6 and M7 over the tiles and M5 straps over the
+SRAMs (the floorplan guide, section Power grid).
 
 .. list-table::
    :header-rows: 1
@@ -898,7 +900,7 @@ on paths that leave this block. The reset inputs are bounded from the port
 without clock latency (``set_max_delay -ignore_clock_latency``), and a
 Liberty setup arc holds the block's clock latency, so that bound can't be
 judged on the views. The block's sign-off and flat timing judge it on the
-netlist; the chip needs only to deliver each reset at the pin as the
+netlist, and the chip needs only to deliver each reset at the pin as the
 section Resets says.
 
 The shift hold figures differ by 5.7 ps at SS, where the sign-off's worst

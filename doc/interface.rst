@@ -1,11 +1,15 @@
 Dungun-AIC interface
 ====================
 
-This page gives everything that you can see at the ports of ``aic_top`` and
-``aic_tile``: the ports, the streams, the register port, the register map, the
-resets and the places where two requests meet on one resource. The arithmetic
-and the internal schedule are in the specification. The testbench is written
-from this page and the specification alone.
+``aic_top`` takes a mask swath as a stream of pixel pairs on ``pix_*`` and
+returns one intensity value for each window position on ``img_*``, both on
+the core clock ``clk``. A host sets the swath size, the scale and the kernel
+set, and fills the kernel banks, through a register port on its own clock
+``reg_clk``. Each clock has its own asynchronous reset. The tile
+``aic_tile``, placed twelve times inside the top, has the ports given at the
+end of this page. The arithmetic and the internal schedule are in the
+specification, and the testbench is written from this page and the
+specification alone.
 
 Top ports
 ---------

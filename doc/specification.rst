@@ -200,12 +200,10 @@ Tile pipeline
      -
 
 Here ``c`` is the cycle in which ``bc_last`` is at the tile's inputs. The lane
-sum and the accumulation have their own stages because a nine-operand 23-bit
-sum in one cycle came to 750 to 875 ps at the slow corner in trial synthesis,
-and the power path is cut into 8 x 8 pieces so that no stage is slower than
-the lane products. A shift register of ``bc_last`` with a reset drives the load
-strobes of S5 to S11, so each data stage loads once a slot and holds until the
-next.
+sum and the accumulation have their own stages, and the power path is cut into
+8 x 8 pieces, so that no stage is slower than the lane products. A shift
+register of ``bc_last`` with a reset drives the load strobes of S5 to S11, so
+each data stage loads once a slot and holds until the next.
 
 The coefficient read (S0 to S1) and the chain hop are single-cycle paths by
 requirement and may not be split.
@@ -355,10 +353,14 @@ chain has its own pair of top ports. Chains 24 and 25 hold the top's own
 ``clk`` flip-flops and chain 26 its ``reg_clk`` flip-flops. A tile's two chains
 hold about 1,100 flip-flops each, so joining them would make a chain of about
 2,200, over the limit of about 2,000 flip-flops a chain. Every chain has one
-clock, and none ends on a synchronizer's first stage. Clock gates are ``ICGx*_ASAP7_75t_L`` cells behind
-``aic_clock_gate``, with their test enable on ``scan_en``. They gate each
-coefficient entry, the weight, the tile datapath between swaths, each window
-entry, the staging registers and the configuration registers.
+clock, and none ends on a synchronizer's first stage.
+
+Clock gates are ``ICGx1_ASAP7_75t_L`` instances behind ``aic_clock_gate`` in
+the RTL, with their test enable on ``scan_en``. The clock tree stage swaps
+each one for an ``ICGx5`` or ``ICGx8DC`` SLVT cell by the number of leaf
+buffers that it drives. They gate each coefficient entry, the weight, the
+tile datapath between swaths, each window entry, the staging registers and
+the configuration registers.
 
 Floorplan
 ---------
@@ -377,9 +379,9 @@ four line buffers facing the logic between them, the window register file and
 the broadcast source at the spine's west end, and the sequencer, register port
 and reset synchronizers at the south-west corner, next to the ``clk``,
 ``rst_n`` and ``reg_*`` pins on the south edge. The east strip holds the kernel
-banks in one column facing west, the set loader, the end of the chain, the
-output stage and its FIFO, with the ``img_*`` pins on the east edge between
-the banks.
+banks in one column facing west, the register core, the set loader, the end
+of the chain, the output stage and its FIFO, with the ``img_*`` pins on the
+east edge between the banks.
 
 The floorplan guide derives the die, strip and tile sizes, the utilizations and
 the power grid from the synthesized netlists and the macro footprints.
@@ -388,17 +390,20 @@ Clocking
 --------
 
 ``clk`` enters at the south-west corner. Its trunk runs north in the channel
-between the two line-buffer columns and east along the spine, with a
-repeater every 90 um or so, to sixteen taps. Six taps each feed the two tiles
-across the spine at their north-middle clock pins, and ten feed branches over
-the top's clock gates, flip-flops and SRAMs. A top flip-flop or SRAM is
-reached from its tap through a branch buffer, a clock gate or its stand-in
-and a leaf buffer, and a tile pin directly, because the tile's own tree
-follows it. Delay buffers ahead of the taps balance the mean arrival of each
-tap's flip-flops, a tile's counted with the tile's own mean insertion delay.
-The budget at the slow corner is about 500 ps to the top's flip-flops, and
-at most 150 ps inside a tile, against the limits of 600 ps of insertion and
-100 ps of skew over every flip-flop, tile flip-flops included. ``reg_clk`` has its own small tree in the south-west corner.
+between the two line-buffer columns and east along the spine, with a repeater
+every 90 um or so, to sixteen taps. Six taps each feed the two tiles across the
+spine at their north-middle clock pins, and ten feed branches over the top's
+clock gates, flip-flops and SRAMs. A top flip-flop or SRAM is reached from its
+tap through a branch buffer, a clock gate or its stand-in and a leaf buffer,
+and a tile pin directly, because the tile's own tree follows it. Delay buffers
+ahead of the taps balance the mean arrival of each tap's flip-flops, a tile's
+counted with the tile's own mean insertion delay. At the slow corner the tree
+is budgeted at about 500 ps to the top's flip-flops and at most 150 ps inside a
+tile, against the limits of 600 ps of insertion and 100 ps of skew over every
+flip-flop, tile flip-flops included. In run ``closure_2`` the routed design,
+timed flat, reads an insertion of 520.7 ps and a skew of 63.3 ps over the
+29,235 flip-flops on ``clk`` at the slow corner. ``reg_clk`` has its own small
+tree in the south-west corner.
 
 Power
 -----
@@ -406,15 +411,19 @@ Power
 Tiles carry their grid on M1 to M5, with their supply pins on M5 straps. The
 top has M5 straps over the SRAM columns to reach their M4 supply pins, M6 and
 M7 straps, and an M8 and M9 mesh for power only. The mesh is as dense over the
-whole core as over the SRAM columns, where each ``fakeram_256x64`` draws 3 mW
-and each ``fakeram_256x128`` 5 mW at the core clock, over 4 W/mm2. The 3%
+rest of the core as over the SRAM columns, where each ``fakeram_256x64`` draws
+3 mW and each ``fakeram_256x128`` 5 mW at the core clock, over 4 W/mm2. The 3%
 limit of static IR drop per rail is shared as 0.5% inside a tile and 2.5% at
 the top, since the drops of the two levels add. The top is fed on M9 under
-bumps 50 um apart on each rail, each bump modelled by the feed points under
-its pad of about 16 um.
+bumps 50 um apart on each rail, each bump modelled by the feed points under its
+pad of about 16 um.
 
 Sizes
 -----
+
+The lane count was chosen on the tile's first synthesis and placement, and
+the table gives the figures of those runs (``tile_place_3`` and
+``tile_lanes2``, in the record Tile lane count).
 
 .. list-table::
    :header-rows: 1
@@ -435,14 +444,17 @@ Sizes
      - 16
      - 32
 
-LANES is 4: it comes nearest the estimate of 27,000 placed cells a tile, and
-LANES = 2 would double the cycles a pixel against the required 16. The run
-records give the synthesis settings and the figures of each run.
+LANES is 4. It comes nearest the estimate of 27,000 placed cells a tile, and
+LANES = 2 would double the cycles a pixel against the required 16. Routed,
+the tile of run ``closure_2`` has 23,899 placed cells. The run records give
+the synthesis settings and the figures of each run.
 
 The statement of work estimates about 340,000 placed cells for the whole
-block. At LANES = 4, the largest setting, the routed
-design has 302,333 placed cells (the top's 15,545 and twelve tiles of 23,899)
-and 267,565 cells by the sign-off command's count over all levels, buffers and
-ties aside (the top's 9,241 and twelve tiles of 21,527, run ``closure_2``). The estimate is the planned size, and these figures are
-the same plan built. The design is neither padded to reach the estimate nor
-cut in function to stay under it.
+block. At LANES = 4, the largest setting, the routed design of run
+``closure_2`` has 302,311 placed standard cells (the top's 15,523 and twelve
+tiles of 23,899). The top's finish report gives 15,545, because it counts the
+22 macro instances as well. By the sign-off command's count over all levels,
+buffers and ties aside, the design has 267,565 cells (the top's 9,241 and
+twelve tiles of 21,527). The estimate is the planned size, and these figures
+are the same plan built. The design is neither padded to reach the estimate
+nor cut in function to stay under it.

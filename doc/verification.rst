@@ -98,11 +98,13 @@ reach inside the design and a netlist has none of these names.
 Coverage and mutants
 --------------------
 
-The sign-off command measures coverage and draws mutants over the RTL. On the
-run recorded in ``runs/function.rst`` the benches reached 100% of the lines
-and 99.5% of the branches. With the latency rule of the interface
-description checked, the benches caught 27 of 30 mutants over all modules and
-18 of 20 in control logic.
+The sign-off command measures coverage and draws mutants over the RTL. In
+run ``closure_2`` the eleven bench runs reached 100% of the lines (595 of 595)
+and 99.6% of the branches (223 of 224) at the top. The one branch missed is
+the test-mode bypass of the reset synchronizer (``rtl/aic_reset_sync.sv``,
+line 20), because the benches hold ``test_mode`` at 0. With the latency rule
+of the interface description checked, the benches caught 27 of 30 mutants
+over all modules and 18 of 20 in control logic.
 
 Surviving mutants
 -----------------
@@ -133,8 +135,9 @@ Surviving mutants
        swath, so the extra check always passes and the mutant is equivalent.
 
 The tile's own configuration draws its mutants over the tile's RTL and runs the
-same bench through all twelve copies. On the run recorded in CI it caught
-enough to pass both bars and left these survivors.
+same bench through all twelve copies. In run ``closure_2`` it caught 28 of
+30 mutants over all modules and 16 of 20 in control (93.3% and 80%) and left
+these survivors.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +164,8 @@ Gate-level and physical checks of the project
 The sign-off command judges both levels. The project adds the checks that it
 leaves out, each run from make on a level's final netlist or database, and
 each with a test target that plants a fault and requires the check to fail on
-it for the expected reason.
+it for the expected reason. The faults of the last two rows are planted in
+copies of saved session outputs, so their tests need no database.
 
 .. list-table::
    :header-rows: 1
@@ -189,12 +193,27 @@ it for the expected reason.
    * - ``flat-timing``
      - times top and tile netlists flat with their SPEFs, one session a
        corner, in both modes
-     - an unannotated net (``test-flat-timing``)
+     - missing tile parasitics, an unannotated net, a late tile clock
+       (``test-flat-timing``)
    * - ``clock-skew``
      - clock insertion and skew over every flip-flop of both levels, tile
        flip-flops included, against 600 ps and 100 ps
      - one tile's clock delayed (``test-clock-skew``)
+   * - ``rf-report``
+     - for each of the twelve tiles, timed flat, the coefficient register
+       file's share of the cell area and its read setup slack, and the setup
+       and hold slack of each running-sum hop and of the chain end
+     - a missing section, a tile without a read path, an unparsed line, a
+       renamed section (``test-rf-report``)
+   * - ``view-error``
+     - a measurement with no bar: the port slacks of the top's own Liberty
+       views against flat timing at both corners, and the views' clock tree
+       paths against the flat clock arrivals
+     - a session that stopped early, an unparsed slack, a line of another
+       clock, a port missing on one side, a view without a clock tree path
+       (``test-view-error``)
 
 ``make signoff`` builds both levels from RTL to their hand-off views, runs the
 sign-off command on each and then these targets, and fails if any step
-failed. Their results are in the README's table with the run that made them.
+failed. The tile gets the first three, and the top all seven. Their results
+are in the README, section Targets and results, with the run that made them.

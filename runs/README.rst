@@ -27,8 +27,14 @@ reported in the first runs, and overflow and DRC counts come with routing.
 
 Records that are not flow runs: ``tile_synth.rst`` (synthesis settings),
 ``tile_floorplan.rst`` (the tile outline), ``top_constraints.rst`` (the
-top's constraints on its first netlist) and ``tile_views.rst`` (the tile's
-timing views at the top).
+top's constraints on its first netlist), ``tile_views.rst`` (the tile's
+timing views at the top) and ``function.rst`` (the sign-off command's
+function checks of the first full RTL). ``tile_floorplan.rst`` also holds
+the ``tile_place_5`` row.
 
-At the top, ``area_um2`` and ``cells`` count the top's own cells and buffers,
-without the tiles and SRAMs.
+At the top, ``area_um2`` and ``cells`` count the top's own standard cells and
+buffers, without the tiles and SRAMs. From the clock tree stage on, the stage
+reports count the 22 macros as cells and their area as cell area, so the rows
+taken from those reports give the report's figure less the macros. The one
+exception is ``top_gr_wire45``, whose report was not kept: its 18,533 cells
+are the report's count with the 22 macros in it.

@@ -88,10 +88,10 @@ Figures
      - 2.061% (limit 2.5%), an estimate since it rests on the SRAMs' power
    * - power on the workload, TT
      - 2.023 mW
-     - 93.43 mW, 88.10 mW of it in the tiles and SRAMs
-   * - placed cells (taps and fill excluded)
+     - 93.43 mW (estimate), 88.10 mW of it in the tiles and SRAMs
+   * - placed standard cells (taps and fill excluded)
      - 23,899
-     - 15,459 (finish report; 15,437 standard cells in the area report)
+     - 15,437 (the finish report's 15,459 counts the 22 macros too)
    * - wire length
      - 102,228 um
      - 301,324 um
@@ -178,7 +178,7 @@ Run time
    * - top, finish, GDS and views
      - 5.3
    * - top, sign-off command and own scripts
-     - about 62
+     - about 41
 
 Noticed
 -------

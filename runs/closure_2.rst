@@ -5,7 +5,8 @@ closure_2: make signoff from a clean checkout, closed
 ``build/`` folder, started at 08:18 and ended after 12,365 s (3 h 26 min).
 The commit differs from ``closure_1``'s build in one change: the top's ECO
 rounds derate the tile's early cell delays to 0.87 while they repair hold
-(``closure_1.rst``, section The chain end's hold; ``top_route_6.rst``).
+(the run record of ``closure_1``, section The chain end's hold, and the run
+record of ``top_route_6``).
 The run shared the machine with CI and two scratch runs of the clock tree
 stage for part of its time.
 
@@ -63,9 +64,9 @@ Figures
    * - top power on the workload (estimate)
      - 93.43 mW
      - 93.43 mW
-   * - top placed cells, finish report
-     - 15,459
-     - 15,545
+   * - top standard cells
+     - 15,437
+     - 15,523
    * - top wire length
      - 301,324 um
      - 301,578 um
@@ -81,7 +82,7 @@ Worst paths
 -----------
 
 Written by ``scripts/path_excerpt.py`` from the sign-off command's reports,
-slack in ns. The tile's paths are those of ``closure_1.rst``.
+slack in ns. The tile's paths are those in the run record of ``closure_1``.
 
 ``aic_top``, setup at SS::
 
@@ -104,17 +105,18 @@ slack in ns. The tile's paths are those of ``closure_1.rst``.
 Run time
 --------
 
-Tile from synthesis to views 45 min; top synthesis to placement 15 min,
-clock tree 6.2, routing 33.9, the two ECO rounds 47.5, finish, GDS and views
-6 min; the top's sign-off command and own scripts about 45 min.
+The tile took 45 min from synthesis to views. The top took 15 min from
+synthesis to placement, 6.2 min for the clock tree, 33.9 min for routing,
+47.5 min for the two ECO rounds and 6 min for finish, GDS and views. Its
+sign-off command and own scripts then took about 51 min, nearly all of it in
+the DRC check (3,072 s).
 
 Not done in this run
 --------------------
 
-- Release 1.0 needs one more clean ``make signoff`` of the release commit.
-  It was not started in this session.
-- The top's clock tree stage still drifts between runs
-  (``closure_1.rst``, section Noticed), so a rerun of this commit will give a
+- Release 1.0 needs another clean run of the release commit.
+- The top's clock tree stage still drifts between runs (the run record of
+  ``closure_1``, section Noticed), so a rerun of this commit will give a
   routed top that differs in detail.
 
 CI

@@ -16,26 +16,26 @@ tile_route_wide,aic_tile,clock root net routed 0.12 um wide,route,17.2,0.0,-6.1,
 tile_eco_free,aic_tile,hold ECO with every cell free to move,eco,18.8,0.0,0.4,1,0,3172.8,23831,tile_route_1.rst
 tile_signoff_2,aic_tile,sign-off after the gatesim and structure fixes,signoff,17.7,0.0,6.2,,0,3177.8,23899,tile_route_1.rst
 top_cts_stock,aic_top,stock tree with SRAMs hung on leaves,cts,,,,,,,,top_clock_tree.rst
-top_cts_1,aic_top,own tree with balanced taps,cts,12.5,0.0,2.8,,,,15428,top_clock_tree.rst
+top_cts_1,aic_top,own tree with balanced taps,cts,12.5,0.0,2.8,,,,15406,top_clock_tree.rst
 top_ir,aic_top,M8 and M9 mesh at 5.4 um over the whole core,pdn,,,,,,,,top_ir.rst
 top_route_1,aic_top,routed with hold ECO; first whole sign-off run,signoff,0.3,0.0,3.8,0,0,2508.8,15728,top_route_1.rst
-top_eco_split,aic_top,ECO with a root buffer per trunk and slew repair,eco,-14.5,-26.3,-4.0,,0,,15768,top_route_1.rst
+top_eco_split,aic_top,ECO with a root buffer per trunk and slew repair,eco,-14.5,-26.3,-4.0,,0,,15746,top_route_1.rst
 top_eco_round2,aic_top,second ECO round with 15 ps setup margin,eco,-50.7,-178.7,4.0,,0,,,top_route_1.rst
 top_route_2,aic_top,one ECO round with strong slew buffers and 15 ps setup margin,signoff,4.8,0.0,-4.1,0,0,2524.2,15757,top_route_1.rst
 top_route_3,aic_top,second ECO round,signoff,15.9,0.0,4.0,0,0,2527.4,15792,top_route_1.rst
 tile_rebuild_1,aic_tile,clean rebuild from synthesis with content stamps,finish,18.7,0.0,6.2,,0,3177.8,23899,tile_rebuild_1.rst
 top_place_4,aic_top,registered credit loop; wire length limit 45 um,place,20.7,0.0,-5.3,,,2231.2,14433,top_route_4.rst
-top_cts_2,aic_top,taps balanced on their sinks' range,cts,13.1,0.0,3.0,,,,16541,top_route_4.rst
+top_cts_2,aic_top,taps balanced on their sinks' range,cts,13.1,0.0,3.0,,,,16519,top_route_4.rst
 top_gr_wire45,aic_top,wire length limit 45 um at global route; stopped in detailed route,route,-9.2,-15.0,3.0,0,,,18533,top_route_4.rst
 tile_signoff_3,aic_tile,sign-off of the rebuilt tile,signoff,17.7,0.0,6.2,,0,3177.8,23899,tile_rebuild_1.rst
 top_place_5,aic_top,registered credit loop; no wire length limit,place,35.2,0.0,-3.8,,,2202.2,12698,top_route_4.rst
-top_cts_3,aic_top,taps balanced on their range,cts,10.4,0.0,2.2,,,,14851,top_route_4.rst
-top_gr_5,aic_top,global route of the closure run,route,2.3,0.0,3.9,0,,,15102,top_route_4.rst
+top_cts_3,aic_top,taps balanced on their range,cts,10.4,0.0,2.2,,,,14829,top_route_4.rst
+top_gr_5,aic_top,global route of the closure run,route,2.3,0.0,3.9,0,,,15080,top_route_4.rst
 top_place_6,aic_top,fence members kept inside their fence,place,36.5,0.0,-3.8,,,2202.2,12698,top_route_5.rst
-top_cts_4,aic_top,fence members kept inside their fence,cts,15.9,0.0,2.2,,,,14991,top_route_5.rst
-top_route_5,aic_top,routed with fence members kept inside; markers 0 after pass 6,route,52.7,0.0,-17.8,0,0,,15196,top_route_5.rst
+top_cts_4,aic_top,fence members kept inside their fence,cts,15.9,0.0,2.2,,,,14969,top_route_5.rst
+top_route_5,aic_top,routed with fence members kept inside; markers 0 after pass 6,route,52.7,0.0,-17.8,0,0,,15174,top_route_5.rst
 top_eco_5,aic_top,first ECO round on the routed top,eco,25.6,0.0,-8.7,,0,,,top_route_5.rst
-top_eco2_5,aic_top,second ECO round; finish and GDS,finish,25.6,0.0,4.0,,0,78172.4,15521,top_route_5.rst
-closure_1,both,make signoff from a clean checkout (0e145a8); both levels SIGNOFF PASS; flat hold -4.2 ps at the chain end,signoff,22.7,0.0,2.8,0,0,2504.6,15459,closure_1.rst
+top_eco2_5,aic_top,second ECO round; finish and GDS,finish,25.6,0.0,4.0,,0,2509.1,15499,top_route_5.rst
+closure_1,both,make signoff from a clean checkout (0e145a8); both levels SIGNOFF PASS; flat hold -4.2 ps at the chain end,signoff,22.7,0.0,2.8,0,0,2504.6,15437,closure_1.rst
 top_route_6,aic_top,ECO with the tile's early delays derated to 0.87; flat hold +4.0 ps and chain end +14.4 ps,finish,31.1,0.0,4.0,,0,,,top_route_6.rst
-closure_2,both,make signoff from a clean checkout (3ab3d33); both levels SIGNOFF PASS and every project script passes,signoff,22.2,0.0,4.0,0,0,2510.3,15545,closure_2.rst
+closure_2,both,make signoff from a clean checkout (3ab3d33); both levels SIGNOFF PASS and every project script passes,signoff,22.2,0.0,4.0,0,0,2510.3,15523,closure_2.rst

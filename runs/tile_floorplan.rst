@@ -103,7 +103,7 @@ about 200 um instead of the 115 um that the hop's budget allows for. The
 running-sum pins are now kept between 62 and 105 um on both side edges
 (``floorplan(span,west)``), the part nearest the spine in either row. In the
 next run they sat between 62.0 and 66.7 um, which puts the turn near 96 um,
-and the placed tile kept its timing (tile_place_5 in ``runs.csv``):
+and the placed tile kept its timing (run tile_place_5 in the table of runs):
 
 .. list-table::
    :header-rows: 1

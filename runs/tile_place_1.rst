@@ -75,6 +75,6 @@ later.
 
 Both runs used the outline 50.436 x 108.000 um and tile RTL with 2,227
 flip-flops, which changed slightly between them (23,665 and 23,241
-synthesized cells). After the fix the worst paths were the running-sum hop, which
-``tile_place_2.rst`` deals with. Hold was not judged: the clocks are ideal
-until the tree is built.
+synthesized cells). After the fix the worst paths were the running-sum hop,
+which the run record of tile_place_3 deals with. Hold was not judged: the
+clocks are ideal until the tree is built.

@@ -27,7 +27,7 @@ and the architecture counts on about 550 ps for the whole hop with the wire,
 so the adder was twice as deep as it should be. The chain was flattened into
 the tile, where ABC maps for the tile's worst paths and sees no input delay.
 Mapped alone, the same adder takes about 310 ps in LVT with ideal wires
-(``tile_synth.rst``).
+(the record Tile synthesis settings, section Register file and running sum).
 
 The RTL had also grown from 1,919 to 2,227 flip-flops since the outline was
 set, which put the floorplan at 59.7%.
@@ -37,8 +37,8 @@ Fix
 
 ``aic_tile_chain`` is kept as its own module in synthesis
 (``synth(keep_modules)``), so that ABC maps the adder on its own. The outline
-was recomputed for 58% and a 2:1 die (``tile_floorplan.rst``): 52.272 x
-107.190 um in place of 50.436 x 108.000 um.
+was recomputed for 58% and a 2:1 die (the record Tile outline), giving
+52.272 x 107.190 um in place of 50.436 x 108.000 um.
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +91,9 @@ that the 200 ps inside budget leaves after uncertainty::
 
 A later run with the same settings, after the clock pin was put on its track
 by a query of the track grid, placed slightly differently and gave +24.8 ps
-with 22,573 cells (tile_place_4 in ``runs.csv``). Its place stage, run twice
-from the same global placement with 8 threads, wrote identical databases.
+with 22,573 cells (run tile_place_4 in the table of runs). Its place stage,
+run twice from the same global placement with 8 threads, wrote identical
+databases.
 
 ``signoff run --early`` on this placed database passed lock, placement (the
 tap rule), constrained, exceptions and sdc in both modes, with a trial

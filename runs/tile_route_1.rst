@@ -2,10 +2,10 @@ Tile routing, hold ECO and first sign-off run
 =============================================
 
 The tile went from its placed database (tile_place_5) through its own clock
-tree (``tile_clock_tree.rst``), global and detailed routing on M2 to M5 with
-pin access on M1, a timing ECO on the routed database and the finish stage,
-which writes the database, DEF, netlist and SPEF and streams the GDS. Every
-stage runs on six threads. Figures are from the stage reports under
+tree (the record Tile clock tree), global and detailed routing on M2 to M5
+with pin access on M1, a timing ECO on the routed database and the finish
+stage, which writes the database, DEF, netlist and SPEF and streams the GDS.
+Every stage runs on six threads. Figures are from the stage reports under
 ``build/aic_tile/reports/`` and from the sign-off command's report.
 
 Routing

@@ -66,8 +66,8 @@ The running-sum adder was first flattened into the tile. ABC sees no input
 delay, so it left the 49-bit add at 19 gate levels: 560 ps after placement
 even with every gate on the path swapped to SLVT. Synthesized as a module of
 its own (``aic_tile_chain``), the same adder takes about 310 ps in LVT with
-ideal wires. The chain module is now kept apart as well (see
-``tile_place_2.rst``).
+ideal wires. The chain module is now kept apart as well (the run record of
+tile_place_3, section Fix).
 
 .. list-table::
    :header-rows: 1

@@ -1,11 +1,12 @@
 Top routing, ECO rounds and sign-off
 ====================================
 
-The top went from its clock tree (top_cts_1, ``top_clock_tree.rst``) on the
-5.4 um power mesh (``top_ir.rst``) through global and detailed routing on M2
-to M7 with pin access on M1, timing ECOs on the routed database, and the
-finish stage, which streams the GDS with the tile's layout and the fakeram
-cells as empty black boxes. Every back-end stage runs on six threads.
+The top went from its clock tree (top_cts_1, the record Top clock tree) on
+the 5.4 um power mesh (the run record of top_ir) through global and detailed
+routing on M2 to M7 with pin access on M1, timing ECOs on the routed
+database, and the finish stage, which streams the GDS with the tile's layout
+and the fakeram cells as empty black boxes. Every back-end stage runs on six
+threads.
 
 Routing
 -------
@@ -229,3 +230,8 @@ regions at 65.5%, SLVT 4.4% of the cells), ``flat-timing`` (setup +15.9 ps at
 SS, hold +4.0 ps at FF, +6.2 ps inside every tile) and ``clock-skew``
 (insertion 519.6 ps and skew 63.1 ps at SS, 381.7 ps and 73.6 ps at FF, over
 29,231 flip-flops).
+
+The clock-skew figures of top_route_2 and top_route_3 agree to 0.1 ps,
+although the second ECO round lies between them. The ``make clock-skew``
+logs of both layouts were kept and read the same figures, and the second
+round added no clock buffer (466 in both layouts).

@@ -1,11 +1,12 @@
 Top closure after the registered credit loop
 ============================================
 
-The RTL change that registers the slot-start loop (design review rows 18 to
-22) needs the top rebuilt from synthesis. The tile is unchanged and was
-rebuilt byte for byte (``tile_rebuild_1.rst``). The runs below judge two flow
-changes on the way: a limit on the wire length between repeaters, and taps
-balanced on the middle of their sinks' range.
+The RTL change that registers the slot-start loop (the design review, section
+Review of the registered credit loop) needs the top rebuilt from synthesis.
+The tile is unchanged and was rebuilt byte for byte (the run record of
+``tile_rebuild_1``). The runs below judge two flow changes on the way: a limit
+on the wire length between repeaters, and taps balanced on the middle of their
+sinks' range.
 
 Wire length limit of 45 um (stopped)
 ------------------------------------
@@ -89,7 +90,7 @@ top was built again from placement. Figures from the stage reports:
    * - Stage
      - Setup (SS)
      - Hold (FF)
-     - Cells
+     - Standard cells
      - Note
    * - placement (``top_place_5``)
      - +35.2 ps
@@ -99,14 +100,14 @@ top was built again from placement. Figures from the stage reports:
    * - clock tree (``top_cts_3``)
      - +10.4 ps
      - +2.2 ps
-     - 14,851
-     - tap middles 460 to 482 ps, widest tap 40 ps; 210 slew misses on
+     - 14,829
+     - tap middles 460 to 482 ps, widest tap 40 ps. 210 slew misses on
        estimated wires, left to the routing stage's repair
    * - global route (``top_gr_5``)
      - +2.3 ps
      - +3.9 ps
-     - 15,102
-     - no overflow (M2 18.3%, M3 19.0%); 17 slew misses, the worst by
+     - 15,080
+     - no overflow (M2 18.3%, M3 19.0%). 17 slew misses, the worst by
        41.0 ps, left to the ECO
 
 The worst path at the clock tree stage runs from the sequencer's

@@ -1,11 +1,12 @@
 Cause of the east band's router hot spot
 ========================================
 
-The closure run of ``top_route_4.rst`` (commit 82e916b) routed slowly: 10,360
-markers after the first pass and 1,446 after the twelfth, 3,329 of the
-second pass's 5,155 at the south edge of the east band. This record finds the
-cause and the fix, both from scratch probes on that run's databases (the
-probe scripts were not committed; the fix is).
+The closure run of commit 82e916b (the run record of ``top_route_4``, section
+Closure run on the current RTL) routed slowly: 10,360 markers after the first
+pass and 1,446 after the twelfth, 3,329 of the second pass's 5,155 at the
+south edge of the east band. This record finds the cause and the fix, both
+from scratch probes on that run's databases (the probe scripts were not
+committed, but the fix is).
 
 Where the cells went
 --------------------
@@ -88,12 +89,12 @@ The same RTL and flow otherwise (commit 0e145a8), from placement on:
    * - placement (``top_place_6``)
      - +36.5 ps
      - -3.8 ps, ideal clocks
-     - 12,698 cells
+     - 12,698 standard cells
    * - clock tree (``top_cts_4``)
      - +15.9 ps
      - +2.2 ps
-     - 14,991 cells; 14 slew misses on estimated wires, against 210 in
-       ``top_cts_3``
+     - 14,969 standard cells. 14 slew misses on estimated wires, against
+       210 in ``top_cts_3``
 
 Detailed routing markers after each pass (``DRT-0199``):
 
@@ -108,7 +109,7 @@ Detailed routing markers after each pass (``DRT-0199``):
      - 5,303
      - 858
      - 871
-   * - closure run of ``top_route_4.rst``
+   * - closure run of commit 82e916b
      - 10,360
      - 5,155
      - 4,721
@@ -162,7 +163,7 @@ extracted wires from the routing stage on):
      - +4.0 ps
      - 0
      - 0
-     - 15,521 cells, 462 clock buffers
+     - 15,499 standard cells, 462 clock buffers
 
 The ECO's slew-driver step found one net in each round
 (``u_output_stage/net12720`` at 102.1 ps in the second, driven by a

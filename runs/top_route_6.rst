@@ -2,10 +2,10 @@ Top ECO with the tile's outputs timed early
 ===========================================
 
 ``closure_1`` failed flat timing by 4.2 ps of hold at the chain end, where
-the tile's views gave +2.8 ps (``closure_1.rst``, section The chain end's
-hold). Commit 3ab3d33 derates the tile's early cell delays from 0.95 to 0.87
-while the ECO rounds repair. This run tried it on the routed top of
-``top_route_5`` (same routing database), from the first ECO round on.
+the tile's views gave +2.8 ps (the run record of ``closure_1``, section The
+chain end's hold). Commit 3ab3d33 derates the tile's early cell delays from
+0.95 to 0.87 while the ECO rounds repair. This run tried it on the routed top
+of ``top_route_5`` (same routing database), from the first ECO round on.
 
 .. list-table::
    :header-rows: 1
