@@ -39,3 +39,4 @@ top_eco2_5,aic_top,second ECO round; finish and GDS,finish,25.6,0.0,4.0,,0,2509.
 closure_1,both,make signoff from a clean checkout (0e145a8); both levels SIGNOFF PASS; flat hold -4.2 ps at the chain end,signoff,22.7,0.0,2.8,0,0,2504.6,15437,closure_1.rst
 top_route_6,aic_top,ECO with the tile's early delays derated to 0.87; flat hold +4.0 ps and chain end +14.4 ps,finish,31.1,0.0,4.0,,0,,,top_route_6.rst
 closure_2,both,make signoff from a clean checkout (3ab3d33); both levels SIGNOFF PASS and every project script passes,signoff,22.2,0.0,4.0,0,0,2510.3,15523,closure_2.rst
+top_cts_mirror,aic_top,optimize_mirroring in a session of its own on closure_2's placed database; three runs byte for byte the same,cts,,,,,,,,top_cts_mirror.rst

@@ -33,8 +33,8 @@ freeze, are:
 One RTL change followed the freeze, with its reason from the routed top's
 reports: the slot-start control loop between the output stage (east band)
 and the sequencer (west band) is registered in each direction (commit
-278bb40). It was read against the specification before it was written
-(`doc/design_review.rst`, rows 18 to 22), and two directed bench runs
+278bb40). The design review checks it against the specification (section
+Review of the registered credit loop), and two directed bench runs
 (`test=credit`, `test=last_slot`) cover it. The tile is unchanged.
 
 ## Targets and results
@@ -126,7 +126,10 @@ check compares later runs with.
 Every stage saves a database under `build/LEVEL/` and is rerun only when the
 content of its inputs changes, date lines of SPEF and Liberty aside (the GDS
 is written without timestamps). A tile rebuilt from synthesis in an empty
-folder matched the earlier build byte for byte (`runs/tile_rebuild_1.rst`).
+folder matched the earlier build's databases, abstract and slow view byte for
+byte, and its GDS differed only in the header timestamps that the stream now
+leaves out (`runs/tile_rebuild_1.rst`). Every file of the tile's hand-off was
+the same in `closure_1` and `closure_2`, the SPEF's date line aside.
 `make handoff` also writes a `MANIFEST` with each view's writer, run and
 commit. The back-end stages run on six threads
 (`BACKEND_THREADS`), because the detailed router's result depends on the
@@ -221,10 +224,12 @@ Open:
 Noticed:
 
 - The top's clock tree stage does not repeat exactly: `optimize_mirroring`
-  mirrored 6,943 to 6,945 cells from byte-identical databases in four runs,
-  while on the saved database in a fresh session it repeated. The routed top
-  therefore differs in detail between runs (`runs/closure_1.rst`). The tile
-  repeats byte for byte.
+  mirrored 6,943 to 6,946 cells from byte-identical placed databases (6,946
+  in `closure_2`, 6,945 in `release_1`), so the routed top differs in detail
+  between clean builds. The tile repeats byte for byte. With mirroring moved
+  into a session of its own, three trial runs of the stage gave byte-identical
+  databases (`runs/top_cts_mirror.rst`). Release 1.0 keeps the single stage,
+  since the change would rebuild and re-sign the top.
 - The next worst top paths after the `img_ready` port run from the
   sequencer's `swath_shift` copy (west band) to the output stage's rounding
   registers (east band). The copy changes only at a swath start, so a copy in
