@@ -151,7 +151,40 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 filler_placement $route(fill_cells)
 global_connect
 check_placement -verbose
-detailed_route -output_drc $build/reports/${eco_result}_drc.rpt -verbose 1
+
+# Route, again where the router loses a pin's access
+# The detailed router can stop with DRT-1231 on a pin of a cell that the ECO
+# did not touch. The nets of that cell then lose their wires too, and the
+# route runs again on their global routing guides.
+set attempts 3
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/reports/${eco_result}_drc.rpt -verbose 1} message]
+  set messages [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $messages]
+  if {$attempt == $attempts || ![llength $pins]} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    set inst [$block findInst [regsub {/[^/]*$} $pin ""]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell of pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set touched [$net getName] $net
+      }
+    }
+    puts "eco: DRT-1231 on $pin, its cell's nets to route again"
+  }
+}
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
 }
