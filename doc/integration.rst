@@ -39,8 +39,8 @@ the tables of this guide and the pin table, which is generated.
      - ``aic_tile``
      - the tile built in the same run, whose layout, netlist, parasitics and
        views enter the top, and its sign-off (27 checks passed). Its GDS,
-       LEF, Liberty views and database are byte for byte those of
-       ``tile_route_1``.
+       LEF, Liberty views, netlist and database are byte for byte those of
+       ``closure_1``, and its SPEF differs only in the date line.
 
 The block is signed off in ``closure_2``. The sign-off command ends with
 these two lines, and ``signoff/pending`` is empty.

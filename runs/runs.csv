@@ -40,3 +40,4 @@ closure_1,both,make signoff from a clean checkout (0e145a8); both levels SIGNOFF
 top_route_6,aic_top,ECO with the tile's early delays derated to 0.87; flat hold +4.0 ps and chain end +14.4 ps,finish,31.1,0.0,4.0,,0,,,top_route_6.rst
 closure_2,both,make signoff from a clean checkout (3ab3d33); both levels SIGNOFF PASS and every project script passes,signoff,22.2,0.0,4.0,0,0,2510.3,15523,closure_2.rst
 top_cts_mirror,aic_top,optimize_mirroring in a session of its own on closure_2's placed database; three runs byte for byte the same,cts,,,,,,,,top_cts_mirror.rst
+release_1,both,make signoff RELEASE=1 from a clean checkout (b7538fb); tile SIGNOFF PASS; top stopped in its first ECO round on DRT-1231,route,55.3,0.0,-19.5,,0,,,release_1.rst

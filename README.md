@@ -9,7 +9,7 @@ an ASAP7 hard macro at 1.06 GHz from twelve hardened tiles (`aic_tile`, one
 kernel each) and a top (`aic_top`) with eight line buffers, two kernel banks,
 the window register file, the sequencer and a register port.
 
-**Status: closed at both levels, release 1.0 not yet declared. One `make signoff` from a clean checkout of commit 3ab3d33 (run `closure_2`, `runs/closure_2.rst`) gives `SIGNOFF PASS aic_tile` and `SIGNOFF PASS aic_top`, and every project script passes. Release 1.0 needs one more clean run of the release commit, which has not been started.**
+**Status: closed at both levels, release 1.0 not yet declared. One `make signoff` from a clean checkout of commit 3ab3d33 (run `closure_2`, `runs/closure_2.rst`) gives `SIGNOFF PASS aic_tile` and `SIGNOFF PASS aic_top`, and every project script passes. Release 1.0 is not declared: its first release run (`release_1`, `runs/release_1.rst`) signed off the tile but stopped in the top's first ECO round on a router error (DRT-1231), which the ECO now handles (commit 1c96023), and a second release run of that commit has been started.**
 
 ![Routed top level](doc/images/aic_top_routed.png)
 
@@ -203,8 +203,12 @@ Closed:
 
 Open:
 
-- release 1.0: it needs one more clean `make signoff` of the release commit
-  (about three and a half hours), which has not been started;
+- release 1.0: `release_1` (commit b7538fb) gave `SIGNOFF PASS aic_tile`
+  and stopped in the top's first ECO round with DRT-1231, a pin of an
+  untouched cell without access in the detailed router's second pass. The
+  ECO now takes the wires off that cell's nets and routes again (commit
+  1c96023); a clean `make signoff RELEASE=1` of that commit has been started
+  and is not recorded yet;
 - the clock tree paths of the top's Liberty views: as written by the timing
   model they leave out a tile's own tree whenever a tile's clock pin is the
   earliest or latest sink (at FF a maximum of 245.0 ps against 354.1 ps
@@ -213,8 +217,8 @@ Open:
   only the part up to the tile's pin. The views step now replaces each such
   figure with the whole latency from `report_clock_latency
   -include_internal_latency` (352.3 and 388.6 ps on `closure_2`'s database);
-  the tile's views and the top's typical view come out unchanged. The
-  release run is the first to build with it;
+  the tile's views and the top's typical view come out unchanged. No top
+  view has been written with it by a clean build yet;
 - the top's own views read its outputs up to 15.2 ps late for hold at FF
   (`scan_out`; 13.6 ps on `img_valid`), because the model writes each
   output edge's arc from its latest path, which a timer then uses for hold
