@@ -53,3 +53,39 @@ nets' wires off too. The ECO round now captures the router's messages, takes
 the wires off every net of each cell that DRT-1231 names, and routes again,
 up to three times (commit 1c96023). Any other error still stops the stage.
 The next release run is ``release_2``.
+
+Replay of the ECO round
+-----------------------
+
+The round was replayed twice at six threads on ``release_1``'s routed
+database, in a scratch copy of the flow, and stopped on the same pin at the
+same point each time, so the error repeats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After DRT-1231
+     - wires taken off
+     - router markers at the end
+     - hold at FF
+   * - the wires of the named cell's nets (commit 1c96023)
+     - 5 nets
+     - 76
+     - -2.6 ps on one end
+   * - every routed net's wires, the guides kept
+     - 16,402 nets
+     - 76
+     - not read
+
+Both replays finished the detailed router's 64 passes with 76 markers
+(shorts and spacing on M2 and M3 for the most part) that no pass reduced. 31
+of them lie in the 20 um square from (420, 100) to (440, 120), beside the
+register core and the output stage, and 16 in the square from (40, 100), in
+the window, where the failing pin stands. Since routing every
+net again from its guide leaves the same markers, their cause lies in the
+round's placement of its 146 hold buffers and the legalization around them
+(222 cells moved, 13.2 um at most, one fence cell moved back inside its
+fence), not in the wires. The cause was not traced further. The change of
+commit 1c96023 therefore turns the stop into a routed database with
+markers, which the sign-off's routing and DRC checks would fail, and does not
+cure this case.
