@@ -20,8 +20,8 @@ Runs behind the figures
 -----------------------
 
 Every figure below names the run that produced it. The runs are kept in the
-table of runs under ``runs/``. When a new closure run replaces them, you update
-the tables of this guide and the pin table, which is generated.
+table of runs under ``runs/``. When a new run replaces them, you update the
+tables of this guide and the pin table, which is generated.
 
 .. list-table::
    :header-rows: 1
@@ -29,34 +29,40 @@ the tables of this guide and the pin table, which is generated.
    * - Run
      - Level
      - What it is
-   * - ``closure_2``
+   * - ``release_2``
      - ``aic_top``
-     - the top built from RTL at commit 3ab3d33 through both ECO rounds, its
-       whole sign-off run at the same commit (29 checks passed), the
-       project's own checks and the hand-off views written from its final
-       database
-   * - ``closure_2``
+     - the top built from RTL at commit 1c96023 through both ECO rounds, its
+       whole sign-off run with the release bars at the same commit (30 checks
+       passed), the project's own checks and the hand-off views written from
+       its final database
+   * - ``release_2``
      - ``aic_tile``
      - the tile built in the same run, whose layout, netlist, parasitics and
-       views enter the top, and its sign-off (27 checks passed). Its GDS,
-       LEF, Liberty views, netlist and database are byte for byte those of
-       ``closure_1``, and its SPEF differs only in the date line.
+       views enter the top, and its sign-off with the release bars (28 checks
+       passed)
 
-The block is signed off in ``closure_2``. The sign-off command ends with
-these two lines, and ``signoff/pending`` is empty.
+Release 1.0 is the hand-off of ``release_2``, one ``make signoff RELEASE=1``
+of both levels from RTL. The GDS, netlist and final database of both levels
+are byte for byte those of ``closure_2``, and their SPEF files differ only in
+the date line. The sign-off command ends with these two lines, and
+``signoff/pending`` is empty.
 
 ::
 
-    SIGNOFF PASS aic_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS aic_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS aic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aic_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Every one of the project's own checks passed in the same run. On the tile
-these are ``make scan-shift``, ``make four-state`` and ``make area-report``.
-On the top they are the same three, ``make flat-timing`` at both corners,
-``make clock-skew`` and ``make rf-report``. The flat timing of both
-netlists passes hold at FF with +4.0 ps. The chain end from the last
-tile into the output stage, which failed in ``closure_1``, has a hold slack
-of +12.4 ps (section Timing on the tile's views and flat).
+Since the run recorded nothing, the command's ``record`` check compared its
+main figures with those recorded under ``runs/``, and they agreed. Every one of the project's own
+checks passed in the same run, and the run ended with ``signoff: every step
+passed``. On the tile these checks are ``make scan-shift``, ``make
+four-state`` and ``make area-report``. On the top they are the same three,
+``make flat-timing`` at both corners, ``make clock-skew``, ``make rf-report``
+and ``make view-error``, which reports the error of the views and sets no
+limit. The flat timing of both netlists passes hold at FF with +4.0 ps. The
+chain end from the last tile into the output stage, which failed in
+``closure_1``, has a hold slack of +12.4 ps (section Timing on the tile's
+views and flat).
 
 Figures marked *estimate* rest on the fakeram macros, which have an abstract
 and a typical Liberty view only. The sign-off times every path into and out of
@@ -76,7 +82,7 @@ east edges, and reach 0.084 um into the block (``clk`` and ``rst_n``
 tracks. The north edge has no pins.
 
 The tables below were written by ``scripts/pin_table.py`` from the abstract
-that ``make handoff`` wrote for run ``closure_2``. Positions are pin centres
+that ``make handoff`` wrote for run ``release_2``. Positions are pin centres
 in um along the edge, from its west end for the south edge and from its south
 end for the west and east edges. Run it again on a new abstract and replace
 both tables with its output.
@@ -85,7 +91,7 @@ both tables with its output.
 
    python3 scripts/pin_table.py build/aic_top/views/aic_top.lef
 
-.. Written by scripts/pin_table.py from build/aic_top/views/aic_top.lef of closure_2
+.. Written by scripts/pin_table.py from build/aic_top/views/aic_top.lef of release_2
 
 .. table:: Signal pins of aic_top, 438.264 x 228.960 um, along each edge from its west or south end
 
@@ -261,37 +267,37 @@ within the port skew of that mean.
      - 447.2 ps
      - 353.3 ps
      - 302.9 ps
-     - ``closure_2``, sign-off
+     - ``release_2``, sign-off
    * - port registers' largest distance from that mean
      - 25.2 ps
      - 35.4 ps
      - 41.6 ps
-     - ``closure_2``, sign-off
+     - ``release_2``, sign-off
    * - mean midpoint over every flip-flop, tiles included
      - 451.3 ps
      -
      - 319.4 ps
-     - ``closure_2``, ``make clock-skew``
+     - ``release_2``, ``make clock-skew``
    * - insertion, latest late arrival over every flip-flop
      - 520.7 ps
      -
      - 381.8 ps
-     - ``closure_2``, ``make clock-skew``
+     - ``release_2``, ``make clock-skew``
    * - skew over every flip-flop
      - 63.3 ps
      -
      - 74.7 ps
-     - ``closure_2``, ``make clock-skew``
+     - ``release_2``, ``make clock-skew``
    * - Liberty ``min_clock_tree_path``, rise and fall
-     - 285.1, 311.9 ps
+     - 388.6, 423.6 ps
      -
      - 268.0, 273.6 ps
-     - ``closure_2``, hand-off views
+     - ``release_2``, hand-off views
    * - Liberty ``max_clock_tree_path``, rise and fall
      - 474.4, 520.7 ps
      -
-     - 245.0, 266.1 ps
-     - ``closure_2``, hand-off views
+     - 352.3, 381.1 ps
+     - ``release_2``, hand-off views
 
 .. list-table::
    :header-rows: 1
@@ -305,29 +311,36 @@ within the port skew of that mean.
      - 167.4 ps
      - 132.7 ps
      - 114.2 ps
-     - ``closure_2``, sign-off
+     - ``release_2``, sign-off
    * - insertion, latest late arrival
      - 183.3 ps
      -
      - 124.9 ps
-     - ``closure_2``, ``make clock-skew``
+     - ``release_2``, ``make clock-skew``
    * - Liberty clock tree path, min and max
      - 143.1 to 173.4 ps
      -
      - 101.4 to 114.3 ps
-     - ``closure_2``, hand-off views
+     - ``release_2``, hand-off views
 
-Do not balance against the Liberty's clock tree paths of ``clk``. The
-timing model picks the sink with the earliest and the latest whole latency,
-a tile's own tree included, but writes only the part up to that sink's pin.
-When the chosen sink is a tile's clock pin, the figure therefore lacks the
-tile's tree (103.5 to 144.9 ps at SS, 71.1 to 107.3 ps at FF, from the
-tile's views of ``closure_2``). The Liberty figures also carry no derates,
-since the model sets the SDC's derates aside, while ``make clock-skew``
-keeps them. ``make view-error`` compares them, without derates on either
-side, with the flat arrivals at every register clock pin of ``clk``, the
-tiles' flip-flops and the SRAMs included (rising edge, databases of
-``closure_2``):
+The Liberty's clock tree paths of ``clk`` give the earliest and the latest
+clock arrival of the whole block, tiles' flip-flops included, so balance
+against the mean arrival above and not against them. The timing model picks
+the sinks with the earliest and the latest whole latency, a tile's own tree
+included, but writes only the arrival at the sink's pin. The views step
+therefore replaces each clock tree path with the whole latency that
+``report_clock_latency -include_internal_latency`` gives without derates. In
+``release_2`` it corrected the SS minimum and the FF maximum, rise and fall,
+and left the typical view and the tile's views as written. Without the
+correction the views of ``closure_2`` gave an FF maximum of 245.0 ps against
+354.1 ps flat and an SS minimum of 285.1 ps against 392.2 ps, because the
+chosen sink was a tile's clock pin.
+
+The Liberty figures carry no derates, since the model sets the SDC's derates
+aside, while ``make clock-skew`` keeps them. ``make view-error`` compares
+them, without derates on either side, with the flat arrivals at every register
+clock pin of ``clk``, the tiles' flip-flops and the SRAMs included (rising
+edge, databases of ``release_2``):
 
 .. list-table::
    :header-rows: 1
@@ -338,32 +351,23 @@ tiles' flip-flops and the SRAMs included (rising edge, databases of
      - Liberty max
      - flat latest
    * - SS
-     - 285.1 ps
+     - 388.6 ps
      - 392.2 ps
      - 474.4 ps
      - 475.0 ps
    * - FF
      - 268.0 ps
      - 268.0 ps
-     - 245.0 ps
+     - 352.3 ps
      - 354.1 ps
 
-At SS the minimum is the arrival at ``g_tile[0].u_tile/clk`` without the
-tile's tree, and the maximum is a port register of the register file
-(``u_reg_core``), which is right. At FF the minimum is a window register,
-which is right, and the maximum is the arrival at ``g_tile[10].u_tile/clk``
-without that tile's 107.3 ps, which is why it lies below the minimum. The
-tile's own views have no macro inside and are not affected. The views step
-therefore replaces each clock tree path with the whole latency that
-``report_clock_latency -include_internal_latency`` gives without derates. On
-``closure_2``'s database that makes the FF maximum 352.3 ps and the SS
-minimum 388.6 ps, and leaves the other figures and the tile's views as they
-were.
+The corrected figures lie up to 3.6 ps below the flat arrivals. That
+difference was not traced.
 
 The data arcs of the views were written with propagated clocks and already
-hold the whole latency, so time the chip with propagated clocks. With an ideal clock at the block's
-pin, a timer takes the clock-tree-path figure off every arc, and that figure
-is not the latency of the port registers.
+hold the whole latency, so time the chip with propagated clocks. With an ideal
+clock at the block's pin, a timer takes the clock-tree-path figure off every
+arc, and that figure is not the latency of the port registers.
 
 Port budgets
 ------------
@@ -432,7 +436,7 @@ block's tree. Hold values of 220 to 310 ps show what an unbalanced neighbour
 would cost. A renderer clocked at the block's pin would need that much delay
 on every pixel wire.
 
-.. list-table:: Liberty arcs, ``closure_2`` hand-off views
+.. list-table:: Liberty arcs, ``release_2`` hand-off views
    :header-rows: 1
 
    * - Pins
@@ -575,8 +579,8 @@ bump pads down and nothing above them.
    :header-rows: 1
 
    * - Rail
-     - Top, ``closure_2``
-     - Tile, ``closure_2``
+     - Top, ``release_2``
+     - Tile, ``release_2``
      - Sum
      - Limit
    * - ``VDD``
@@ -607,19 +611,19 @@ places the bumps from the die's corner and has no setting for an offset.
      - Run
    * - whole block
      - 93.4 mW, *estimate*
-     - ``closure_2``
+     - ``release_2``
    * - tiles and SRAMs within it
      - 88.1 mW, *estimate*
-     - ``closure_2``
+     - ``release_2``
    * - one tile, counted twelve times
      - 2.02 mW
-     - ``closure_2``
+     - ``release_2``
    * - the top's own clock network
      - 4.0 mW
-     - ``closure_2``
+     - ``release_2``
    * - 32 copies
      - 2.99 W, *estimate*
-     - ``closure_2``, times 32
+     - ``release_2``, times 32
 
 The workload is the bench run ``test=workload`` at the core clock, with
 activity from a simulation without cell delays, so glitch power is left out.
@@ -667,7 +671,7 @@ both low in mode ``func``, where ``scan_in`` may take any value and
 ``scan_out`` is not defined. The clock gates take their test enable from
 ``scan_en``.
 
-.. list-table:: Scan chains, ``make scan-shift`` on ``closure_2``
+.. list-table:: Scan chains, ``make scan-shift`` on ``release_2``
    :header-rows: 1
 
    * - Chains
@@ -704,7 +708,7 @@ both low in mode ``func``, where ``scan_in`` may take any value and
 A full load takes 1,256 shift cycles, 12.56 us at 100 MHz. All 27 chains
 shifted a random pattern with the right length, polarity and order. Mode
 ``shift`` signed off at +5.55 ns of setup at SS and +4.0 ps of hold at FF
-(``closure_2``). Capture with ``test_mode`` high is not a mode of the
+(``release_2``). Capture with ``test_mode`` high is not a mode of the
 sign-off, so its timing is not yet measured.
 
 Hand-off views
@@ -713,7 +717,7 @@ Hand-off views
 ``make handoff LEVEL=aic_tile`` and then ``make handoff LEVEL=aic_top`` build
 each level's views from its routed database and copy them, with the
 constraints, into ``build/LEVEL/handoff/``. The top's folder of run
-``closure_2`` holds the files below. The Liberty corners are those that the
+``release_2`` holds the files below. The Liberty corners are those that the
 views' headers state.
 
 .. list-table::
@@ -723,7 +727,7 @@ views' headers state.
      - Content
      - Corner
    * - ``6_final.gds``
-     - the top's layout with the tile's layout of ``closure_2`` merged in;
+     - the top's layout with the tile's layout of ``release_2`` merged in;
        the two fakeram cells are empty
      - none
    * - ``aic_top.lef``
@@ -758,7 +762,7 @@ Note the following before you use them:
 - The three Liberty views hold the same pins and the same 306 arcs, the
   typical one included.
 - The top's ``MANIFEST`` names the run as the ``aic_top`` build of
-  2026-12-25, and both ``MANIFEST`` files name commit 3ab3d33f0ea2, at
+  2026-12-25, and both ``MANIFEST`` files name commit 1c96023f5aad, at
   which both levels were built and signed off. The checksums in both match
   the files in the folders.
 - The SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, and
@@ -774,7 +778,7 @@ Timing on the tile's views and flat
 -----------------------------------
 
 The sign-off times the top with each tile as its Liberty view. ``make
-flat-timing`` times the top's netlist of ``closure_2`` with twelve copies of
+flat-timing`` times the top's netlist of ``release_2`` with twelve copies of
 the tile's netlist of the same run, each with its own parasitics, with the
 same constraints. Both read the SRAMs' typical view.
 
@@ -782,8 +786,8 @@ same constraints. Both read the SRAMs' typical view.
    :header-rows: 1
 
    * - Worst slack, mode ``func``
-     - Sign-off, tiles by their views, ``closure_2``
-     - Flat, ``closure_2``
+     - Sign-off, tiles by their views, ``release_2``
+     - Flat, ``release_2``
    * - setup, SS
      - +22.2 ps
      - +15.8 ps
@@ -797,18 +801,18 @@ same constraints. Both read the SRAMs' typical view.
      - +4.0 ps
      - +4.0 ps
    * - hold inside each tile, SS
-     - +26.7 ps (``closure_2``, the tile alone)
+     - +26.7 ps (``release_2``, the tile alone)
      - +26.7 ps
    * - hold inside each tile, FF
-     - +6.2 ps (``closure_2``, the tile alone)
+     - +6.2 ps (``release_2``, the tile alone)
      - +6.2 ps
 
 .. list-table::
    :header-rows: 1
 
    * - Worst slack, mode ``shift``
-     - Sign-off, ``closure_2``
-     - Flat, ``closure_2``
+     - Sign-off, ``release_2``
+     - Flat, ``release_2``
    * - setup, SS
      - +5,551.2 ps
      - +5,550.3 ps
@@ -854,7 +858,7 @@ minimum, so a view reads an output late for hold. On this pin the tile's
 rising output is 155.7 ps alone and 164.6 ps in the view (the run record of
 ``closure_1``, section The chain end's hold).
 
-To leave room for that error, the top's ECO rounds in ``closure_2`` derate
+To leave room for that error, the top's ECO rounds in ``release_2`` derate
 the tile's early cell delays to 0.87 instead of 0.95 while they repair hold.
 The sign-off and the flat run keep the SDC's derates. The chain end now
 passes flat hold at FF with +12.4 ps (``make rf-report``, ``sum_out[44]``
@@ -862,7 +866,7 @@ into ``sum_1[44]``), and the sign-off reads 7.3 ps more (+19.7 ps) on the
 same path.
 
 The top's own views are written the same way. ``make view-error`` measures
-their error on the databases of ``closure_2``: it times the top flat and as
+their error on the databases of ``release_2``: it times the top flat and as
 its own view of each corner in a one-instance wrapper, both on the views'
 constraints without derates and with the port budgets counted from the
 clock ports, and compares each port's worst slack (view minus flat, so a

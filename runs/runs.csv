@@ -41,3 +41,4 @@ top_route_6,aic_top,ECO with the tile's early delays derated to 0.87; flat hold 
 closure_2,both,make signoff from a clean checkout (3ab3d33); both levels SIGNOFF PASS and every project script passes,signoff,22.2,0.0,4.0,0,0,2510.3,15523,closure_2.rst
 top_cts_mirror,aic_top,optimize_mirroring in a session of its own on closure_2's placed database; three runs byte for byte the same,cts,,,,,,,,top_cts_mirror.rst
 release_1,both,make signoff RELEASE=1 from a clean checkout (b7538fb); tile SIGNOFF PASS; top stopped in its first ECO round on DRT-1231,route,55.3,0.0,-19.5,,0,,,release_1.rst
+release_2,both,make signoff RELEASE=1 from a clean checkout (1c96023); both levels SIGNOFF PASS under the release bars and every project script passes; release 1.0,signoff,22.2,0.0,4.0,0,0,2510.3,15523,release_2.rst

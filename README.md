@@ -9,11 +9,11 @@ an ASAP7 hard macro at 1.06 GHz from twelve hardened tiles (`aic_tile`, one
 kernel each) and a top (`aic_top`) with eight line buffers, two kernel banks,
 the window register file, the sequencer and a register port.
 
-**Status: closed at both levels, release 1.0 not yet declared. One `make signoff` from a clean checkout of commit 3ab3d33 (run `closure_2`, `runs/closure_2.rst`) gives `SIGNOFF PASS aic_tile` and `SIGNOFF PASS aic_top`, and every project script passes. Release 1.0 is not declared: its first release run (`release_1`, `runs/release_1.rst`) signed off the tile but stopped in the top's first ECO round on a router error (DRT-1231), which the ECO now handles (commit 1c96023), and a second release run of that commit has been started.**
+**Status: release 1.0. One `make signoff RELEASE=1` from a clean checkout of commit 1c96023 (run `release_2`, `runs/release_2.rst`) gives `SIGNOFF PASS aic_tile` and `SIGNOFF PASS aic_top` under the sign-off command's release bars, and every project script passes. Release 1.0 is the commit that records this run, and it changes only documents and run records against 1c96023.**
 
 ![Routed top level](doc/images/aic_top_routed.png)
 
-The picture shows the routed top of `closure_2` with its power-only M8 and M9
+The picture shows the routed top of `release_2` with its power-only M8 and M9
 mesh hidden: the two rows of six tiles around the spine with the broadcast
 and clock wiring, the line buffers in the west strip, the kernel banks in the
 east strip and the M7 power straps over the tiles.
@@ -39,27 +39,29 @@ Review of the registered credit loop), and two directed bench runs
 
 ## Targets and results
 
-Figures come from run `closure_2`, one `make signoff RECORD=1` from a clean
-checkout of commit 3ab3d33 that built both levels from RTL and signed them
-off (`runs/closure_2.rst`). Timing is at the slow corner (SS, 0.63 V, 100 C)
-for setup and the fast corner (FF) for hold, with 5% derates and 28 ps of
-setup uncertainty, on extracted wires. Figures that rest on the fakeram
-macros' abstract and typical-only model are estimates.
+Figures come from run `release_2`, one `make signoff RELEASE=1` from a clean
+checkout of commit 1c96023 that built both levels from RTL and signed them
+off under the release bars (`runs/release_2.rst`). Its layouts are byte for
+byte those of `closure_2`, so the figures equal that run's. Timing is at the
+slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold,
+with 5% derates and 28 ps of setup uncertainty, on extracted wires. Figures
+that rest on the fakeram macros' abstract and typical-only model are
+estimates.
 
-| Target | Specification | Measured in `closure_2` | Met |
+| Target | Specification | Measured in `release_2` | Met |
 |---|---|---|---|
 | Core clock, tile | 943 ps, setup met at SS | +17.7 ps | yes |
 | Core clock, top | 943 ps, setup met at SS | +22.2 ps by sign-off; +15.8 ps flat, both levels | yes |
-| Hold, tile and top | met at FF | tile +6.2 ps; top +4.0 ps by sign-off; flat, both levels: +4.0 ps, chain end +12.4 ps | yes |
+| Hold, tile and top | met at FF | tile +6.2 ps, top +4.0 ps by sign-off. Flat, both levels: +4.0 ps, chain end +12.4 ps | yes |
 | Throughput | 16 cycles a pixel | 16 | yes |
-| Clock insertion and skew, top | 600 ps, 100 ps over every flip-flop | flat over 29,235 flip-flops: insertion 520.7 ps, skew 63.3 ps at SS (381.8 ps, 74.7 ps at FF) | yes |
-| Clock inside the tile | 150 ps at SS | skew 32.1 ps (sign-off); mean insertion 136 ps (`tile_route_1`, the same layout) | yes |
+| Clock insertion and skew, top | 600 ps, 100 ps over every flip-flop | flat over 29,235 flip-flops, insertion 520.7 ps and skew 63.3 ps at SS (381.8 ps and 74.7 ps at FF). Skew is the spread of each flip-flop's midpoint between early and late arrival; from earliest early to latest late arrival, derates included, it is 130.1 ps at SS and 118.8 ps at FF | yes |
+| Clock inside the tile | budget of 150 ps at SS (floorplan guide) | mean arrival 136.0 ps, latest 144.9 ps without derates (the tile's slow view); skew 32.1 ps by sign-off | yes |
 | Static IR drop | 2.5% top, 0.5% tile | top 2.057% (estimate), tile 0.323% | yes |
 | Power on the workload | reported | top 93.43 mW (estimate) with twelve tiles at 2.023 mW each | reported |
 | Die | one rectangle of about 2:1 | 438.264 x 228.960 um | yes |
-| Placed cells | about 340,000 over all levels | 302,333 placed (the top's 15,545 and twelve tiles of 23,899); 267,565 by the sign-off count, buffers and ties aside | planned size (specification, section Sizes) |
+| Placed cells | about 340,000 over all levels | 302,311 placed standard cells (the top's 15,523 and twelve tiles of 23,899); 267,565 by the sign-off count, buffers and ties aside | planned size (specification, section Sizes) |
 | Wire length | reported | top 301,578 um, tile 102,228 um | reported |
-| DRC, LVS | no marker | none outside the rules that stock blocks break (at the top the check samples 203 of 1,012 windows); LVS clean at both levels, SRAMs as black boxes | yes |
+| DRC, LVS | no marker | none outside the rules that stock blocks break, on 203 of the top's 1,012 windows and 36 of the tile's 66 (another 203 of the top's passed with `--seed 2`). The kit has no LVS deck: the command traces the metal and vias to the cells' pins at both levels, with the SRAMs as black boxes and, at the top, the tiles traced to their pins only | yes |
 | Coverage | 90% of lines and branches | top 100% lines, 99.6% branches; tile 100% and 100% | yes |
 | Mutants | bars of the lock | top 90% of all, 90% in control; tile 93.3% and 80% | yes |
 | Utilization | 58% tile, 52% top logic regions at start | tile 60.4%, top logic regions 64.6% routed | yes |
@@ -69,7 +71,7 @@ macros' abstract and typical-only model are estimates.
 | Scan | every flip-flop, chains of about 2,000 at most | 27 chains, all shift with the right length, polarity and order | yes |
 | Four-state reset | no control output unknown after reset | passed at both levels | yes |
 
-The register file report of `closure_2` (`make rf-report`):
+The register file report of `release_2` (`make rf-report`):
 
 | Tile | RF share | Read setup | Hop setup | Hop hold |
 |---|---|---|---|---|
@@ -118,7 +120,7 @@ make signoff RELEASE=1          # the same under the sign-off command's release 
 
 `make signoff` signs off the tile while the top is built, and runs the top's
 own scripts beside the top's sign-off run. From an empty build folder it took 3 h 0 min
-(`closure_1`) and 3 h 26 min (`closure_2`) on this machine. It leaves each level's log and
+(`closure_1`), 3 h 26 min (`closure_2`) and 2 h 53 min (`release_2`) on this machine. It leaves each level's log and
 summary in `build/signoff/`, and fails if any step failed. `RECORD=1` writes
 the levels' figures into `runs/signoff.csv`, which the command's `record`
 check compares later runs with.
@@ -181,9 +183,16 @@ Closed:
   with eleven bench runs;
 - RTL of both levels, frozen, and one reviewed change after the freeze
   (section RTL freeze);
-- closure: one clean `make signoff` (`closure_2`) gives `SIGNOFF PASS` at
-  both levels with every project script passing, and `signoff/pending` is
-  empty;
+- closure and release 1.0: one clean `make signoff RELEASE=1` (`release_2`)
+  gives `SIGNOFF PASS` at both levels under the release bars, with every
+  project script passing, as `closure_2` did without them, and
+  `signoff/pending` is empty;
+- the clock tree paths of the top's Liberty views. The timing model picks
+  the earliest and latest sink by its whole latency, a tile's own tree
+  included, but writes only the part up to the tile's pin (at FF a maximum
+  of 245.0 ps against 354.1 ps flat in `closure_2`). The views step now
+  replaces each such figure with the whole latency, and `release_2`'s views
+  lie within 3.6 ps of the flat arrivals (`make view-error`);
 - the chain end's hold in flat timing (-4.2 ps in `closure_1`, +12.4 ps in
   `closure_2`). The tile's fast view reads its rising output 8.9 ps later
   than the tile's own timing, because it carries one arc per edge from the
@@ -197,47 +206,41 @@ Closed:
   extracted wires, and no pin misses the limit at either level;
 - reproducible stages: content stamps without date lines and a GDS without
   timestamps; the tile rebuilt byte for byte in `closure_1` and `closure_2`;
-- the project's scan shift, four-state, area, clock skew, flat timing and
-  register file checks, each seen to fail on a planted fault;
+- the project's scan shift, four-state, floorplan, area, clock skew, flat
+  timing and register file checks, and the view comparison, each seen to
+  fail on its planted faults (`runs/release_2.rst`, section Other checks);
 - the hand-off target with its manifest, and the integration guide.
 
 Open:
 
-- release 1.0: `release_1` (commit b7538fb) gave `SIGNOFF PASS aic_tile`
-  and stopped in the top's first ECO round with DRT-1231, a pin of an
-  untouched cell without access in the detailed router's second pass. The
-  ECO now takes the wires off that cell's nets and routes again (commit
-  1c96023); a clean `make signoff RELEASE=1` of that commit has been started
-  and is not recorded yet;
-- the clock tree paths of the top's Liberty views: as written by the timing
-  model they leave out a tile's own tree whenever a tile's clock pin is the
-  earliest or latest sink (at FF a maximum of 245.0 ps against 354.1 ps
-  flat, at SS a minimum of 285.1 ps against 392.2 ps, `make view-error` on
-  `closure_2`). The model picks the sink by its whole latency but writes
-  only the part up to the tile's pin. The views step now replaces each such
-  figure with the whole latency from `report_clock_latency
-  -include_internal_latency` (352.3 and 388.6 ps on `closure_2`'s database);
-  the tile's views and the top's typical view come out unchanged. No top
-  view has been written with it by a clean build yet;
+- the ECO round's handling of DRT-1231: `release_1` stopped when the
+  detailed router found no access point on an untouched cell's pin. Replayed
+  on that run's database, the round now routes on, but ends with 76 markers
+  that routing every net again from its guide leaves as they are, so the
+  cause lies in the round's placement and was not traced
+  (`runs/release_1.rst`). `release_2` did not meet the error;
 - the top's own views read its outputs up to 15.2 ps late for hold at FF
   (`scan_out`; 13.6 ps on `img_valid`), because the model writes each
   output edge's arc from its latest path, which a timer then uses for hold
-  too. The integration guide gives the margin
-  by port (`make view-error` on `closure_2`).
+  too. The integration guide gives the margin by port (`make view-error`
+  on `release_2`).
 
 Noticed:
 
 - The top's clock tree stage does not repeat exactly: `optimize_mirroring`
   mirrored 6,943 to 6,946 cells from byte-identical placed databases (6,946
-  in `closure_2`, 6,945 in `release_1`), so the routed top differs in detail
-  between clean builds. The tile repeats byte for byte. With mirroring moved
-  into a session of its own, three trial runs of the stage gave byte-identical
-  databases (`runs/top_cts_mirror.rst`). Release 1.0 keeps the single stage,
+  in `closure_2` and `release_2`, 6,945 in `release_1`), so the routed top
+  can differ in detail between clean builds. The tile repeats byte for
+  byte, and `release_2` repeated `closure_2` byte for byte at both levels.
+  With mirroring moved into a session of its own, three trial runs of the
+  stage gave byte-identical databases (`runs/top_cts_mirror.rst`). Release 1.0 keeps the single stage,
   since the change would rebuild and re-sign the top.
 - The next worst top paths after the `img_ready` port run from the
   sequencer's `swath_shift` copy (west band) to the output stage's rounding
   registers (east band). The copy changes only at a swath start, so a copy in
   the output stage would take it off the critical list.
-- The sign-off DRC check runs the deck on 203 of the top's 1,012 windows.
+- The sign-off DRC check runs the deck on 203 of the top's 1,012 windows. A
+  second draw (`--seed 2`) on the same layout passed too, so 406 draws in
+  all, some of them possibly the same window.
 - Five surviving mutants at the top and six at the tile level are listed with
   their reasons in `doc/verification.rst`.
