@@ -97,5 +97,5 @@ CI
 
 CI at commit 1c96023's scripts (the same as the release commit's) passed in
 a fresh clone of b7538fb with an empty ``HOME``: ``10 passed, 0 failed``
-after 945 s, the report scripts' fault tests included. The release commit's
-own CI run is recorded below once it has ended.
+after 945 s, the report scripts' fault tests included. ``bash .ci/run`` in a fresh clone of the release commit fecf1de with an
+empty ``HOME`` ended with ``10 passed, 0 failed`` after 727 s.
