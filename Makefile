@@ -28,7 +28,7 @@ STAGE := $(PYTHON) scripts/stage.py
 RUN_ENV := LEVEL=$(LEVEL) BUILD_DIR=$(BUILD) OVERRIDES=$(OVERRIDES) PACKAGE=$(PACKAGE)
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: all synth floorplan pdn global_place place views placed-image check-floorplan test-check-floorplan ci-tile lanes clean-level signoff
+.PHONY: all synth floorplan pdn global_place place_legal place views placed-image check-floorplan test-check-floorplan ci-tile lanes clean-level signoff
 
 all: place
 
@@ -70,12 +70,20 @@ global_place: pdn
 	  -- env $(RUN_ENV) $(OPENROAD) flow/global_place.tcl
 
 # Timing repair and detailed placement
-place: global_place
-	@$(STAGE) --name $(LEVEL)/place --stamp $(BUILD)/3_place.stamp --log $(BUILD)/logs/3_place.log \
-	  --report $(BUILD)/reports/3_place.rpt --outputs $(BUILD)/3_place.odb \
+place_legal: global_place
+	@$(STAGE) --name $(LEVEL)/place_legal --stamp $(BUILD)/3_2_place_legal.stamp --log $(BUILD)/logs/3_2_place_legal.log \
+	  --outputs $(BUILD)/3_2_place_legal.odb \
 	  --inputs flow/place.tcl flow/report.tcl flow/fences.tcl $(SESSION) $(BUILD)/3_1_global_place.odb \
 	  --settings $(SETTINGS):Placement \
 	  -- env $(RUN_ENV) $(OPENROAD) flow/place.tcl
+
+# Mirroring, checks and reports in a session of its own
+place: place_legal
+	@$(STAGE) --name $(LEVEL)/place --stamp $(BUILD)/3_place.stamp --log $(BUILD)/logs/3_place.log \
+	  --report $(BUILD)/reports/3_place.rpt --outputs $(BUILD)/3_place.odb \
+	  --inputs flow/place_mirror.tcl flow/report.tcl flow/fences.tcl $(SESSION) $(BUILD)/3_2_place_legal.odb \
+	  --settings $(SETTINGS):Placement \
+	  -- env $(RUN_ENV) $(OPENROAD) flow/place_mirror.tcl
 
 # Abstract and Liberty views from the newest database, one session a corner
 VIEW_SOURCE := $(firstword $(wildcard $(addprefix $(BUILD)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))

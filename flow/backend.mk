@@ -6,15 +6,23 @@ BACKEND_THREADS ?= 6
 BACKEND := openroad -threads $(BACKEND_THREADS) -no_init -exit
 TREE := $(wildcard flow/$(LEVEL)/clock_tree.tcl)
 
-.PHONY: cts route eco eco2 finish layout-image handoff
+.PHONY: cts_legal cts route eco eco2 finish layout-image handoff
 
 # Clock tree and timing repair
-cts: place
-	@$(STAGE) --name $(LEVEL)/cts --stamp $(BUILD)/4_cts.stamp --log $(BUILD)/logs/4_cts.log \
-	  --report $(BUILD)/reports/4_cts.rpt --outputs $(BUILD)/4_cts.odb \
+cts_legal: place
+	@$(STAGE) --name $(LEVEL)/cts_legal --stamp $(BUILD)/4_1_cts_legal.stamp --log $(BUILD)/logs/4_1_cts_legal.log \
+	  --report $(BUILD)/reports/4_cts_tree.rpt --outputs $(BUILD)/4_1_cts_legal.odb \
 	  --inputs flow/cts.tcl flow/backend.tcl flow/fences.tcl flow/report.tcl $(TREE) $(SESSION) $(BUILD)/3_place.odb \
 	  --settings "$(SETTINGS):Clock tree" --values THREADS=$(BACKEND_THREADS) \
 	  -- env $(RUN_ENV) $(BACKEND) flow/cts.tcl
+
+# Mirroring, checks and reports in a session of its own
+cts: cts_legal
+	@$(STAGE) --name $(LEVEL)/cts --stamp $(BUILD)/4_cts.stamp --log $(BUILD)/logs/4_cts.log \
+	  --report $(BUILD)/reports/4_cts.rpt --outputs $(BUILD)/4_cts.odb \
+	  --inputs flow/cts_mirror.tcl flow/backend.tcl flow/fences.tcl flow/report.tcl $(SESSION) $(BUILD)/4_1_cts_legal.odb \
+	  --settings "$(SETTINGS):Clock tree" --values THREADS=$(BACKEND_THREADS) \
+	  -- env $(RUN_ENV) $(BACKEND) flow/cts_mirror.tcl
 
 # Global and detailed routing
 route: cts

@@ -37,20 +37,6 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts(setup_margin) -hold -hold_margin $cts(hold_margin)
 join_fences
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
-# Check
-global_connect
-estimate_parasitics -placement
-check_constraints
-check_supplies
-
-# Report
-set report [open $build/reports/4_cts.rpt w]
-report_stage $report
-close $report
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout capacitance slew} > $build/reports/4_cts_paths.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout capacitance slew} >> $build/reports/4_cts_paths.txt
-
-write_db $build/4_cts.odb
+write_db $build/4_1_cts_legal.odb

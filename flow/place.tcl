@@ -19,25 +19,6 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $place(setup_margin) {*}$place(repair_options)
 join_fences
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
-# Check
-global_connect
-estimate_parasitics -placement
-check_constraints
-check_macros $floorplan(macro_orientations)
-check_supplies
-
-# Report
-set report [open $build/reports/3_place.rpt w]
-report_placed $report
-foreach {label from to} $design(fixed_paths) {
-  report_worst_between $report $label $from $to
-}
-puts $report "worst paths"
-report_path_lines $report [find_timing_paths -path_delay max -group_path_count 10 -unique_paths_to_endpoint]
-close $report
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout capacitance slew} > $build/reports/3_place_paths.txt
-
-write_db $build/3_place.odb
+write_db $build/3_2_place_legal.odb
