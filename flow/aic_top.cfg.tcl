@@ -151,6 +151,10 @@ foreach suffix {L R SL} {
 # 120 ps limit, and keeps a setup margin for the nets that it routes again
 set eco(setup_margin) 15
 set eco(hold_margin) 4
+# New and resized cells keep a free site on each side
+set eco(padding) 1
+# New cells within the channels beside the bands (2.2 um) join the band
+set eco(fence_reach) 3.0
 set eco(slew_margin) 15
 set eco(slew_dont_use) {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_*}
 # Drivers for the nets that still miss slew on the extracted wires

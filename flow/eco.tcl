@@ -110,19 +110,45 @@ repair_timing -setup -setup_margin $eco(setup_margin) -hold -hold_margin $eco(ho
 
 # Legalize the new and resized cells alone, so that no other net needs routing again
 set locked {}
+set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] \
-    && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } else {
+    lappend placed $inst
   }
+}
+
+# Keep a free site on each side of every cell that moves
+# Otherwise the round's buffers and upsized flip-flops fill whole gaps of the
+# full rows side by side, which crowds the pins that the router must reach.
+set padding [expr {[info exists eco(padding)] ? $eco(padding) : 0}]
+foreach inst $placed {
+  dpl::set_padding_inst $inst $padding $padding
+}
+
+# Move the new cells out of the channels beside the fences
+# The channels between the bands and the tiles carry the buses that leave the
+# bands. Legalized into one after routing, a column of the round's wire
+# buffers sat on those wires, and the router left shorts there that no
+# reroute cleared. Such cells join the fence beside them and move inside it.
+if {[info exists eco(fence_reach)]} {
+  join_nearest_fence $placed $eco(fence_reach)
 }
 join_fences
 detailed_placement
+foreach inst $placed {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+puts "eco: [llength $placed] new or resized cells legalized with $padding free sites each side"
 check_placement -verbose
 
 # Route again every net of a cell that is new, moved or resized
@@ -157,6 +183,7 @@ check_placement -verbose
 # did not touch. The nets of that cell then lose their wires too, and the
 # route runs again on their global routing guides.
 set attempts 3
+file delete -force $build/reports/${eco_result}_drc.rpt
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $build/reports/${eco_result}_drc.rpt -verbose 1} message]
@@ -188,6 +215,25 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
 }
+
+# Stop on any marker that the router left
+set markers {}
+if {[file exists $build/reports/${eco_result}_drc.rpt]} {
+  set file [open $build/reports/${eco_result}_drc.rpt]
+  set text [read $file]
+  close $file
+  set markers [regexp -all -inline -line {^violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)$} $text]
+  if {[llength $markers] / 4 != [regexp -all -line {^violation type} $text]} {
+    error "eco: some markers of $build/reports/${eco_result}_drc.rpt could not be read"
+  }
+}
+if {[llength $markers]} {
+  write_db $build/$eco_result.failed.odb
+  foreach {line type sources box} [lrange $markers 0 39] {
+    puts "eco: marker $type, $sources, $box"
+  }
+  error "eco: the router left [expr {[llength $markers] / 4}] markers, see $build/reports/${eco_result}_drc.rpt and $build/$eco_result.failed.odb"
+}
 write_db $build/$eco_result.odb
 
 # Report on extracted wires
@@ -198,13 +244,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/$eco_result.spef
 }
 set report [open $build/reports/$eco_result.rpt w]
-set markers 0
-if {[file exists $build/reports/${eco_result}_drc.rpt]} {
-  set file [open $build/reports/${eco_result}_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $file]]
-  close $file
-}
-puts $report "router markers  $markers"
+puts $report "router markers  [expr {[llength $markers] / 4}]"
 puts $report "nets rerouted   [dict size $touched]"
 report_stage $report
 close $report

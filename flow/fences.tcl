@@ -76,3 +76,38 @@ proc keep_inside_fences {fences} {
   }
   puts "fences: $moved fence cells moved back inside their fence"
 }
+
+# Add each of the given free cells that stands within reach of a fence, in
+# the channel beside it, to that fence
+proc join_nearest_fence {insts reach} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach]
+  set joined 0
+  foreach inst $insts {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region [$block getRegions] {
+      set group [lindex [$region getGroups] 0]
+      if {$group eq ""} {
+        continue
+      }
+      foreach fence [$region getBoundaries] {
+        set dx [expr {max([$fence xMin] - $x, $x - [$fence xMax], 0)}]
+        set dy [expr {max([$fence yMin] - $y, $y - [$fence yMax], 0)}]
+        if {$dx + $dy > 0 && $dx <= $reach && $dy <= $reach} {
+          $group addInst $inst
+          incr joined
+          break
+        }
+      }
+      if {[$inst getGroup] ne "NULL"} {
+        break
+      }
+    }
+  }
+  puts "fences: $joined cells in the channels joined the fence beside them"
+}
