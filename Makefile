@@ -195,6 +195,8 @@ signoff-level:
 	  || touch $(SIGNOFF_OUT)/signoff.$(LEVEL).failed
 	@grep -E '^(PASS|FAIL|N/A|OPEN) ' $(SIGNOFF_OUT)/$(LEVEL).log || true
 	@tail -n 1 $(SIGNOFF_OUT)/$(LEVEL).log
+	@echo "== make handoff-timing LEVEL=$(LEVEL)"
+	@$(MAKE) --no-print-directory LEVEL=$(LEVEL) handoff-timing || touch $(SIGNOFF_OUT)/handoff-timing.$(LEVEL).failed
 
 # The project's own scripts on one level
 own-checks:

@@ -715,10 +715,10 @@ Hand-off views
 --------------
 
 ``make handoff LEVEL=aic_tile`` and then ``make handoff LEVEL=aic_top`` build
-each level's views from its routed database and copy them, with the
-constraints, into ``build/LEVEL/handoff/``. The top's folder of run
-``release_2`` holds the files below. The Liberty corners are those that the
-views' headers state.
+each level's views from its routed database, copy them into
+``build/LEVEL/handoff/`` and write the level's constraints there as plain SDC
+files. The top's folder holds the files below. The Liberty corners are those
+that the views' headers state.
 
 .. list-table::
    :header-rows: 1
@@ -749,9 +749,14 @@ views' headers state.
    * - ``6_final.spef``
      - the top's parasitics, without the tiles'
      - the kit's single RC corner, used at every corner
-   * - ``aic_top.func.sdc``, ``aic_top.shift.sdc``
-     - constraints of each mode
-     - every corner
+   * - ``aic_top.func.slow.sdc``, ``aic_top.func.typical.sdc``,
+       ``aic_top.func.fast.sdc``
+     - plain constraints of mode ``func``
+     - SS, TT and FF, as the name says
+   * - ``aic_top.shift.slow.sdc``, ``aic_top.shift.typical.sdc``,
+       ``aic_top.shift.fast.sdc``
+     - plain constraints of mode ``shift``
+     - SS, TT and FF, as the name says
    * - ``MANIFEST``
      - the run, the commit, and each file's SHA-256 checksum with the step
        that wrote it
@@ -761,18 +766,138 @@ Note the following before you use them:
 
 - The three Liberty views hold the same pins and the same 306 arcs, the
   typical one included.
-- The top's ``MANIFEST`` names the run as the ``aic_top`` build of
-  2026-12-25, and both ``MANIFEST`` files name commit 1c96023f5aad, at
-  which both levels were built and signed off. The checksums in both match
-  the files in the folders.
-- The SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, and
-  read only where the sign-off command is installed.
+- The top's ``MANIFEST`` of run ``release_2`` names the run as the
+  ``aic_top`` build of 2026-12-25, and both ``MANIFEST`` files name commit
+  1c96023f5aad, at which both levels were built and signed off. The
+  checksums in both match the files in the folders. Those folders held
+  copies of the project's SDC files, which need the sign-off command's
+  helper, in place of the plain files. The plain files described below were
+  written afterwards by ``make handoff-sdc`` from the same final databases.
 - The tile's netlist, parasitics and views come from the tile's own hand-off
   folder. You need them for gate-level simulation or flat timing, not for
-  placing the block.
+  placing the block. The tile's folder holds its own six plain SDC files.
 - The fakeram macros have no layout in the kit. Their LEF and typical Liberty
   view are the kit's, and the memories that replace them are outside this
   block's sign-off.
+
+Each plain SDC file holds the constraints of one mode as sign-off times them
+at one corner. ``scripts/handoff_sdc.tcl`` reads that corner's libraries, the
+final database and its parasitics in OpenROAD, evaluates the level's SDC of
+the mode on the built clock tree, and writes what the timer then holds with
+``write_sdc``. The file contains the clocks with their uncertainty, marked as
+propagated, the case analysis on ``scan_en`` and ``test_mode``, the derates,
+the port drive and load, the slew limit, every port delay and the
+exceptions of section Port budgets. It sources no file and calls no
+procedure, so any SDC reader can take it. It states its units with
+``set_units -time ps -capacitance fF`` and asks for on-chip variation.
+
+The port budgets count from the mean clock arrival, which moves with the
+corner. Each input and output delay in a plain file names the clock pin of
+the register nearest that mean at the file's corner as its reference pin
+(``-reference_pin``), the same register that sign-off chose. Both modes use
+the same registers, which are these in ``release_2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``aic_top``, ``clk``
+     - ``aic_top``, ``reg_clk``
+     - ``aic_tile``, ``clk``
+   * - SS
+     - ``u_window/g_row[5].g_column[2].pixel[14]$_DFF_P_/CLK``
+     - ``u_reg_port/hold_wdata[28]$_DFF_P_/CLK``
+     - ``u_coef_rf/g_entry[20].value[7]$_DFF_P_/CLK``
+   * - TT
+     - ``u_window/g_stage[6].word[47]$_DFF_P_/CLK``
+     - ``u_reg_port/hold_wdata[28]$_DFF_P_/CLK``
+     - ``u_coef_rf/g_entry[58].value[0]$_DFF_P_/CLK``
+   * - FF
+     - ``u_window/g_stage[6].word[61]$_DFF_P_/CLK``
+     - ``u_reg_port/hold_wdata[28]$_DFF_P_/CLK``
+     - ``u_chain/sum_out[19]$_DFF_P_/CLK``
+
+Time a plain file with the Liberty of its own corner: the kit's cell
+libraries, the tile's view of that corner and the SRAMs' typical view.
+Sign-off also times recovery, removal and clock gating checks, which your
+timer may leave out by default. Neither level has such a check in
+``release_2``, so they change none of the figures below.
+
+If you time the views in OpenSTA, remove the condition
+``when : "(ENA) + (!ENA * SE)"`` from the ``combinational_fall`` arc of
+``GCLK`` in the kit's ICG cells, as sign-off does. With the kit's own
+sequential libraries OpenSTA finds no clock at the gated registers in mode
+``shift``, where ``scan_en`` is held at 1, and times 105 of the tile's 4,588
+ends. ``make handoff-sdc`` and ``make handoff-timing`` read copies without
+that condition from ``build/liberty/``. No other timer was tried.
+
+``write_sdc`` merges commands that act alike, such as the cell and net
+derates into one derate and two exceptions with the same bound into one, and
+it writes the drive and load port by port. In all twelve files of
+``release_2`` the result holds, after conversion from ns to ps, the same
+commands as the constraints that sign-off read back from its own sessions.
+
+``make handoff-timing LEVEL=aic_tile`` (or ``aic_top``) checks the plain
+files against the sign-off of the same build, after ``make signoff``. For
+each mode and corner it reads the hand-off's netlist, parasitics and plain
+SDC with the Liberty files above in an OpenSTA session that sources nothing
+of the sign-off command. It then compares the worst setup and hold slack with
+the figures in the sign-off's ``report.json``, and the slack of every timed
+end with the sign-off's own session of that mode and corner. It fails on any
+difference over 1 ps, on an end that only one side times, and on a sign-off
+report that is missing, cannot be read or judged another GDS. The report is
+``build/LEVEL/handoff_timing/handoff_timing.rpt``. To check a copy of
+another build, set ``HANDOFF_ROOT`` to the folder that holds its level
+folders and ``HANDOFF_SIGNOFF`` to its sign-off folder. ``make
+test-handoff-timing`` plants four faults in copies and requires the check to
+fail on each for its own reason: a port delay on the worst setup path moved
+by 10 ps, a sign-off hold figure moved by 10 ps, a missing sign-off report,
+and the project's SDC in place of a plain one.
+
+On the build of ``release_2`` both levels pass. The worst slacks below are
+those of the plain sessions, and the sign-off's figures differ from them by
+at most 0.001 ps, the resolution of the sign-off's report. Every end agrees
+within the same 0.001 ps (97,971 end checks on the top, 55,056 on the tile).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack, ``release_2``
+     - SS
+     - TT
+     - FF
+   * - ``aic_top``, ``func``, setup
+     - +22.245 ps
+     - +160.962 ps
+     - +240.168 ps
+   * - ``aic_top``, ``func``, hold
+     - +19.814 ps
+     - +11.196 ps
+     - +4.041 ps
+   * - ``aic_top``, ``shift``, setup
+     - +5,551.245 ps
+     - +5,654.372 ps
+     - +5,706.746 ps
+   * - ``aic_top``, ``shift``, hold
+     - +19.814 ps
+     - +11.196 ps
+     - +4.041 ps
+   * - ``aic_tile``, ``func``, setup
+     - +17.685 ps
+     - +62.670 ps
+     - +89.448 ps
+   * - ``aic_tile``, ``func``, hold
+     - +26.671 ps
+     - +14.733 ps
+     - +6.236 ps
+   * - ``aic_tile``, ``shift``, setup
+     - +5,489.150 ps
+     - +5,637.962 ps
+     - +5,715.473 ps
+   * - ``aic_tile``, ``shift``, hold
+     - +26.671 ps
+     - +14.733 ps
+     - +6.236 ps
 
 Timing on the tile's views and flat
 -----------------------------------

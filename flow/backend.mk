@@ -99,6 +99,6 @@ handoff: finish
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/views/$(LEVEL).lef \
 	  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(LEVEL)_$(corner).lib) $(HANDOFF)/
-	cp constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc $(HANDOFF)/
+	$(MAKE) LEVEL=$(LEVEL) handoff-sdc
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --level $(LEVEL) --run "$(RUN)"
 	@ls -l $(HANDOFF)

@@ -26,7 +26,7 @@ endif
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_RUN)/$(mode)_$(corner).rpt))
 FLAT_SCRIPTS := scripts/flat_timing.tcl flow/asap7.tcl flow/aic_top.cfg.tcl \
   constraints/aic_top.func.sdc constraints/aic_top.shift.sdc /opt/signoff/sdc.tcl
-FLAT_INPUTS := $(wildcard $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) $(FLAT_TILE_REPORT))
+FLAT_INPUTS := $(wildcard $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) $(FLAT_TILE_REPORT)) $(GATE_SEQ_LIBS)
 
 .PHONY: flat-timing clock-skew flat-placed test-flat-timing test-clock-skew
 
@@ -45,7 +45,7 @@ $(FLAT_RUN)/%.rpt: $(FLAT_RUN)/inputs.txt $(FLAT_SCRIPTS) $(FLAT_INPUTS)
 	@start=$$(date +%s); \
 	env MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$(FLAT_RUN)/$*.part \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-	  TILE_SPEF=$(FLAT_TILE_SPEF) TILE_REPORT=$(FLAT_TILE_REPORT) NOTE="$(FLAT_NOTE)" \
+	  TILE_SPEF=$(FLAT_TILE_SPEF) TILE_REPORT=$(FLAT_TILE_REPORT) NOTE="$(FLAT_NOTE)" GATE_LIBERTY=$(GATE_LIBERTY) \
 	  sta -threads 1 -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_RUN)/$*.log 2>&1; \
 	status=$$?; \
 	echo "flat-timing: session $* ended with status $$status after $$(( $$(date +%s) - start )) s"; \

@@ -73,6 +73,15 @@ puts "flat_timing: $mode at the $corner corner"
 suppress_msg 1111 1212
 foreach vt $design(vt) {
   foreach lib [kit_libs $kit(corner,$corner) $vt] {
+    # Read the sequential cells from the copy with the clock gate's arc freed
+    # Shift mode holds SE at 1, and the kit's arc would then stop the clock at
+    # every gate.
+    if {[string match *_SEQ_* [file tail $lib]]} {
+      set lib $::env(GATE_LIBERTY)/[file tail $lib]
+      if {![file exists $lib]} {
+        give_up "no edited sequential library $lib"
+      }
+    }
     read_liberty $lib
   }
 }

@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import os
+import re
 import subprocess
 import sys
 
@@ -12,14 +13,18 @@ WRITERS = {
     ".v": "make finish, flow/finish.tcl (write_verilog of the final database)",
     ".spef": "make finish, flow/finish.tcl (extract_parasitics of the final database)",
     ".lef": "make views, flow/views.tcl (write_abstract_lef, slow-corner session)",
-    ".sdc": "copied from constraints/ by make handoff",
 }
+PLAIN_SDC = re.compile(r"^(\w+)\.(\w+)\.(\w+)\.sdc$")
 
 
 def writer(name):
     if name.endswith(".lib"):
         corner = name.rsplit("_", 1)[-1][:-4]
         return f"make views, flow/views.tcl (write_timing_model, session with the {corner} corner alone)"
+    if match := PLAIN_SDC.match(name):
+        level, mode, corner = match.groups()
+        return (f"make handoff-sdc, scripts/handoff_sdc.tcl (constraints/{level}.{mode}.sdc evaluated on the final "
+                f"database at the {corner} corner, then write_sdc)")
     return WRITERS.get(os.path.splitext(name)[1])
 
 
