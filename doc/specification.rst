@@ -208,6 +208,62 @@ each data stage loads once a slot and holds until the next.
 The coefficient read (S0 to S1) and the chain hop are single-cycle paths by
 requirement and may not be split.
 
+Clock-gate enables
+------------------
+
+The gated registers of the datapath and of the register files have no reset,
+so their clock gates alone decide when they load. Each gate in the table must
+be open in exactly the cycles that it gives and closed in every other cycle,
+during a reset as well. A gate passes the high phase of ``clk`` itself, so a
+gated register loads only at the rising edge of ``clk`` that ends an open
+cycle, and its gated clock is low whenever ``clk`` is low. With ``scan_en``
+high every gate is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gate open in cycle ``u`` when
+   * - tile S0 pixels and read-address registers
+     - ``bc_valid`` is high in ``u``
+   * - tile stage ``Sn``, ``n`` from 1 to 4
+     - ``bc_valid`` was high in ``u - n``
+   * - tile stage ``Sn``, ``n`` from 5 to 11
+     - ``bc_last`` was high in ``u - n``
+   * - tile load address and data registers
+     - ``ld_we`` is high in ``u``
+   * - tile coefficient entry ``e``
+     - ``ld_we`` was high in ``u - 1`` with ``ld_addr`` equal to ``e`` (0 to
+       63)
+   * - tile weight
+     - ``ld_we`` was high in ``u - 1`` with ``ld_addr`` equal to 64
+   * - tile running sum ``sum_out``
+     - ``sum_in_valid`` is high in ``u``
+   * - window staging register of row ``r``
+     - line buffer ``r`` was read for the window in ``u - 1``
+   * - window entry ``(r, c)``
+     - ``u`` is cycle ``2r + c / 4 + 3`` (integer division) of a loader period
+       that fills column ``c``
+
+The tile's signals are taken at its inputs. A load due some cycles after its
+cause is cancelled when the level's reset (the tile's ``rst_n``, or the core
+reset for the window) is asserted in any cycle from the cause up to the cycle
+before the load. A tile reset in cycles ``c`` to ``c + 4``, where ``c`` is the
+cycle of ``bc_last``, therefore cancels the load of S5 in cycle ``c + 5``.
+
+The window loader works in periods of 16 cycles, counted from 0. A period
+broadcasts the ready window as a slot, fills the next window behind the lanes'
+reads, or both, and the first window of a swath is filled in a period of its
+own. The periods of a swath fill the positions in raster order, one each. The
+period that fills position ``(x, y)`` writes all eight columns when ``x`` is 0
+and column ``(x + 7) mod 8`` otherwise. The lanes read entry ``(r, c)`` in
+cycle ``2r + c / 4`` of a slot. When the fill needs a new word, the loader
+reads it from the line buffer in the next cycle and stages it in the cycle
+after, and the entry is written from the staging register at the end of the
+third cycle after the lanes' read. The last rows of a window are therefore
+written in the first cycles of the following period, before the lanes reach
+them.
+
 Memories
 --------
 

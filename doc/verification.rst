@@ -95,6 +95,19 @@ the only value in flight.
 The sign-off command builds the bench without them, because its bench may not
 reach inside the design and a netlist has none of these names.
 
+The probes also check the clock gates of the tile's datapath and coefficient
+register file and of the window register file against the specification,
+section Clock-gate enables. In every cycle the bench works out each gate's
+enable from the signals that the rule names: the tile's inputs ``bc_valid``,
+``bc_last``, ``ld_we``, ``ld_addr``, ``sum_in_valid`` and ``rst_n``, the
+line-buffer reads, and the loader's periods, whose window positions it follows
+through the swath from the working width and height. It fails on any
+difference, and on a gated clock that is high a quarter period after a falling
+edge of ``clk``. A gate that opens in an extra cycle mostly reloads a value
+that is already held, so such an error rarely reaches the ports. At the end of
+each run the bench prints how many loads of stages S5 to S10 and of window
+entries matched their enables, and it fails if either count is zero.
+
 Coverage and mutants
 --------------------
 
@@ -114,25 +127,31 @@ Surviving mutants
 
    * - Mutant
      - Why no test at the ports catches it
+     - Probed bench
    * - ``high_square_im[1]`` stuck at 0 (tile power stage)
      - Bit 1 of a square is always 0, so the mutant is equivalent.
+     - equivalent
    * - write enable of coefficient entry 44 of tile 10 stuck at 1
      - The entry then loads whenever the tile's registered load address is 44.
        The address and data registers load together and only on the tile's own
        strobe, so the entry reloads the value that it already holds.
+     - not caught, see below
    * - ``tile_reset_pipe[0]`` stuck at 1 (tiles never see reset)
      - During any legal core reset the top holds ``bc_valid`` and tile 0's
        ``sum_in_valid`` low, so the tiles' valid bits drain within 12 cycles of
        the 32-cycle minimum. Not caught by a port check.
-   * - clock inverted at one window entry's clock gate
+     - not caught, see below
+   * - clock inverted at window entry (6, 4)'s clock gate
      - The entry then loads half a cycle early from a staging register that
        is stable over the whole cycle. Not caught by a port check in a
        zero-delay simulation.
+     - caught, the entry's clock is high while ``clk`` is low
    * - ``fill_needs_word`` stuck at 1 (sequencer)
      - The window loader then also checks the line-buffer word at the columns
        that need no new word, but that word is the one already checked for the
        previous column. The input's write position only advances during a
        swath, so the extra check always passes and the mutant is equivalent.
+     - equivalent
 
 The tile's own configuration draws its mutants over the tile's RTL and runs the
 same bench through all twelve copies. In run ``closure_2`` it caught 28 of
@@ -144,19 +163,107 @@ these survivors.
 
    * - Mutant
      - Why no test at the ports catches it
+     - Probed bench
    * - ``load_we`` stuck at 1
      - The registered load address and data change only on the tile's own
        strobe, so writing them again every cycle stores the value already held.
-   * - write enable of coefficient entry 26 stuck at 1, and the weight gate's
-       address match stuck at 1
-     - The same reason: the entry or weight reloads the load register that
-       already holds its last value.
+     - caught, a coefficient entry or the weight opens without a load
+   * - write enable of coefficient entry 26 stuck at 1
+     - The same reason: the entry reloads the load register that already holds
+       its last value.
+     - not caught, see below
+   * - the weight gate's address match stuck at 1
+     - The same reason: the weight reloads the load register that already
+       holds its last value.
+     - caught, the weight opens on a coefficient load
    * - ``valid_s0`` and ``valid_s3`` stuck at 1
-     - Each only keeps a datapath clock gate open. The stages still load once a
-       slot from strobes of their own, so only power changes.
+     - Each only keeps datapath clock gates open outside the slots. The extra
+       loads end in the field registers, which S5 has sampled on a strobe of
+       its own and which the next slot restarts, so only power changes.
+     - caught, S1 and S4 open outside the slots
    * - the chain's reset stuck at 1 for ``valid_s2``
      - The top holds the broadcast idle during reset, so the bit drains within
        the 32-cycle minimum reset. Not caught by a port check.
+     - caught in the core-reset and credit runs, S3 opens after a reset
+
+The sign-off command still counts every one of these as a survivor, because
+it builds its bench without ``AIC_PROBES``. Its mutant check, run again on the
+present RTL and bench (``signoff run signoff/aic_top.toml --only mutants -j 4``
+and the same for ``signoff/aic_tile.toml``), drew the same survivors and gave
+the same counts as ``closure_2``, in 686 s for the top and 332 s for the tile.
+
+Clock-gate mutants
+------------------
+
+``make test-gate-mutants`` plants the three survivors that only change a clock
+gate in copies of the RTL, each with a sed script in ``tests/cases/``, and
+builds the probed bench with Verilator on each copy and on the unmodified RTL,
+four builds at a time. Each mutant must fail its run on its own clock-gate
+assertion, and the unmodified RTL must pass all eleven runs. The target took
+1 min 49 s, 103 s of it for the builds, and up to 2 min 7 s on a busier
+machine.
+
+You can set ``GATE_MUTANTS`` to run the scripts listed in
+``GATE_MORE_MUTANTS`` in place of the three. With
+``GATE_MUTANTS="load_we_stuck weight_match_stuck valid_s2_reset"`` the target
+plants three more survivors of the tile's draw, in 2 min 0 s. With
+``window_entry_enable staging_stuck tile_entry_clock`` it plants three faults
+that no mutant draw has given, so that the window-entry, staging and tile
+clock checks are each seen to fail, in 1 min 55 s. Of all nine, only the
+window entry that loads on every write to its row also gave a port error
+before its run stopped at the eighth error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (sed script)
+     - Run
+     - First error of the probed bench
+   * - ``valid_s0`` stuck at 1 (``gate_valid_s0_stuck.sed``)
+     - ``test=workload``
+     - ``tile 0 S1 operands of lane 0 open in cycle 34, expected closed``
+   * - ``valid_s3`` stuck at 1 (``gate_valid_s3_stuck.sed``)
+     - ``test=workload``
+     - ``tile 0 S4 fields open in cycle 34, expected closed``
+   * - window entry (6, 4) on the falling edge
+       (``gate_window_entry_clock.sed``)
+     - ``test=workload``
+     - ``window entry (6, 4) clock high while clk is low in cycle 13520``
+   * - ``load_we`` stuck at 1 (``gate_load_we_stuck.sed``)
+     - ``test=workload``
+     - ``tile 0 coefficient entries open 8000000000000000 in cycle 13395``
+   * - weight address match stuck at 1 (``gate_weight_match_stuck.sed``)
+     - ``test=workload``
+     - ``tile 0 weight open in cycle 13331, expected closed``
+   * - ``valid_s2`` without reset (``gate_valid_s2_reset.sed``)
+     - ``test=core_reset``
+     - ``tile 0 S3 lane sums open in cycle 11635, expected closed``
+   * - window entry (3, 1) loads on every write to row 3
+       (``gate_window_entry_enable.sed``)
+     - ``test=workload``
+     - ``window entries open 00000000f2000000 in cycle 13514, expected
+       00000000f0000000``
+   * - staging register of row 2 always open (``gate_staging_stuck.sed``)
+     - ``test=workload``
+     - ``staging registers open 0000000000000004 in cycle 34, expected
+       0000000000000000``
+   * - tile coefficient entry 26 on the falling edge
+       (``gate_tile_entry_clock.sed``)
+     - ``test=workload``
+     - ``tile 0 clock high while clk is low`` in cycle 13357
+
+Two survivors that touch a gate or a reset are still missed with the probes
+on. A copy with the write enable of coefficient entry 26 stuck at 1 passes all
+eleven probed runs. The set copy loads a tile's 64 entries in consecutive
+cycles, so the registered load address is 26 only in the cycle after entry
+26's own load, which is when the rule opens its gate anyway. Only a core
+reset in that cycle would leave the address at 26 with the strobe low,
+and no run places one there. Entry 44 of tile 10, the top's survivor of the
+same kind, cannot be planted in one tile alone by editing the shared module,
+so it was not run. A copy with ``tile_reset_pipe[0]`` stuck at 1 also passes
+all eleven probed runs. The tile's rule is stated at its own ``rst_n``, which
+that mutant holds high, so the expected enables follow the mutant, and only a
+check of the reset pipeline's two cycles would catch it.
 
 Gate-level and physical checks of the project
 ---------------------------------------------

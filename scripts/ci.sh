@@ -58,6 +58,9 @@ check tile_unit_bench env JOBS=1 bash tests/tile/run.sh
 # The report scripts on their planted faults
 check report_tests make test-rf-report test-view-error
 
+# The clock-gate mutants on the probed bench
+check gate_mutants env GATE_JOBS=2 make test-gate-mutants
+
 # Tile flow through placement, with its constraint, supply and floorplan checks
 check aic_tile.flow make ci-tile
 check aic_tile.early signoff_check run signoff/aic_tile.toml --early build/aic_tile/3_place.odb --out "$out/aic_tile.early"

@@ -700,6 +700,237 @@ module aic_top_tb;
     return note;
   endfunction
 
+  // Clock-gate enables
+  localparam int TILES = 12;
+  localparam int TILE_LANES = 4;
+  localparam int TERM_STAGE = 11;
+
+  longint tile_loads = 0;
+  longint window_loads = 0;
+
+  function automatic string gate_state(input logic enable);
+    if (enable === 1'b1) return "open";
+    if (enable === 1'b0) return "closed";
+    return "unknown";
+  endfunction
+
+  // Report a gate error, unless the bench is already finishing
+  // Every tile can fail in the same cycle, and the run ends at the eighth error.
+  function automatic void gate_fail(input string message);
+    if (errors < 8) fail({"clock gate: ", message});
+  endfunction
+
+  function automatic void check_gate(input string name, input logic enable, input logic expected);
+    if (enable !== expected) begin
+      gate_fail($sformatf("%s %s in cycle %0d, expected %s", name, gate_state(enable), clk_cycle,
+                          gate_state(expected)));
+    end
+  endfunction
+
+  function automatic void check_gate_set(input string name, input logic [63:0] enable, input logic [63:0] expected);
+    if (enable !== expected) begin
+      gate_fail($sformatf("%s open %h in cycle %0d, expected %h", name, enable, clk_cycle, expected));
+    end
+  endfunction
+
+  // Find whether a load caused n cycles ago is still due
+  // Bit i of each history holds cycle u - 1 - i. A reset in any cycle from
+  // the cause up to the last cycle cancels the load.
+  function automatic logic load_due(input logic [TERM_STAGE-1:0] cause, input logic [TERM_STAGE-1:0] released,
+                                    input int n);
+    logic due;
+    due = cause[n-1];
+    for (int i = 0; i < n; i++) due &= released[i];
+    return due;
+  endfunction
+
+  // Tile gates
+  for (genvar k = 0; k < TILES; k++) begin : g_tile_gates
+    logic [TERM_STAGE-1:0] valid_history = '0;
+    logic [TERM_STAGE-1:0] last_history = '0;
+    logic [TERM_STAGE-1:0] released_history = '0;
+    logic load_previous = 1'b0;
+    logic [6:0] address_previous = '0;
+    logic [63:0] entry_enable;
+    logic [TILE_LANES-1:0] operand_enable;
+    logic [TILE_LANES-1:0] product_enable;
+    logic [5:0] stage_enable;
+    logic [85:0] gated_clock;
+
+    for (genvar e = 0; e < 64; e++) begin : g_entry
+      assign entry_enable[e] = dut.g_tile[k].u_tile.u_coef_rf.g_entry[e].u_entry_gate.enable;
+    end
+
+    for (genvar l = 0; l < TILE_LANES; l++) begin : g_lane
+      assign operand_enable[l] = dut.g_tile[k].u_tile.g_lane[l].u_lane.u_operand_gate.enable;
+      assign product_enable[l] = dut.g_tile[k].u_tile.g_lane[l].u_lane.u_product_gate.enable;
+      assign gated_clock[2*l +: 2] = {dut.g_tile[k].u_tile.g_lane[l].u_lane.operand_clk,
+                                      dut.g_tile[k].u_tile.g_lane[l].u_lane.product_clk};
+    end
+
+    for (genvar s = 0; s < 6; s++) begin : g_stage
+      assign stage_enable[s] = dut.g_tile[k].u_tile.u_power.g_stage_gate[s].u_stage_gate.enable;
+    end
+
+    assign gated_clock[85:8] = {dut.g_tile[k].u_tile.u_coef_rf.entry_clk, dut.g_tile[k].u_tile.u_coef_rf.addr_clk,
+                                dut.g_tile[k].u_tile.bc_clk, dut.g_tile[k].u_tile.load_clk,
+                                dut.g_tile[k].u_tile.weight_clk, dut.g_tile[k].u_tile.u_field.sum_clk,
+                                dut.g_tile[k].u_tile.u_field.field_clk, dut.g_tile[k].u_tile.u_power.stage_clk,
+                                dut.g_tile[k].u_tile.u_power.term_clk, dut.g_tile[k].u_tile.u_chain.sum_clk};
+
+    // Compare each enable with the loads due in this cycle
+    always @(posedge clk) begin
+      logic valid;
+      logic last;
+      logic released;
+      logic load;
+      logic [6:0] address;
+      logic [63:0] entries_due;
+      logic stage_due;
+      valid = dut.g_tile[k].u_tile.bc_valid;
+      last = dut.g_tile[k].u_tile.bc_last;
+      released = dut.g_tile[k].u_tile.rst_n === 1'b1;
+      load = dut.g_tile[k].u_tile.ld_we;
+      address = dut.g_tile[k].u_tile.ld_addr;
+      entries_due = load_previous && address_previous < 7'd64 ? 64'd1 << address_previous : '0;
+
+      if (checks_on) begin
+        check_gate($sformatf("tile %0d S0 pixels", k), dut.g_tile[k].u_tile.u_bc_gate.enable, valid);
+        check_gate($sformatf("tile %0d S0 read addresses", k), dut.g_tile[k].u_tile.u_coef_rf.u_addr_gate.enable,
+                   valid);
+        for (int l = 0; l < TILE_LANES; l++) begin
+          check_gate($sformatf("tile %0d S1 operands of lane %0d", k, l), operand_enable[l],
+                     load_due(valid_history, released_history, 1));
+          check_gate($sformatf("tile %0d S2 products of lane %0d", k, l), product_enable[l],
+                     load_due(valid_history, released_history, 2));
+        end
+        check_gate($sformatf("tile %0d S3 lane sums", k), dut.g_tile[k].u_tile.u_field.u_sum_gate.enable,
+                   load_due(valid_history, released_history, 3));
+        check_gate($sformatf("tile %0d S4 fields", k), dut.g_tile[k].u_tile.u_field.u_field_gate.enable,
+                   load_due(valid_history, released_history, 4));
+        for (int s = 0; s < 6; s++) begin
+          stage_due = load_due(last_history, released_history, 5 + s);
+          check_gate($sformatf("tile %0d S%0d", k, 5 + s), stage_enable[s], stage_due);
+          if (stage_due && stage_enable[s] === 1'b1) tile_loads++;
+        end
+        check_gate($sformatf("tile %0d S11 term", k), dut.g_tile[k].u_tile.u_power.u_term_gate.enable,
+                   load_due(last_history, released_history, TERM_STAGE));
+        check_gate($sformatf("tile %0d load registers", k), dut.g_tile[k].u_tile.u_load_gate.enable, load);
+        check_gate_set($sformatf("tile %0d coefficient entries", k), entry_enable, entries_due);
+        check_gate($sformatf("tile %0d weight", k), dut.g_tile[k].u_tile.u_weight_gate.enable,
+                   load_previous && address_previous == 7'd64);
+        check_gate($sformatf("tile %0d running sum", k), dut.g_tile[k].u_tile.u_chain.u_sum_gate.enable,
+                   dut.g_tile[k].u_tile.sum_in_valid);
+      end
+
+      valid_history = {valid_history[TERM_STAGE-2:0], valid};
+      last_history = {last_history[TERM_STAGE-2:0], last};
+      released_history = {released_history[TERM_STAGE-2:0], released};
+      load_previous = load === 1'b1 && released;
+      address_previous = address;
+    end
+
+    // Require every gated clock low in the low phase of clk
+    always @(negedge clk) begin
+      #(period_ns / 4.0);
+      if (checks_on && clk === 1'b0 && gated_clock !== '0) begin
+        gate_fail($sformatf("tile %0d clock high while clk is low (gated clocks %h) in cycle %0d", k, gated_clock,
+                            clk_cycle));
+      end
+    end
+  end
+
+  // Window register file gates
+  logic [7:0] staging_enable;
+  logic [7:0][7:0] window_entry_enable;
+  logic [7:0] read_previous = '0;
+  longint period_first [2] = '{-100, -100};
+  logic [7:0] period_columns [2] = '{8'h00, 8'h00};
+  int fill_x = 0;
+  int fill_left = 0;
+
+  for (genvar r = 0; r < 8; r++) begin : g_window_row
+    assign staging_enable[r] = dut.u_window.g_stage[r].u_gate.enable;
+    for (genvar c = 0; c < 8; c++) begin : g_window_column
+      assign window_entry_enable[r][c] = dut.u_window.g_row[r].g_column[c].u_gate.enable;
+    end
+  end
+
+  // Follow the loader's periods and the window position that each one fills
+  always @(posedge clk) begin
+    logic released;
+    logic [7:0] buffer_read;
+    logic [7:0][7:0] entries_due;
+    int width;
+    released = dut.u_sequencer.rst_n === 1'b1;
+    buffer_read = dut.line_ce & ~dut.line_we;
+    width = int'(dut.u_sequencer.swath_width);
+
+    if (dut.u_sequencer.swath_start === 1'b1) begin
+      fill_x = 0;
+      fill_left = (width - 7) * (int'(dut.u_sequencer.swath_height) - 7);
+    end
+    if (dut.u_sequencer.active === 1'b1 && dut.u_sequencer.phase === 4'd0) begin
+      period_first[1] = period_first[0];
+      period_columns[1] = period_columns[0];
+      period_first[0] = clk_cycle;
+      period_columns[0] = '0;
+      if (fill_left > 0) begin
+        period_columns[0] = fill_x == 0 ? 8'hFF : 8'd1 << ((fill_x + 7) % 8);
+        fill_x = fill_x == width - 8 ? 0 : fill_x + 1;
+        fill_left--;
+      end
+    end
+
+    // Entry (r, c) loads in cycle 2r + c/4 + 3 of a period that fills column c
+    entries_due = '0;
+    for (int p = 0; p < 2; p++) begin
+      for (int r = 0; r < 8; r++) begin
+        for (int c = 0; c < 8; c++) begin
+          if (period_columns[p][c] && clk_cycle - period_first[p] == longint'(2 * r + c / 4 + 3)) begin
+            entries_due[r][c] = 1'b1;
+          end
+        end
+      end
+    end
+
+    if (checks_on) begin
+      check_gate_set("staging registers", 64'(staging_enable), 64'(read_previous));
+      if (window_entry_enable !== entries_due) begin
+        gate_fail($sformatf("window entries open %h in cycle %0d, expected %h (rows 7 to 0, columns 7 to 0)",
+                            window_entry_enable, clk_cycle, entries_due));
+      end
+      if (window_entry_enable === entries_due) window_loads += $countones(entries_due);
+    end
+
+    // Cancel every load still due when the core reset is asserted
+    if (!released) begin
+      period_columns[0] = '0;
+      period_columns[1] = '0;
+      fill_left = 0;
+    end
+    read_previous = released ? buffer_read : '0;
+  end
+
+  // Require every window clock low in the low phase of clk
+  always @(negedge clk) begin
+    #(period_ns / 4.0);
+    if (checks_on && clk === 1'b0) begin
+      for (int r = 0; r < 8; r++) begin
+        if (dut.u_window.stage_clk[r] !== 1'b0) begin
+          gate_fail($sformatf("window staging register %0d clock high while clk is low in cycle %0d", r,
+                              clk_cycle));
+        end
+        for (int c = 0; c < 8; c++) begin
+          if (dut.u_window.entry_clk[r][c] !== 1'b0) begin
+            gate_fail($sformatf("window entry (%0d, %0d) clock high while clk is low in cycle %0d", r, c,
+                                clk_cycle));
+          end
+        end
+      end
+    end
+  end
+
   // Require each event in the cycle after its change of room
   function automatic void probe_summary();
     string names [3] = '{"core reset after room rose", "core reset after room fell", "START after room rose"};
@@ -726,6 +957,15 @@ module aic_top_tb;
     end else if (last_slot_runs > 0) begin
       progress($sformatf("%0d of %0d last slots started as the only value in flight was taken", last_slot_hits,
                          last_slot_runs));
+    end
+
+    // Require gated loads seen at both levels
+    if (tile_loads == 0 || window_loads == 0) begin
+      gate_fail($sformatf("%0d tile stage loads and %0d window entry loads seen, expected some of each", tile_loads,
+                          window_loads));
+    end else begin
+      progress($sformatf("clock gates: %0d tile stage loads and %0d window entry loads matched their enables",
+                         tile_loads, window_loads));
     end
   endfunction
 `else
@@ -1242,7 +1482,7 @@ module aic_top_tb;
                        period_ns, reg_period_ns, phase_ps));
     load_vectors();
 `ifdef AIC_PROBES
-    progress("internal probes on: FIFO fill, slot spacing and room");
+    progress("internal probes on: FIFO fill, slot spacing, room and clock-gate enables");
 `else
     progress("internal probes off: ports only");
 `endif
