@@ -348,11 +348,23 @@ Each reset is an asynchronous input. It passes a two-flop synchronizer in its
 own domain, on assertion as well as on release, because no scan flip-flop of
 the library has an asynchronous reset. Control flip-flops reset synchronously.
 In test mode the synchronizer is bypassed. The core reset then passes a
-pipeline of two more registers to the tiles, which the tiles register once more.
+pipeline of two more registers to the tiles' ``rst_n``, and the tiles' control
+flip-flops take it at their next clock edge.
 
 The enable of every clock gate whose registers have a reset is ORed with that
 domain's reset, so the gated registers see clock edges during reset. Gates of
 registers without reset open only on real loads.
+
+Tile reset
+   Outside test mode, the ``rst_n`` of every tile is low in cycle ``u + 4``
+   exactly when the core reset ``rst_n`` is low at the rising edge of ``clk``
+   that ends cycle ``u``. The rule holds on assertion and on release, so every
+   tile stays in reset for as many cycles as edges of ``clk`` find the core
+   reset low, at least 32 at the minimum length, and all twelve tiles see the
+   same level in every cycle. The four cycles are the two synchronizer stages
+   and the two pipeline registers. A change of ``rst_n`` close to an edge of
+   ``clk`` may be taken by the following edge instead, and the rule then counts
+   from the edge that took it. In test mode the delay is two cycles.
 
 Minimum lengths
    ``rst_n`` must stay low for at least 32 cycles of ``clk`` and 4 cycles of

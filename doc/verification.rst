@@ -44,8 +44,9 @@ from the sign-off command (``+period_ns``) and the register-port clock runs at
        settings written during a swath
    * - ``test=core_reset``
      - ``rst_n`` at its minimum in every ``clk`` cycle around a register read,
-       during the set copy and mid-swath, a start held through the reset, and an
-       access in the first cycle after it
+       during the set copy right after coefficient entry 26 of tile 0 is
+       loaded, and mid-swath, a start held through the reset, and an access in
+       the first cycle after it
    * - ``test=port_reset``
      - ``reg_rst_n`` during a bank write held behind the set copy and in each
        ``reg_clk`` cycle of a read while a swath streams
@@ -69,7 +70,14 @@ of the interface description (section Streams). The full-flow swaths of
 ``test=workload``, ``test=widths`` and ``test=flow`` reach the bound's term
 after the START, and the swaths 1,022 and 1,024 pixels wide its term after the
 pixels. The trickling 22 x 9 swath of ``test=flow`` reaches the pixel term with
-a starved input. The runs take about 32 s of simulation together.
+a starved input. In the sign-off command's bench check the eleven runs took
+21.5 s of simulation together.
+
+The core reset during the set copy is asserted 16 cycles after the START's
+``reg_ack``, in place of the script's random delay for that reset. The copy
+then stops right after it has loaded coefficient entry 26 of tile 0, so the
+tile's registered load address stays at 26 with its strobe low until the next
+copy. No other reset of the runs stops a copy right after entry 26.
 
 The credit run enters every stall one cycle after a value taken under full
 flow, so it finds the slot grid at the ports. After each release exactly five
@@ -90,8 +98,9 @@ RTL to every run. The bench then fails when the FIFO holds more than 4 values,
 or more than 5 with the output register, when two slot starts are less than
 16 cycles apart, in the credit run unless some core reset follows a rise
 and a fall of the output stage's ``room`` by one cycle and some START a rise,
-and in the last-slot run unless some last slot starts in the cycle that takes
-the only value in flight.
+in the last-slot run unless some last slot starts in the cycle that takes
+the only value in flight, and in the core-reset run unless some set copy stops
+right after coefficient entry 26 of a tile.
 The sign-off command builds the bench without them, because its bench may not
 reach inside the design and a netlist has none of these names.
 
@@ -107,6 +116,18 @@ edge of ``clk``. A gate that opens in an extra cycle mostly reloads a value
 that is already held, so such an error rarely reaches the ports. At the end of
 each run the bench prints how many loads of stages S5 to S10 and of window
 entries matched their enables, and it fails if either count is zero.
+
+The probes also check every tile's ``rst_n`` against the specification,
+section Resets (Tile reset). From the fifth cycle of a run on, the ``rst_n``
+of all twelve tiles must equal ``rst_n`` as the bench sampled it at the
+rising edge of ``clk`` four cycles earlier. A change of ``rst_n`` at the time
+of an edge allows either level, as long as all tiles agree. The check needs
+``test_mode`` low, which every run holds. At the end of each run the bench
+prints how many cycles of tile reset matched, and it fails if there are none.
+The check is built from the port ``rst_n`` and the rule, not from the reset
+pipeline's registers, so a pipeline held released or one that asserts the
+tiles' reset a cycle early fails it (both are planted, see Clock-gate
+mutants).
 
 Coverage and mutants
 --------------------
@@ -140,7 +161,7 @@ Surviving mutants
      - During any legal core reset the top holds ``bc_valid`` and tile 0's
        ``sum_in_valid`` low, so the tiles' valid bits drain within 12 cycles of
        the 32-cycle minimum. Not caught by a port check.
-     - not caught, see below
+     - caught, the tiles' ``rst_n`` stays high through the first reset
    * - clock inverted at window entry (6, 4)'s clock gate
      - The entry then loads half a cycle early from a staging register that
        is stable over the whole cycle. Not caught by a port check in a
@@ -171,7 +192,8 @@ these survivors.
    * - write enable of coefficient entry 26 stuck at 1
      - The same reason: the entry reloads the load register that already holds
        its last value.
-     - not caught, see below
+     - caught in the core-reset run, the entry opens after the set copy stops
+       right after it
    * - the weight gate's address match stuck at 1
      - The same reason: the weight reloads the load register that already
        holds its last value.
@@ -187,31 +209,37 @@ these survivors.
      - caught in the core-reset and credit runs, S3 opens after a reset
 
 The sign-off command still counts every one of these as a survivor, because
-it builds its bench without ``AIC_PROBES``. Its mutant check, run again on the
-present RTL and bench (``signoff run signoff/aic_top.toml --only mutants -j 4``
-and the same for ``signoff/aic_tile.toml``), drew the same survivors and gave
-the same counts as ``closure_2``, in 686 s for the top and 332 s for the tile.
+it builds its bench without ``AIC_PROBES``. Its mutant check, run again after
+the change of ``test=core_reset`` (``signoff run signoff/aic_top.toml --only
+mutants -j 3`` and the same for ``signoff/aic_tile.toml``), drew the same
+survivors and gave the same counts as ``closure_2``, in 826 s for the top and
+389 s for the tile. Its bench and coverage checks on the same bench passed at
+both levels, with 595 of 595 lines and 223 of 224 branches at the top and all
+99 lines and 6 branches of the tile.
 
 Clock-gate mutants
 ------------------
 
-``make test-gate-mutants`` plants the three survivors that only change a clock
-gate in copies of the RTL, each with a sed script in ``tests/cases/``, and
-builds the probed bench with Verilator on each copy and on the unmodified RTL,
-four builds at a time. Each mutant must fail its run on its own clock-gate
-assertion, and the unmodified RTL must pass all eleven runs. The target took
-1 min 49 s, 103 s of it for the builds, and up to 2 min 7 s on a busier
-machine.
+``make test-gate-mutants`` plants five survivors of the mutant draws in copies
+of the RTL, each with a sed script in ``tests/cases/``. Three only change a
+clock gate, one holds the tiles' reset released and one holds the write enable
+of coefficient entry 26 high. The target builds the probed bench with
+Verilator on each copy and on the unmodified RTL. Each mutant must fail its
+run on its own clock-gate or tile-reset assertion, and the unmodified RTL must
+pass all eleven runs. With ``GATE_JOBS=3`` the target took 3 min 30 s, 202 s
+of it for the six builds. CI runs it with ``GATE_JOBS=2``, which was not timed.
 
 You can set ``GATE_MUTANTS`` to run the scripts listed in
-``GATE_MORE_MUTANTS`` in place of the three. With
-``GATE_MUTANTS="load_we_stuck weight_match_stuck valid_s2_reset"`` the target
-plants three more survivors of the tile's draw, in 2 min 0 s. With
-``window_entry_enable staging_stuck tile_entry_clock`` it plants three faults
-that no mutant draw has given, so that the window-entry, staging and tile
-clock checks are each seen to fail, in 1 min 55 s. Of all nine, only the
-window entry that loads on every write to its row also gave a port error
-before its run stopped at the eighth error.
+``GATE_MORE_MUTANTS`` in place of the five. With ``GATE_MUTANTS="load_we_stuck
+weight_match_stuck valid_s2_reset window_entry_enable staging_stuck
+tile_entry_clock tile_reset_early"`` the target plants three more survivors of
+the tile's draw and four faults that no mutant draw has given, so that the
+window-entry, staging, tile clock and tile reset checks are each seen to fail.
+It took 3 min 30 s with ``GATE_JOBS=3``. A reset pipeline that asserts early
+passes the first reset of a run, because the first four cycles of a run are
+not checked, so ``tile_reset_early`` runs ``test=core_reset``. Of all
+twelve, only the window entry that loads on every write to its row also gave a
+port error before its run stopped at the eighth error.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +257,15 @@ before its run stopped at the eighth error.
        (``gate_window_entry_clock.sed``)
      - ``test=workload``
      - ``window entry (6, 4) clock high while clk is low in cycle 13520``
+   * - ``tile_reset_pipe[0]`` stuck at 1 (``gate_tile_reset_stuck.sed``)
+     - ``test=workload``
+     - ``tile reset: rst_n of tiles 11 to 0 is 111111111111 in cycle 4,
+       expected all low from rst_n 4 cycles earlier``
+   * - write enable of coefficient entry 26 stuck at 1
+       (``gate_entry_write_stuck.sed``)
+     - ``test=core_reset``
+     - ``tile 0 coefficient entries open 0000000004000000 in cycle 9302,
+       expected 0000000000000000``
    * - ``load_we`` stuck at 1 (``gate_load_we_stuck.sed``)
      - ``test=workload``
      - ``tile 0 coefficient entries open 8000000000000000 in cycle 13395``
@@ -251,19 +288,32 @@ before its run stopped at the eighth error.
        (``gate_tile_entry_clock.sed``)
      - ``test=workload``
      - ``tile 0 clock high while clk is low`` in cycle 13357
+   * - tiles' reset asserted one cycle early (``gate_tile_reset_early.sed``)
+     - ``test=core_reset``
+     - ``tile reset: rst_n of tiles 11 to 0 is 000000000000 in cycle 4849,
+       expected all high from rst_n 4 cycles earlier``
 
-Two survivors that touch a gate or a reset are still missed with the probes
-on. A copy with the write enable of coefficient entry 26 stuck at 1 passes all
-eleven probed runs. The set copy loads a tile's 64 entries in consecutive
-cycles, so the registered load address is 26 only in the cycle after entry
-26's own load, which is when the rule opens its gate anyway. Only a core
-reset in that cycle would leave the address at 26 with the strobe low,
-and no run places one there. Entry 44 of tile 10, the top's survivor of the
-same kind, cannot be planted in one tile alone by editing the shared module,
-so it was not run. A copy with ``tile_reset_pipe[0]`` stuck at 1 also passes
-all eleven probed runs. The tile's rule is stated at its own ``rst_n``, which
-that mutant holds high, so the expected enables follow the mutant, and only a
-check of the reset pipeline's two cycles would catch it.
+The tile's clock-gate rule is stated at its own ``rst_n``, so a mutant that
+holds that reset released also moves the expected enables. The tile-reset
+check catches it in cycle 4 of the workload run, during the first reset and
+before any gate is checked.
+
+The write enable of coefficient entry 26 stuck at 1 opens the entry whenever
+the tile's registered load address is 26. The set copy loads a tile's 64
+entries in consecutive cycles, so the address is 26 with the strobe low only
+when the copy stops right after entry 26. The core reset during the set copy
+of ``test=core_reset`` is placed there, and from the cycle after the last
+load the entry opens in every cycle against a closed rule. The placement rests
+on a fixed 16 cycles from the START's ``reg_ack`` to the reset. If that
+latency moves, the probed run fails with ``no set copy stopped right after
+coefficient entry 26`` instead of losing the check in silence.
+
+One survivor of that kind is still missed. Entry 44 of tile 10, the top's
+survivor, would need a copy stopped right after that entry, about 690 cycles
+into the copy. The probed runs stop a copy five times, after entry 26 of tile 0
+in ``test=core_reset`` and after entries 8, 40, 37 and 20 of tiles 9, 0, 6 and
+8 in ``test=both_resets``, so that mutant still passes. It also cannot be
+planted in one tile alone by editing the shared module, so it was not run.
 
 Gate-level and physical checks of the project
 ---------------------------------------------

@@ -2,9 +2,9 @@
 
 GATE_DIR := build/gate_mutants
 GATE_JOBS ?= 4
-GATE_MUTANTS ?= valid_s0_stuck valid_s3_stuck window_entry_clock
+GATE_MUTANTS ?= valid_s0_stuck valid_s3_stuck window_entry_clock tile_reset_stuck entry_write_stuck
 GATE_MORE_MUTANTS := load_we_stuck weight_match_stuck valid_s2_reset window_entry_enable staging_stuck \
-  tile_entry_clock
+  tile_entry_clock tile_reset_early
 GATE_VARIANTS := unmodified $(GATE_MUTANTS)
 GATE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 # Start every run from all ones, as the sign-off command does, and at its clock
@@ -17,6 +17,9 @@ GATE_RUN := +test=workload +seed=1 +phase_ps=0
 GATE_EXPECT_valid_s0_stuck := ERROR clock gate: tile [0-9]+ S1 operands of lane [0-9] open
 GATE_EXPECT_valid_s3_stuck := ERROR clock gate: tile [0-9]+ S4 fields open
 GATE_EXPECT_window_entry_clock := ERROR clock gate: window entry \([0-9], [0-9]\) clock high while clk is low
+GATE_EXPECT_tile_reset_stuck := ERROR tile reset: rst_n of tiles 11 to 0 is [01]+ in cycle [0-9]+, expected all low
+GATE_EXPECT_entry_write_stuck := ERROR clock gate: tile [0-9]+ coefficient entries open 0000000004000000
+GATE_RUN_entry_write_stuck := +test=core_reset +seed=7 +phase_ps=2500
 GATE_EXPECT_load_we_stuck := ERROR clock gate: tile [0-9]+ (coefficient entries|weight) open
 GATE_EXPECT_weight_match_stuck := ERROR clock gate: tile [0-9]+ weight open
 GATE_EXPECT_valid_s2_reset := ERROR clock gate: tile [0-9]+ S3 lane sums open
@@ -24,6 +27,8 @@ GATE_RUN_valid_s2_reset := +test=core_reset +seed=7 +phase_ps=2500
 GATE_EXPECT_window_entry_enable := ERROR clock gate: window entries open
 GATE_EXPECT_staging_stuck := ERROR clock gate: staging registers open
 GATE_EXPECT_tile_entry_clock := ERROR clock gate: tile [0-9]+ clock high while clk is low
+GATE_EXPECT_tile_reset_early := ERROR tile reset: rst_n of tiles 11 to 0 is 0+ in cycle [0-9]+, expected all high
+GATE_RUN_tile_reset_early := +test=core_reset +seed=7 +phase_ps=2500
 
 # Verilator settings of the bench, with the internal probes on
 GATE_VERILATOR := verilator --binary -j 1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -88,7 +93,7 @@ test-gate-mutants:
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | sed 's/^+test=//; s/ .*//'); log=$$runs/$$name.log; \
 	  if [ -f $$log ] && tail -n 5 $$log | grep -q '^BENCH PASS$$' && ! grep -qE 'BENCH FAIL|ERROR|%Error|Assertion failed' $$log; then \
-	    echo "test-gate-mutants: unmodified: $$name: BENCH PASS, $$(grep -m1 -oE '[0-9]+ tile stage loads and [0-9]+ window entry loads' $$log) matched"; \
+	    echo "test-gate-mutants: unmodified: $$name: BENCH PASS, $$(grep -m1 -oE '[0-9]+ tile stage loads and [0-9]+ window entry loads' $$log) matched, $$(grep -m1 -oE '[0-9]+ cycles of tile reset' $$log)"; \
 	  else \
 	    failed=1; echo "test-gate-mutants: unmodified: $$name FAILED, see $$log"; grep -m3 -E 'ERROR|%Error' $$log; \
 	  fi; \

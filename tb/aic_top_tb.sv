@@ -71,6 +71,9 @@ module aic_top_tb;
   localparam longint PIXEL_LATENCY = 64;
   localparam longint START_LATENCY = 820;
 
+  // Cycles from a START's acknowledge to a core reset during the set copy
+  localparam int COPY_RESET_DELAY = 16;
+
   localparam longint REG_TIMEOUT = 1000;
   localparam longint STALL_LIMIT = 5000;
 
@@ -605,6 +608,7 @@ module aic_top_tb;
 
   longint swath_end_cycle = 0;
   int last_slot_runs = 0;
+  int copy_reset_runs = 0;
 
 `ifdef AIC_PROBES
   logic probe_room = 1'b0;
@@ -708,6 +712,11 @@ module aic_top_tb;
   longint tile_loads = 0;
   longint window_loads = 0;
 
+  // A copy that stops right after this entry leaves the tile's registered
+  // load address on it with the strobe low, which the set copy never does.
+  localparam int STOP_ENTRY = 26;
+  int stop_hits = 0;
+
   function automatic string gate_state(input logic enable);
     if (enable === 1'b1) return "open";
     if (enable === 1'b0) return "closed";
@@ -750,6 +759,7 @@ module aic_top_tb;
     logic [TERM_STAGE-1:0] last_history = '0;
     logic [TERM_STAGE-1:0] released_history = '0;
     logic load_previous = 1'b0;
+    logic bus_previous = 1'b0;
     logic [6:0] address_previous = '0;
     logic [63:0] entry_enable;
     logic [TILE_LANES-1:0] operand_enable;
@@ -823,10 +833,18 @@ module aic_top_tb;
                    dut.g_tile[k].u_tile.sum_in_valid);
       end
 
+      // Note a set copy that stops inside the tile's coefficients
+      if (checks_on && bus_previous && address_previous < 7'd63 && load !== 1'b1) begin
+        progress($sformatf("tile %0d: loads stop after coefficient entry %0d in cycle %0d", k, address_previous,
+                           clk_cycle - 1));
+        if (address_previous == 7'(STOP_ENTRY)) stop_hits++;
+      end
+
       valid_history = {valid_history[TERM_STAGE-2:0], valid};
       last_history = {last_history[TERM_STAGE-2:0], last};
       released_history = {released_history[TERM_STAGE-2:0], released};
       load_previous = load === 1'b1 && released;
+      bus_previous = load === 1'b1;
       address_previous = address;
     end
 
@@ -838,6 +856,57 @@ module aic_top_tb;
                             clk_cycle));
       end
     end
+  end
+
+  // Tile reset
+  // Every tile's rst_n in cycle u + 4 is rst_n as sampled at the end of cycle
+  // u. A change of rst_n at the time of a clk edge may be taken on either side.
+  localparam int TILE_RESET_DELAY = 4;
+
+  logic [TILES-1:0] tile_reset_n;
+  logic [TILE_RESET_DELAY-1:0] reset_history = '0;
+  logic [TILE_RESET_DELAY-1:0] reset_edge_history = '0;
+  int reset_samples = 0;
+  realtime reset_change_time = -1.0;
+  realtime reset_sample_time = -1.0;
+  longint tile_reset_cycles = 0;
+
+  for (genvar k = 0; k < TILES; k++) begin : g_tile_reset
+    assign tile_reset_n[k] = dut.g_tile[k].u_tile.rst_n;
+  end
+
+  always @(rst_n) begin
+    reset_change_time = $realtime;
+    if (reset_sample_time == $realtime) reset_edge_history[0] = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    logic expected;
+    logic either;
+    string wanted;
+    if (reset_samples >= TILE_RESET_DELAY) begin
+      expected = reset_history[TILE_RESET_DELAY-1];
+      either = reset_edge_history[TILE_RESET_DELAY-1];
+      if (either) begin
+        wanted = "all equal";
+      end else if (expected) begin
+        wanted = "all high";
+      end else begin
+        wanted = "all low";
+      end
+      if (test_mode !== 1'b0) begin
+        fail("tile reset: test_mode is not low, and the check follows the synchronizer");
+      end else if (either ? tile_reset_n !== '0 && tile_reset_n !== '1 : tile_reset_n !== {TILES{expected}}) begin
+        fail($sformatf("tile reset: rst_n of tiles 11 to 0 is %b in cycle %0d, expected %s from rst_n %0d cycles earlier",
+                       tile_reset_n, clk_cycle, wanted, TILE_RESET_DELAY));
+      end else if (!either && !expected) begin
+        tile_reset_cycles++;
+      end
+    end
+    reset_history = {reset_history[TILE_RESET_DELAY-2:0], rst_n};
+    reset_edge_history = {reset_edge_history[TILE_RESET_DELAY-2:0], reset_change_time == $realtime};
+    reset_sample_time = $realtime;
+    reset_samples++;
   end
 
   // Window register file gates
@@ -959,6 +1028,22 @@ module aic_top_tb;
                          last_slot_runs));
     end
 
+    // Require a set copy stopped right after the entry, where the run asks for it
+    if (copy_reset_runs > 0 && stop_hits == 0) begin
+      fail($sformatf("no set copy stopped right after coefficient entry %0d", STOP_ENTRY));
+    end else if (copy_reset_runs > 0) begin
+      progress($sformatf("%0d of %0d core resets during the set copy stopped it right after coefficient entry %0d",
+                         stop_hits, copy_reset_runs, STOP_ENTRY));
+    end
+
+    // Require the tiles seen in reset
+    if (tile_reset_cycles == 0) begin
+      fail("tile reset: no cycle with every tile in reset");
+    end else begin
+      progress($sformatf("tile reset: %0d cycles of tile reset matched rst_n %0d cycles earlier", tile_reset_cycles,
+                         TILE_RESET_DELAY));
+    end
+
     // Require gated loads seen at both levels
     if (tile_loads == 0 || window_loads == 0) begin
       gate_fail($sformatf("%0d tile stage loads and %0d window entry loads seen, expected some of each", tile_loads,
@@ -1049,11 +1134,15 @@ module aic_top_tb;
   endtask
 
   // Drop the running swath by a core reset
+  // A reset before the first value comes COPY_RESET_DELAY cycles after the
+  // START's acknowledge in place of the script's delay. There it stops the set
+  // copy right after coefficient entry 26 of tile 0, which the probes require.
   task automatic core_reset_swath(input int outputs, input int extra);
     longint limit;
     limit = clk_cycle + 4 * STALL_LIMIT;
     while (out_armed && out_index < outputs && clk_cycle < limit) @(posedge clk);
-    repeat (extra) @(posedge clk);
+    repeat (outputs == 0 ? COPY_RESET_DELAY : extra) @(posedge clk);
+    if (outputs == 0) copy_reset_runs++;
     progress($sformatf("core reset after %0d values of swath %0d", out_index, out_swath));
     #0.1;
     reset_pulse(1'b1, 1'b0);
