@@ -29,22 +29,25 @@ tables of this guide and the pin table, which is generated.
    * - Run
      - Level
      - What it is
-   * - ``release_2``
+   * - ``release_3``
      - ``aic_top``
-     - the top built from RTL at commit 1c96023 through both ECO rounds, its
+     - the top built from RTL at commit 9c836b7 through both ECO rounds, its
        whole sign-off run with the release bars at the same commit (30 checks
-       passed), the project's own checks and the hand-off views written from
-       its final database
-   * - ``release_2``
+       passed), the project's own checks, and the hand-off views and plain
+       SDC written from its final database
+   * - ``release_3``
      - ``aic_tile``
      - the tile built in the same run, whose layout, netlist, parasitics and
        views enter the top, and its sign-off with the release bars (28 checks
        passed)
 
-Release 1.0 is the hand-off of ``release_2``, one ``make signoff RELEASE=1``
-of both levels from RTL. The GDS, netlist and final database of both levels
-are byte for byte those of ``closure_2``, and their SPEF files differ only in
-the date line. The sign-off command ends with these two lines, and
+Run ``release_3`` is one ``make signoff RELEASE=1`` of both levels from RTL
+at commit 9c836b7. The tile is byte for byte the tile of release 1.0
+(``release_2``). Its GDS, netlist, final database, abstract and Liberty views
+are identical, and its SPEF files differ only in the date line. The top
+is a new layout. Its clock tree stage mirrored 6,945 cells where
+``release_2`` mirrored 6,946, and every top figure below was taken from
+``release_3`` itself. The sign-off command ends with these two lines, and
 ``signoff/pending`` is empty.
 
 ::
@@ -53,16 +56,24 @@ the date line. The sign-off command ends with these two lines, and
     SIGNOFF PASS aic_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Since the run recorded nothing, the command's ``record`` check compared its
-main figures with those recorded under ``runs/``, and they agreed. Every one of the project's own
-checks passed in the same run, and the run ended with ``signoff: every step
-passed``. On the tile these checks are ``make scan-shift``, ``make
-four-state`` and ``make area-report``. On the top they are the same three,
-``make flat-timing`` at both corners, ``make clock-skew``, ``make rf-report``
-and ``make view-error``, which reports the error of the views and sets no
-limit. The flat timing of both netlists passes hold at FF with +4.0 ps. The
-chain end from the last tile into the output stage, which failed in
-``closure_1``, has a hold slack of +12.4 ps (section Timing on the tile's
-views and flat).
+main figures with those recorded under ``runs/``, and each lay within the
+check's tolerance (the top's setup slack is +20.5 ps against +22.2 ps
+recorded). ``make handoff-timing`` passed after each level's sign-off, and
+every one of the project's own checks passed in the same run. On the tile
+these checks are ``make scan-shift``, ``make four-state`` and ``make
+area-report``. On the top they are the same three, ``make flat-timing`` at
+both corners, ``make clock-skew``, ``make rf-report`` and ``make
+view-error``, which reports the error of the views and sets no limit. The
+run took 2 h 48 min (10,077 s), and ``make signoff`` ended with exit status 0
+after this line:
+
+::
+
+    signoff: every step passed
+
+The flat timing of both netlists passes hold at FF with +4.0 ps. The chain
+end from the last tile into the output stage, which failed in ``closure_1``,
+has a hold slack of +10.3 ps (section Timing on the tile's views and flat).
 
 Figures marked *estimate* rest on the fakeram macros, which have an abstract
 and a typical Liberty view only. The sign-off times every path into and out of
@@ -82,7 +93,7 @@ east edges, and reach 0.084 um into the block (``clk`` and ``rst_n``
 tracks. The north edge has no pins.
 
 The tables below were written by ``scripts/pin_table.py`` from the abstract
-that ``make handoff`` wrote for run ``release_2``. Positions are pin centres
+that ``make handoff`` wrote for run ``release_3``. Positions are pin centres
 in um along the edge, from its west end for the south edge and from its south
 end for the west and east edges. Run it again on a new abstract and replace
 both tables with its output.
@@ -91,7 +102,7 @@ both tables with its output.
 
    python3 scripts/pin_table.py build/aic_top/views/aic_top.lef
 
-.. Written by scripts/pin_table.py from build/aic_top/views/aic_top.lef of release_2
+.. Written by scripts/pin_table.py from build/aic_top/views/aic_top.lef of release_3
 
 .. table:: Signal pins of aic_top, 438.264 x 228.960 um, along each edge from its west or south end
 
@@ -240,12 +251,12 @@ Clocks
      - south, M5, x = 4.140 um
      - 943 ps
      - 10 ns
-     - 4.95 fF
+     - 4.96 fF
    * - ``reg_clk``
      - south, M5, x = 30.876 um
      - 4.0 ns, asynchronous to ``clk``
      - 10 ns
-     - 4.39 fF
+     - 4.41 fF
 
 The chip's clock spine ends at the block's southwest corner, beside the
 renderer, and the specification limits the insertion to 600 ps and the skew to
@@ -264,40 +275,40 @@ within the port skew of that mean.
      - FF
      - Run
    * - mean arrival at the top's own registers, the budgets' reference
-     - 447.2 ps
-     - 353.3 ps
-     - 302.9 ps
-     - ``release_2``, sign-off
+     - 447.0 ps
+     - 353.4 ps
+     - 303.2 ps
+     - ``release_3``, sign-off
    * - port registers' largest distance from that mean
-     - 25.2 ps
-     - 35.4 ps
-     - 41.6 ps
-     - ``release_2``, sign-off
+     - 25.8 ps
+     - 36.4 ps
+     - 42.4 ps
+     - ``release_3``, sign-off
    * - mean midpoint over every flip-flop, tiles included
-     - 451.3 ps
+     - 452.2 ps
      -
-     - 319.4 ps
-     - ``release_2``, ``make clock-skew``
+     - 320.3 ps
+     - ``release_3``, ``make clock-skew``
    * - insertion, latest late arrival over every flip-flop
-     - 520.7 ps
+     - 521.8 ps
      -
-     - 381.8 ps
-     - ``release_2``, ``make clock-skew``
+     - 381.1 ps
+     - ``release_3``, ``make clock-skew``
    * - skew over every flip-flop
-     - 63.3 ps
+     - 66.8 ps
      -
-     - 74.7 ps
-     - ``release_2``, ``make clock-skew``
+     - 75.2 ps
+     - ``release_3``, ``make clock-skew``
    * - Liberty ``min_clock_tree_path``, rise and fall
-     - 388.6, 423.6 ps
+     - 387.3, 426.5 ps
      -
-     - 268.0, 273.6 ps
-     - ``release_2``, hand-off views
+     - 267.1, 272.9 ps
+     - ``release_3``, hand-off views
    * - Liberty ``max_clock_tree_path``, rise and fall
-     - 474.4, 520.7 ps
+     - 475.8, 520.0 ps
      -
-     - 352.3, 381.1 ps
-     - ``release_2``, hand-off views
+     - 352.8, 381.0 ps
+     - ``release_3``, hand-off views
 
 .. list-table::
    :header-rows: 1
@@ -308,20 +319,20 @@ within the port skew of that mean.
      - FF
      - Run
    * - mean arrival at its registers, the budgets' reference
-     - 167.4 ps
-     - 132.7 ps
-     - 114.2 ps
-     - ``release_2``, sign-off
+     - 166.4 ps
+     - 131.7 ps
+     - 113.2 ps
+     - ``release_3``, sign-off
    * - insertion, latest late arrival
-     - 183.3 ps
+     - 182.2 ps
      -
-     - 124.9 ps
-     - ``release_2``, ``make clock-skew``
+     - 123.9 ps
+     - ``release_3``, ``make clock-skew``
    * - Liberty clock tree path, min and max
-     - 143.1 to 173.4 ps
+     - 142.2 to 172.2 ps
      -
-     - 101.4 to 114.3 ps
-     - ``release_2``, hand-off views
+     - 100.6 to 113.1 ps
+     - ``release_3``, hand-off views
 
 The Liberty's clock tree paths of ``clk`` give the earliest and the latest
 clock arrival of the whole block, tiles' flip-flops included, so balance
@@ -330,8 +341,8 @@ the sinks with the earliest and the latest whole latency, a tile's own tree
 included, but writes only the arrival at the sink's pin. The views step
 therefore replaces each clock tree path with the whole latency that
 ``report_clock_latency -include_internal_latency`` gives without derates. In
-``release_2`` it corrected the SS minimum and the FF maximum, rise and fall,
-and left the typical view and the tile's views as written. Without the
+``release_3`` it corrected the SS minimum, rise and fall, and left the fast
+and typical views and the tile's views as written. Without the
 correction the views of ``closure_2`` gave an FF maximum of 245.0 ps against
 354.1 ps flat and an SS minimum of 285.1 ps against 392.2 ps, because the
 chosen sink was a tile's clock pin.
@@ -340,7 +351,7 @@ The Liberty figures carry no derates, since the model sets the SDC's derates
 aside, while ``make clock-skew`` keeps them. ``make view-error`` compares
 them, without derates on either side, with the flat arrivals at every register
 clock pin of ``clk``, the tiles' flip-flops and the SRAMs included (rising
-edge, databases of ``release_2``):
+edge, databases of ``release_3``):
 
 .. list-table::
    :header-rows: 1
@@ -351,18 +362,18 @@ edge, databases of ``release_2``):
      - Liberty max
      - flat latest
    * - SS
-     - 388.6 ps
-     - 392.2 ps
-     - 474.4 ps
-     - 475.0 ps
+     - 387.3 ps
+     - 390.1 ps
+     - 475.8 ps
+     - 475.8 ps
    * - FF
-     - 268.0 ps
-     - 268.0 ps
-     - 352.3 ps
-     - 354.1 ps
+     - 267.1 ps
+     - 267.1 ps
+     - 352.8 ps
+     - 353.4 ps
 
-The corrected figures lie up to 3.6 ps below the flat arrivals. That
-difference was not traced.
+The Liberty figures lie up to 2.8 ps below the flat arrivals, at the
+corrected SS minimum. That difference was not traced.
 
 The data arcs of the views were written with propagated clocks and already
 hold the whole latency, so time the chip with propagated clocks. With an ideal
@@ -432,11 +443,11 @@ views also hold the scan arcs. The table gives the worst value of each group
 of pins, with clock-to-output at 10 fF, read between the table's 5.76 and
 11.52 fF points. A negative setup means that data may arrive after the clock
 edge at the pin, because the register sees that edge later through the
-block's tree. Hold values of 220 to 310 ps show what an unbalanced neighbour
+block's tree. Hold values of 220 to 315 ps show what an unbalanced neighbour
 would cost. A renderer clocked at the block's pin would need that much delay
 on every pixel wire.
 
-.. list-table:: Liberty arcs, ``release_2`` hand-off views
+.. list-table:: Liberty arcs, ``release_3`` hand-off views
    :header-rows: 1
 
    * - Pins
@@ -447,76 +458,76 @@ on every pixel wire.
    * - ``pix_valid``, ``pix_data``
      - ``clk``
      - setup, hold
-     - -164.2, 285.9 ps
-     - -151.5, 223.1 ps
+     - -169.1, 287.7 ps
+     - -155.7, 226.1 ps
    * - ``img_ready``
      - ``clk``
      - setup, hold
-     - -84.7, 227.3 ps
-     - -140.9, 223.2 ps
+     - -84.0, 226.5 ps
+     - -141.2, 223.7 ps
    * - ``pix_ready``
      - ``clk``
      - clock to output
-     - 619.4 ps
-     - 386.0 ps
+     - 622.9 ps
+     - 389.0 ps
    * - ``img_valid``, ``img_data``
      - ``clk``
      - clock to output
-     - 668.2 ps
-     - 446.9 ps
+     - 667.9 ps
+     - 447.4 ps
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - setup, hold
-     - 89.6, 97.5 ps
-     - 31.7, 74.9 ps
+     - 95.7, 99.1 ps
+     - 35.5, 75.7 ps
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - clock to output
-     - 414.7 ps
-     - 254.2 ps
+     - 412.4 ps
+     - 253.2 ps
    * - ``rst_n``
      - ``clk``
      - setup
-     - 331.7 ps
-     - 138.1 ps
+     - 320.9 ps
+     - 130.3 ps
    * - ``reg_rst_n``
      - ``reg_clk``
      - setup
-     - 95.2 ps
-     - 37.7 ps
+     - 95.7 ps
+     - 37.2 ps
    * - ``scan_in[25:0]``
      - ``clk``
      - setup, hold
-     - -200.3, 309.1 ps
-     - -156.2, 237.4 ps
+     - -189.5, 313.4 ps
+     - -153.9, 233.6 ps
    * - ``scan_in[26]``
      - ``reg_clk``
      - setup, hold
-     - -23.3, 56.7 ps
-     - -29.1, 51.0 ps
+     - -22.8, 55.9 ps
+     - -28.4, 50.4 ps
    * - ``scan_out[25:0]``
      - ``clk``
      - clock to output
-     - 820.3 ps
-     - 549.0 ps
+     - 818.4 ps
+     - 547.7 ps
    * - ``scan_out[26]``
      - ``reg_clk``
      - clock to output
-     - 399.8 ps
-     - 243.4 ps
+     - 385.6 ps
+     - 235.1 ps
    * - ``scan_en``
      - ``clk``
      - setup
-     - 3,118.8 ps
-     - 1,658.8 ps
+     - 3,085.0 ps
+     - 1,642.0 ps
    * - ``test_mode``
      - ``clk``
      - setup
-     - 988.5 ps
-     - 440.2 ps
+     - 979.2 ps
+     - 433.6 ps
 
-Input capacitances at SS are 0.78 to 6.15 fF on ``pix_data`` and at most
-4.95 fF on any other input (``clk``). The views carry no ``max_transition``
+Input capacitances at SS are 0.71 to 5.04 fF on ``pix_data`` and at most
+4.96 fF on any other input (``clk``). The views carry no ``max_transition``
 and no ``max_capacitance``, so the 120 ps slew limit at the block's pins is
 yours to apply. ``scan_en`` must settle about 3.1 ns before a ``clk`` edge
 at SS, which the 10 ns shift period allows and the core clock does not.
@@ -579,8 +590,8 @@ bump pads down and nothing above them.
    :header-rows: 1
 
    * - Rail
-     - Top, ``release_2``
-     - Tile, ``release_2``
+     - Top, ``release_3``
+     - Tile, ``release_3``
      - Sum
      - Limit
    * - ``VDD``
@@ -589,7 +600,7 @@ bump pads down and nothing above them.
      - 1.76%, *estimate*
      - 3%
    * - ``VSS``
-     - 2.057% (14.4 mV), *estimate*
+     - 2.059% (14.4 mV), *estimate*
      - 0.323% (2.26 mV)
      - 2.38%, *estimate*
      - 3%
@@ -611,19 +622,19 @@ places the bumps from the die's corner and has no setting for an offset.
      - Run
    * - whole block
      - 93.4 mW, *estimate*
-     - ``release_2``
+     - ``release_3``
    * - tiles and SRAMs within it
      - 88.1 mW, *estimate*
-     - ``release_2``
+     - ``release_3``
    * - one tile, counted twelve times
      - 2.02 mW
-     - ``release_2``
+     - ``release_3``
    * - the top's own clock network
      - 4.0 mW
-     - ``release_2``
+     - ``release_3``
    * - 32 copies
      - 2.99 W, *estimate*
-     - ``release_2``, times 32
+     - ``release_3``, times 32
 
 The workload is the bench run ``test=workload`` at the core clock, with
 activity from a simulation without cell delays, so glitch power is left out.
@@ -671,7 +682,7 @@ both low in mode ``func``, where ``scan_in`` may take any value and
 ``scan_out`` is not defined. The clock gates take their test enable from
 ``scan_en``.
 
-.. list-table:: Scan chains, ``make scan-shift`` on ``release_2``
+.. list-table:: Scan chains, ``make scan-shift`` on ``release_3``
    :header-rows: 1
 
    * - Chains
@@ -708,7 +719,7 @@ both low in mode ``func``, where ``scan_in`` may take any value and
 A full load takes 1,256 shift cycles, 12.56 us at 100 MHz. All 27 chains
 shifted a random pattern with the right length, polarity and order. Mode
 ``shift`` signed off at +5.55 ns of setup at SS and +4.0 ps of hold at FF
-(``release_2``). Capture with ``test_mode`` high is not a mode of the
+(``release_3``). Capture with ``test_mode`` high is not a mode of the
 sign-off, so its timing is not yet measured.
 
 Hand-off views
@@ -727,7 +738,7 @@ that the views' headers state.
      - Content
      - Corner
    * - ``6_final.gds``
-     - the top's layout with the tile's layout of ``release_2`` merged in;
+     - the top's layout with the tile's layout of ``release_3`` merged in;
        the two fakeram cells are empty
      - none
    * - ``aic_top.lef``
@@ -766,13 +777,12 @@ Note the following before you use them:
 
 - The three Liberty views hold the same pins and the same 306 arcs, the
   typical one included.
-- The top's ``MANIFEST`` of run ``release_2`` names the run as the
+- The top's ``MANIFEST`` of run ``release_3`` names the run as the
   ``aic_top`` build of 2026-12-25, and both ``MANIFEST`` files name commit
-  1c96023f5aad, at which both levels were built and signed off. The
-  checksums in both match the files in the folders. Those folders held
-  copies of the project's SDC files, which need the sign-off command's
-  helper, in place of the plain files. The plain files described below were
-  written afterwards by ``make handoff-sdc`` from the same final databases.
+  9c836b70bdfa, at which both levels were built and signed off. The
+  checksums in both match the files in the folders. Both folders hold the
+  plain SDC files that ``make handoff`` wrote from the final databases, and
+  each ``MANIFEST`` names ``make handoff-sdc`` as the step that wrote them.
 - The tile's netlist, parasitics and views come from the tile's own hand-off
   folder. You need them for gate-level simulation or flat timing, not for
   placing the block. The tile's folder holds its own six plain SDC files.
@@ -795,7 +805,7 @@ The port budgets count from the mean clock arrival, which moves with the
 corner. Each input and output delay in a plain file names the clock pin of
 the register nearest that mean at the file's corner as its reference pin
 (``-reference_pin``), the same register that sign-off chose. Both modes use
-the same registers, which are these in ``release_2``:
+the same registers, which are these in ``release_3``:
 
 .. list-table::
    :header-rows: 1
@@ -805,23 +815,23 @@ the same registers, which are these in ``release_2``:
      - ``aic_top``, ``reg_clk``
      - ``aic_tile``, ``clk``
    * - SS
-     - ``u_window/g_row[5].g_column[2].pixel[14]$_DFF_P_/CLK``
+     - ``u_window/g_stage[6].word[53]$_DFF_P_/CLK``
      - ``u_reg_port/hold_wdata[28]$_DFF_P_/CLK``
      - ``u_coef_rf/g_entry[20].value[7]$_DFF_P_/CLK``
    * - TT
-     - ``u_window/g_stage[6].word[47]$_DFF_P_/CLK``
-     - ``u_reg_port/hold_wdata[28]$_DFF_P_/CLK``
+     - ``u_input_stage/pack_high[12]$_DFF_P_/CLK``
+     - ``u_reg_port/reg_rdata[2]$_DFF_P_/CLK``
      - ``u_coef_rf/g_entry[58].value[0]$_DFF_P_/CLK``
    * - FF
-     - ``u_window/g_stage[6].word[61]$_DFF_P_/CLK``
-     - ``u_reg_port/hold_wdata[28]$_DFF_P_/CLK``
+     - ``u_input_stage/write_row[11]$_SDFFE_PP0P_/CLK``
+     - ``u_reg_port/reg_rdata[2]$_DFF_P_/CLK``
      - ``u_chain/sum_out[19]$_DFF_P_/CLK``
 
 Time a plain file with the Liberty of its own corner: the kit's cell
 libraries, the tile's view of that corner and the SRAMs' typical view.
 Sign-off also times recovery, removal and clock gating checks, which your
 timer may leave out by default. Neither level has such a check in
-``release_2``, so they change none of the figures below.
+``release_3``, so they change none of the figures below.
 
 If you time the views in OpenSTA, remove the condition
 ``when : "(ENA) + (!ENA * SE)"`` from the ``combinational_fall`` arc of
@@ -834,7 +844,7 @@ that condition from ``build/liberty/``. No other timer was tried.
 ``write_sdc`` merges commands that act alike, such as the cell and net
 derates into one derate and two exceptions with the same bound into one, and
 it writes the drive and load port by port. In all twelve files of
-``release_2`` the result holds, after conversion from ns to ps, the same
+``release_3`` the result holds, after conversion from ns to ps, the same
 commands as the constraints that sign-off read back from its own sessions.
 
 ``make handoff-timing LEVEL=aic_tile`` (or ``aic_top``) checks the plain
@@ -854,34 +864,34 @@ fail on each for its own reason: a port delay on the worst setup path moved
 by 10 ps, a sign-off hold figure moved by 10 ps, a missing sign-off report,
 and the project's SDC in place of a plain one.
 
-On the build of ``release_2`` both levels pass. The worst slacks below are
-those of the plain sessions, and the sign-off's figures differ from them by
-at most 0.001 ps, the resolution of the sign-off's report. Every end agrees
+On the build of ``release_3`` both levels pass. The worst slacks below are
+those of the plain sessions, and the sign-off's figures equal them to
+0.001 ps, the resolution of the sign-off's report. Every end agrees
 within the same 0.001 ps (97,971 end checks on the top, 55,056 on the tile).
 
 .. list-table::
    :header-rows: 1
 
-   * - Worst slack, ``release_2``
+   * - Worst slack, ``release_3``
      - SS
      - TT
      - FF
    * - ``aic_top``, ``func``, setup
-     - +22.245 ps
-     - +160.962 ps
-     - +240.168 ps
+     - +20.502 ps
+     - +161.836 ps
+     - +242.815 ps
    * - ``aic_top``, ``func``, hold
-     - +19.814 ps
-     - +11.196 ps
-     - +4.041 ps
+     - +17.371 ps
+     - +10.498 ps
+     - +4.045 ps
    * - ``aic_top``, ``shift``, setup
-     - +5,551.245 ps
-     - +5,654.372 ps
-     - +5,706.746 ps
+     - +5,549.503 ps
+     - +5,654.885 ps
+     - +5,705.497 ps
    * - ``aic_top``, ``shift``, hold
-     - +19.814 ps
-     - +11.196 ps
-     - +4.041 ps
+     - +17.371 ps
+     - +10.498 ps
+     - +4.045 ps
    * - ``aic_tile``, ``func``, setup
      - +17.685 ps
      - +62.670 ps
@@ -903,7 +913,7 @@ Timing on the tile's views and flat
 -----------------------------------
 
 The sign-off times the top with each tile as its Liberty view. ``make
-flat-timing`` times the top's netlist of ``release_2`` with twelve copies of
+flat-timing`` times the top's netlist of ``release_3`` with twelve copies of
 the tile's netlist of the same run, each with its own parasitics, with the
 same constraints. Both read the SRAMs' typical view.
 
@@ -911,63 +921,63 @@ same constraints. Both read the SRAMs' typical view.
    :header-rows: 1
 
    * - Worst slack, mode ``func``
-     - Sign-off, tiles by their views, ``release_2``
-     - Flat, ``release_2``
+     - Sign-off, tiles by their views, ``release_3``
+     - Flat, ``release_3``
    * - setup, SS
-     - +22.2 ps
-     - +15.8 ps
+     - +20.5 ps
+     - +14.6 ps
    * - hold, SS
-     - +19.8 ps
-     - +19.8 ps
+     - +17.4 ps
+     - +17.4 ps
    * - setup, FF
-     - +240.2 ps
-     - +220.5 ps
+     - +242.8 ps
+     - +220.9 ps
    * - hold, FF
      - +4.0 ps
      - +4.0 ps
    * - hold inside each tile, SS
-     - +26.7 ps (``release_2``, the tile alone)
+     - +26.7 ps (``release_3``, the tile alone)
      - +26.7 ps
    * - hold inside each tile, FF
-     - +6.2 ps (``release_2``, the tile alone)
+     - +6.2 ps (``release_3``, the tile alone)
      - +6.2 ps
 
 .. list-table::
    :header-rows: 1
 
    * - Worst slack, mode ``shift``
-     - Sign-off, ``release_2``
-     - Flat, ``release_2``
+     - Sign-off, ``release_3``
+     - Flat, ``release_3``
    * - setup, SS
-     - +5,551.2 ps
-     - +5,550.3 ps
+     - +5,549.5 ps
+     - +5,543.6 ps
    * - hold, SS
-     - +19.8 ps
-     - +25.5 ps
+     - +17.4 ps
+     - +17.4 ps
    * - setup, FF
-     - +5,706.7 ps
-     - +5,761.5 ps
+     - +5,705.5 ps
+     - +5,727.4 ps
    * - hold, FF
      - +4.0 ps
-     - +4.7 ps
+     - +4.0 ps
 
 In mode ``func`` the paths between registers inside the tiles have the same
 slack in both analyses. The flat run's worst of them at SS, +44.0 ps inside
 the tiles, is the tile's own sign-off figure, and hold inside each tile stays
 at the tile's own value. Hold at FF has its worst end on the same path in
-both analyses, inside the window (``u_window``, ``g_stage[4].word[13]`` into
-``g_row[4].g_column[4].pixel[13]``).
+both analyses, inside the window (``u_window``, ``g_stage[2].word[40]`` into
+the scan input of ``g_stage[3].word[38]``).
 
 The setup differences in mode ``func`` are on one port path, ``img_ready``
 into the output stage's ``retired`` count. The SDC refers each input delay to
 the clock pin of a register near the mean arrival, which the sign-off takes
 over the top's own registers and the flat run over every flip-flop, tile
-flip-flops included (302.9 against 319.4 ps at FF). The flat run's reference
-pin sees its clock 19.6 ps later at FF (343.7 against 324.1 ps) and 6.5 ps
-later at SS (485.1 against 478.6 ps), which is the whole difference to within
-0.1 ps. In mode ``shift`` the setup figures at SS differ by 0.9 ps on the
-same path. At FF the sign-off's worst shift end is an output
-(``scan_out[25]``), and the flat run reads more slack.
+flip-flops included (303.2 against 320.3 ps at FF). The flat run's reference
+pin sees its clock 21.9 ps later at FF (343.6 against 321.7 ps) and 5.9 ps
+later at SS (485.5 against 479.6 ps), which is the whole difference to within
+0.1 ps. Mode ``shift`` differs by the same amounts for the same reason, on
+``img_ready`` at SS and at FF on the output ``scan_out[25]``, whose output
+delay counts from the same reference pin.
 
 The tile's views read its outputs late for hold. In ``closure_1`` the flat
 run failed hold at FF by 4.2 ps on seven ends from the last tile's running
@@ -983,15 +993,15 @@ minimum, so a view reads an output late for hold. On this pin the tile's
 rising output is 155.7 ps alone and 164.6 ps in the view (the run record of
 ``closure_1``, section The chain end's hold).
 
-To leave room for that error, the top's ECO rounds in ``release_2`` derate
+To leave room for that error, the top's ECO rounds in ``release_3`` derate
 the tile's early cell delays to 0.87 instead of 0.95 while they repair hold.
 The sign-off and the flat run keep the SDC's derates. The chain end now
-passes flat hold at FF with +12.4 ps (``make rf-report``, ``sum_out[44]``
-into ``sum_1[44]``), and the sign-off reads 7.3 ps more (+19.7 ps) on the
+passes flat hold at FF with +10.3 ps (``make rf-report``, ``sum_out[16]``
+into ``sum_1[16]``), and the sign-off reads 7.0 ps more (+17.3 ps) on the
 same path.
 
 The top's own views are written the same way. ``make view-error`` measures
-their error on the databases of ``release_2``: it times the top flat and as
+their error on the databases of ``release_3``: it times the top flat and as
 its own view of each corner in a one-instance wrapper, both on the views'
 constraints without derates and with the port budgets counted from the
 clock ports, and compares each port's worst slack (view minus flat, so a
@@ -1004,14 +1014,14 @@ positive figure is an optimistic view):
      - setup error, SS
      - hold error, FF
    * - ``img_data``, ``img_valid``, ``pix_ready``
-     - +3.2 to +4.8 ps
-     - +10.9 to +13.6 ps
+     - +3.3 to +4.9 ps
+     - +11.1 to +14.2 ps
    * - ``reg_rdata``, ``reg_ack``
-     - +0.7 to +2.7 ps
-     - +5.3 to +5.8 ps
+     - +0.7 to +2.6 ps
+     - +5.2 to +5.8 ps
    * - ``scan_out``
-     - +6.6 ps
-     - +15.2 ps
+     - +6.5 ps
+     - +15.5 ps
    * - ``pix_data``, ``pix_valid``, ``img_ready``, ``reg_addr``,
        ``reg_wdata``, ``reg_req``, ``reg_we``
      - 0.0 ps
@@ -1020,10 +1030,10 @@ positive figure is an optimistic view):
      - +19.4 ps
      - 0.0 ps
    * - ``rst_n``, ``reg_rst_n``
-     - +418.1 and +106.5 ps
+     - +426.9 and +105.3 ps
      - none (no hold check)
 
-The outputs read up to 15.2 ps late for hold on the views, so allow that
+The outputs read up to 15.5 ps late for hold on the views, so allow that
 margin, or time the block flat with its netlist and SPEF, when you time hold
 on paths that leave this block. The reset inputs are bounded from the port
 without clock latency (``set_max_delay -ignore_clock_latency``), and a
@@ -1032,7 +1042,8 @@ judged on the views. The block's sign-off and flat timing judge it on the
 netlist, and the chip needs only to deliver each reset at the pin as the
 section Resets says.
 
-The shift hold figures differ by 5.7 ps at SS, where the sign-off's worst
-end is a register-port input, and by 0.7 ps at FF, where the sign-off's
-worst end is the window path above and the flat run's is in the sequencer.
-Neither difference was traced.
+The shift hold figures agree at both corners, with the worst end on the same
+path in both analyses, the register-port input ``reg_addr[7]`` at SS and the
+window path above at FF. Flat timing reads the sequential libraries without
+the clock gate's ``when`` condition, as sign-off does (section Hand-off
+views).

@@ -42,3 +42,7 @@ closure_2,both,make signoff from a clean checkout (3ab3d33); both levels SIGNOFF
 top_cts_mirror,aic_top,optimize_mirroring in a session of its own on closure_2's placed database; three runs byte for byte the same,cts,,,,,,,,top_cts_mirror.rst
 release_1,both,make signoff RELEASE=1 from a clean checkout (b7538fb); tile SIGNOFF PASS; top stopped in its first ECO round on DRT-1231,route,55.3,0.0,-19.5,,0,,,release_1.rst
 release_2,both,make signoff RELEASE=1 from a clean checkout (1c96023); both levels SIGNOFF PASS under the release bars and every project script passes; release 1.0,signoff,22.2,0.0,4.0,0,0,2510.3,15523,release_2.rst
+top_eco_pad,aic_top,ECO round on release_1's routed top with one free site each side of its new cells; failed with 117 markers named,eco,,,,,117,,,top_eco_channels.rst
+top_eco_channels,aic_top,ECO round on release_1's routed top with new cells kept out of the channels beside the bands and padded; 0 markers,eco,37.9,0.0,1.1,,0,,,top_eco_channels.rst
+repeat_3,both,second clean build of 9c836b7 beside release_3; every stage of both levels byte for byte the same,finish,20.5,0.0,4.0,,0,2508.4,15490,repeat_1.rst
+release_3,both,make signoff RELEASE=1 from a clean checkout (9c836b7); both levels SIGNOFF PASS under the release bars and every project script passes; release 1.0.1,signoff,20.5,0.0,4.0,0,0,2508.4,15490,release_3.rst

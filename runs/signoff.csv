@@ -13,16 +13,16 @@ aic_tile,synth_cells,23407
 aic_tile,timed_endpoints,9176
 aic_tile,wire_length_um,102228
 aic_top,bench_cycles_per_pixel,16
-aic_top,cell_area_um2,2510.28
+aic_top,cell_area_um2,2508.37
 aic_top,core_area_um2,97481.2
 aic_top,die_area_um2,100345
 aic_top,excepted_endpoints,1072
 aic_top,exceptions,20
-aic_top,hold_slack_ns,0.004041
+aic_top,hold_slack_ns,0.004045
 aic_top,max_delays_ns,14.943
 aic_top,period_ns,0.943
-aic_top,power_mw,93.4271
-aic_top,setup_slack_ns,0.022245
+aic_top,power_mw,93.4268
+aic_top,setup_slack_ns,0.020502
 aic_top,synth_cells,9948
 aic_top,timed_endpoints,16412
-aic_top,wire_length_um,301578
+aic_top,wire_length_um,301631

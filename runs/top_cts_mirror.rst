@@ -50,3 +50,10 @@ The change splits the top's clock tree stage, so every later stage of the
 top would be rebuilt and signed off again. Release 1.0 was built without it
 (``release_1``), and the flow keeps the single stage. The trial routed
 nothing and ran no sign-off.
+
+Later
+-----
+
+Commit 9fee70a adopted the split for the placement and clock tree stages,
+and two clean builds of both levels then matched byte for byte
+(``repeat_1.rst``).

@@ -9,14 +9,40 @@ an ASAP7 hard macro at 1.06 GHz from twelve hardened tiles (`aic_tile`, one
 kernel each) and a top (`aic_top`) with eight line buffers, two kernel banks,
 the window register file, the sequencer and a register port.
 
-**Status: release 1.0. One `make signoff RELEASE=1` from a clean checkout of commit 1c96023 (run `release_2`, `runs/release_2.rst`) gives `SIGNOFF PASS aic_tile` and `SIGNOFF PASS aic_top` under the sign-off command's release bars, and every project script passes. Release 1.0 is the commit that records this run, and it changes only documents and run records against 1c96023.**
+**Status: release 1.0.1. One `make signoff RELEASE=1` from a clean checkout of commit 9c836b7 (run `release_3`, `runs/release_3.rst`) gives `SIGNOFF PASS aic_tile` and `SIGNOFF PASS aic_top` under the sign-off command's release bars, and every project script passes. A second clean build of the same commit matched it byte for byte at every stage of both levels (`runs/repeat_1.rst`). Release 1.0.1 is the commit that records these runs. Against 9c836b7 it adds bench probes and one bench stimulus, which CI checks, and documents and run records.**
 
 ![Routed top level](doc/images/aic_top_routed.png)
 
-The picture shows the routed top of `release_2` with its power-only M8 and M9
+The picture shows the routed top of `release_3` with its power-only M8 and M9
 mesh hidden: the two rows of six tiles around the spine with the broadcast
 and clock wiring, the line buffers in the west strip, the kernel banks in the
 east strip and the M7 power straps over the tiles.
+
+## Changes from release 1.0
+
+Release 1.0.1 keeps the RTL, the function, the locked limits and the tile's
+layout of release 1.0, and gives the top a new layout from a flow that
+repeats.
+
+- The placement and clock tree stages mirror cells in a session of their
+  own, so that a clean build repeats byte for byte (commit 9fee70a).
+- The ECO rounds keep their new cells out of the channels beside the bands,
+  pad them at the top, and fail on any marker that the router leaves. On
+  `release_1`'s routed top, where release 1.0's round had stopped, the round
+  now routes to 0 markers (commit 7ac7789).
+- `make handoff` writes plain SDC files for each mode and corner, which read
+  without the sign-off command, and `make handoff-timing` shows that they
+  give the sign-off's worst setup and hold within 1 ps (commit 9c836b7).
+- Flat timing reads the sequential libraries with the clock gate's when
+  condition removed, as sign-off does, so that its shift mode times the gated
+  registers (commit 9c836b7).
+- The specification states when each datapath and register-file clock gate
+  is open and when the tiles' reset follows the core reset, and the probed
+  bench checks both, which catches eight survivors of the sign-off command's
+  mutant draws (commits 030af15 and ea31636).
+
+The tile's layout, views and hand-off files are byte for byte those of
+release 1.0, apart from the new plain SDC files.
 
 ## RTL freeze
 
@@ -39,59 +65,60 @@ Review of the registered credit loop), and two directed bench runs
 
 ## Targets and results
 
-Figures come from run `release_2`, one `make signoff RELEASE=1` from a clean
-checkout of commit 1c96023 that built both levels from RTL and signed them
-off under the release bars (`runs/release_2.rst`). Its layouts are byte for
-byte those of `closure_2`, so the figures equal that run's. Timing is at the
+Figures come from run `release_3`, one `make signoff RELEASE=1` from a clean
+checkout of commit 9c836b7 that built both levels from RTL and signed them
+off under the release bars (`runs/release_3.rst`). Its tile is byte for byte
+that of release 1.0, so the tile's figures are unchanged. Timing is at the
 slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold,
 with 5% derates and 28 ps of setup uncertainty, on extracted wires. Figures
 that rest on the fakeram macros' abstract and typical-only model are
 estimates.
 
-| Target | Specification | Measured in `release_2` | Met |
+| Target | Specification | Measured in `release_3` | Met |
 |---|---|---|---|
 | Core clock, tile | 943 ps, setup met at SS | +17.7 ps | yes |
-| Core clock, top | 943 ps, setup met at SS | +22.2 ps by sign-off; +15.8 ps flat, both levels | yes |
-| Hold, tile and top | met at FF | tile +6.2 ps, top +4.0 ps by sign-off. Flat, both levels: +4.0 ps, chain end +12.4 ps | yes |
+| Core clock, top | 943 ps, setup met at SS | +20.5 ps by sign-off; +14.6 ps flat, both levels | yes |
+| Hold, tile and top | met at FF | tile +6.2 ps, top +4.0 ps by sign-off. Flat, both levels: +4.0 ps, chain end +10.3 ps | yes |
 | Throughput | 16 cycles a pixel | 16 | yes |
-| Clock insertion and skew, top | 600 ps, 100 ps over every flip-flop | flat over 29,235 flip-flops, insertion 520.7 ps and skew 63.3 ps at SS (381.8 ps and 74.7 ps at FF). Skew is the spread of each flip-flop's midpoint between early and late arrival; from earliest early to latest late arrival, derates included, it is 130.1 ps at SS and 118.8 ps at FF | yes |
+| Clock insertion and skew, top | 600 ps, 100 ps over every flip-flop | flat over 29,235 flip-flops, insertion 521.8 ps and skew 66.8 ps at SS (381.1 ps and 75.2 ps at FF). Skew is the spread of each flip-flop's midpoint between early and late arrival; from earliest early to latest late arrival, derates included, it is 133.1 ps at SS and 119.0 ps at FF | yes |
 | Clock inside the tile | budget of 150 ps at SS (floorplan guide) | mean arrival 136.0 ps, latest 144.9 ps without derates (the tile's slow view); skew 32.1 ps by sign-off | yes |
-| Static IR drop | 2.5% top, 0.5% tile | top 2.057% (estimate), tile 0.323% | yes |
+| Static IR drop | 2.5% top, 0.5% tile | top 2.059% (estimate), tile 0.323% | yes |
 | Power on the workload | reported | top 93.43 mW (estimate) with twelve tiles at 2.023 mW each | reported |
 | Die | one rectangle of about 2:1 | 438.264 x 228.960 um | yes |
-| Placed cells | about 340,000 over all levels | 302,311 placed standard cells (the top's 15,523 and twelve tiles of 23,899); 267,565 by the sign-off count, buffers and ties aside | planned size (specification, section Sizes) |
-| Wire length | reported | top 301,578 um, tile 102,228 um | reported |
-| DRC, LVS | no marker | none outside the rules that stock blocks break, on 203 of the top's 1,012 windows and 36 of the tile's 66 (another 203 of the top's passed with `--seed 2`). The kit has no LVS deck: the command traces the metal and vias to the cells' pins at both levels, with the SRAMs as black boxes and, at the top, the tiles traced to their pins only | yes |
+| Placed cells | about 340,000 over all levels | 302,278 placed standard cells (the top's 15,490 and twelve tiles of 23,899); 267,565 by the sign-off count, buffers and ties aside | planned size (specification, section Sizes) |
+| Wire length | reported | top 301,631 um, tile 102,228 um | reported |
+| DRC, LVS | no marker | none outside the rules that stock blocks break, on 203 of the top's 1,012 windows and 36 of the tile's 66. The kit has no LVS deck: the command traces the metal and vias to the cells' pins at both levels, with the SRAMs as black boxes and, at the top, the tiles traced to their pins only | yes |
 | Coverage | 90% of lines and branches | top 100% lines, 99.6% branches; tile 100% and 100% | yes |
 | Mutants | bars of the lock | top 90% of all, 90% in control; tile 93.3% and 80% | yes |
-| Utilization | 58% tile, 52% top logic regions at start | tile 60.4%, top logic regions 64.6% routed | yes |
+| Utilization | 58% tile, 52% top logic regions at start | tile 60.4%, top logic regions 64.7% routed | yes |
 | Tile channels | at most 12 um | 9.972 to 10.044 um | yes |
 | SLVT share | at most 25% of cells | tile 1.5%, top 4.1% | yes |
-| Coefficient register file | area share and read slack reported | 32.8% of the tile's cell area; read paths +295.3 ps at SS in each of the twelve tiles, timed flat; running-sum hops +230.4 ps setup and +22.7 ps hold at worst; chain end +605.7 ps setup and +12.4 ps hold | yes |
+| Coefficient register file | area share and read slack reported | 32.8% of the tile's cell area; read paths +295.3 ps at SS in each of the twelve tiles, timed flat; running-sum hops +238.6 ps setup and +23.4 ps hold at worst; chain end +630.5 ps setup and +10.3 ps hold | yes |
 | Scan | every flip-flop, chains of about 2,000 at most | 27 chains, all shift with the right length, polarity and order | yes |
 | Four-state reset | no control output unknown after reset | passed at both levels | yes |
+| Hand-off constraints | read by any timer | plain SDC for each mode and corner; a plain OpenSTA session on the hand-off gives the sign-off's worst setup and hold within 1 ps in all 24 rows of both levels | yes |
 
-The register file report of `release_2` (`make rf-report`):
+The register file report of `release_3` (`make rf-report`):
 
 | Tile | RF share | Read setup | Hop setup | Hop hold |
 |---|---|---|---|---|
-| 0 | 32.8% | +295.3 ps | +321.8 ps | +158.1 ps |
-| 1 | 32.8% | +295.3 ps | +297.4 ps | +22.7 ps |
-| 2 | 32.8% | +295.3 ps | +250.0 ps | +60.9 ps |
-| 3 | 32.8% | +295.3 ps | +254.6 ps | +58.3 ps |
-| 4 | 32.8% | +295.3 ps | +282.1 ps | +40.6 ps |
-| 5 | 32.8% | +295.3 ps | +261.3 ps | +56.7 ps |
-| 6 | 32.8% | +295.3 ps | +230.4 ps | +95.0 ps |
-| 7 | 32.8% | +295.3 ps | +275.2 ps | +37.6 ps |
-| 8 | 32.8% | +295.3 ps | +253.4 ps | +52.8 ps |
-| 9 | 32.8% | +295.3 ps | +280.2 ps | +32.3 ps |
-| 10 | 32.8% | +295.3 ps | +281.8 ps | +26.2 ps |
-| 11 | 32.8% | +295.3 ps | +236.5 ps | +65.1 ps |
-| chain end | | | +605.7 ps | +12.4 ps |
+| 0 | 32.8% | +295.3 ps | +321.0 ps | +157.2 ps |
+| 1 | 32.8% | +295.3 ps | +293.6 ps | +26.4 ps |
+| 2 | 32.8% | +295.3 ps | +255.5 ps | +54.5 ps |
+| 3 | 32.8% | +295.3 ps | +244.3 ps | +66.1 ps |
+| 4 | 32.8% | +295.3 ps | +285.7 ps | +37.3 ps |
+| 5 | 32.8% | +295.3 ps | +262.1 ps | +55.3 ps |
+| 6 | 32.8% | +295.3 ps | +239.5 ps | +102.0 ps |
+| 7 | 32.8% | +295.3 ps | +273.3 ps | +38.2 ps |
+| 8 | 32.8% | +295.3 ps | +249.4 ps | +55.7 ps |
+| 9 | 32.8% | +295.3 ps | +289.7 ps | +23.4 ps |
+| 10 | 32.8% | +295.3 ps | +275.3 ps | +31.5 ps |
+| 11 | 32.8% | +295.3 ps | +238.6 ps | +60.9 ps |
+| chain end | | | +630.5 ps | +10.3 ps |
 
 The hop into tile k starts at a register of tile k-1, and hop 0 at the top's
-chain start. The worst paths of both levels are excerpted in
-`runs/closure_1.rst` (tile) and `runs/closure_2.rst` (top).
+chain start. The worst paths are excerpted in `runs/closure_1.rst` (tile,
+the same layout) and `runs/release_3.rst` (top).
 
 ## Test command
 
@@ -103,16 +130,18 @@ It runs the model's self-test, the tile's unit bench, the sign-off command's
 lock, design, bench, coverage and mutant checks at both levels, the tile's
 flow through placement with its constraint, supply and floorplan checks, the
 tile's views, the top's synthesis, the sign-off command's early
-constraint check on both levels, and the planted-fault tests of the register
-file report and the view comparison. It ends with a line `N passed, N failed`.
-CI does not route: the layouts are judged by `make signoff`.
+constraint check on both levels, the planted-fault tests of the register
+file report and the view comparison, and the clock-gate and reset mutants on
+the probed bench (`make test-gate-mutants`). It ends with a line
+`N passed, N failed`. CI does not route: the layouts are judged by
+`make signoff`.
 
 ## Building
 
 ```
 make place LEVEL=aic_tile       # synthesis, floorplan, power grid, placement
 make finish LEVEL=aic_tile      # clock tree, routing, ECO, GDS
-make handoff LEVEL=aic_tile     # GDS, LEF, Liberty for each corner, netlist, SPEF, SDC
+make handoff LEVEL=aic_tile     # GDS, LEF, Liberty and plain SDC for each corner, netlist, SPEF
 make finish LEVEL=aic_top       # the same for the top, after the tile's views
 make signoff RECORD=1           # both levels from RTL, the sign-off command, own checks
 make signoff RELEASE=1          # the same under the sign-off command's release bars
@@ -120,22 +149,32 @@ make signoff RELEASE=1          # the same under the sign-off command's release 
 
 `make signoff` signs off the tile while the top is built, and runs the top's
 own scripts beside the top's sign-off run. From an empty build folder it took 3 h 0 min
-(`closure_1`), 3 h 26 min (`closure_2`) and 2 h 53 min (`release_2`) on this machine. It leaves each level's log and
+(`closure_1`), 3 h 26 min (`closure_2`), 2 h 53 min (`release_2`) and 2 h 48 min (`release_3`, beside a second build) on this machine. It leaves each level's log and
 summary in `build/signoff/`, and fails if any step failed. `RECORD=1` writes
 the levels' figures into `runs/signoff.csv`, which the command's `record`
 check compares later runs with.
 
 Every stage saves a database under `build/LEVEL/` and is rerun only when the
 content of its inputs changes, date lines of SPEF and Liberty aside (the GDS
-is written without timestamps). A tile rebuilt from synthesis in an empty
-folder matched the earlier build's databases, abstract and slow view byte for
-byte, and its GDS differed only in the header timestamps that the stream now
-leaves out (`runs/tile_rebuild_1.rst`). Every file of the tile's hand-off was
-the same in `closure_1` and `closure_2`, the SPEF's date line aside.
-`make handoff` also writes a `MANIFEST` with each view's writer, run and
-commit. The back-end stages run on six threads
+is written without timestamps). The placement and clock tree stages each end
+after their last legalization, and a stage of its own reads that database and
+mirrors the cells, because `optimize_mirroring` in the session that created
+cells gave a different top from run to run. Two clean builds of commit
+9c836b7 matched byte for byte at every stage of both levels, views and plain
+SDC included; only the hand-off manifests differ, in the checksum of the
+SPEF, whose date line changes (`runs/repeat_1.rst`). The mirroring session
+repeats with the allocator's defaults; with `GLIBC_TUNABLES` changing its
+mapping threshold it did not. `make handoff` also writes a `MANIFEST` with
+each view's writer, run and commit. The back-end stages run on six threads
 (`BACKEND_THREADS`), because the detailed router's result depends on the
 count. `build/` may be a link to a cache folder.
+
+The ECO rounds repair on the extracted wires of the routed level. New or
+resized cells that stand within 3 um of a band join its fence and are placed
+inside it, so that the channels beside the bands, which carry the buses
+between the bands and the tiles, stay free, and each keeps a free site on
+either side at the top. A round that ends with any router marker fails and
+names them (`runs/top_eco_channels.rst`).
 
 The project's own checks run on a level's final netlist or database, and
 each has a test target that must fail on a planted fault:
@@ -148,6 +187,10 @@ each has a test target that must fail on a planted fault:
 | `flat-timing` | top and tile netlists timed flat with their SPEFs, both corners and modes |
 | `clock-skew` | clock insertion and skew over every flip-flop, tile flip-flops included, and the launch-to-capture skew of the top's worst 100 setup and hold paths |
 | `rf-report` | for each of the twelve tiles, the coefficient register file's area share and read slack, and each running-sum hop's setup and hold, timed flat |
+| `handoff-timing` | the hand-off's netlist, SPEF, views and plain SDC timed in a plain OpenSTA session, against the sign-off's worst setup and hold in each mode and corner, within 1 ps |
+
+`make signoff` runs `handoff-timing` on each level after its sign-off run,
+since it reads that run's report. Its test target needs a signed-off build.
 
 `make view-error`, which `make signoff` runs on the top too, is a
 measurement rather than a check with a bar: it compares the top's own
@@ -183,64 +226,77 @@ Closed:
   with eleven bench runs;
 - RTL of both levels, frozen, and one reviewed change after the freeze
   (section RTL freeze);
-- closure and release 1.0: one clean `make signoff RELEASE=1` (`release_2`)
+- closure and release 1.0.1: one clean `make signoff RELEASE=1` (`release_3`)
   gives `SIGNOFF PASS` at both levels under the release bars, with every
-  project script passing, as `closure_2` did without them, and
-  `signoff/pending` is empty;
+  project script passing, `make handoff-timing` included, and
+  `signoff/pending` is empty. Release 1.0 (`release_2`) passed the same way
+  on its own top;
+- repeatable builds: mirroring runs in a session of its own, and two clean
+  builds of 9c836b7 are byte for byte the same at every stage of both levels,
+  views and plain SDC included (`runs/repeat_1.rst`);
+- the ECO round's stop on DRT-1231 in `release_1`: 33 of the round's wire
+  buffers had been placed in the channel beside the west band, on the buses
+  that leave it. With new cells kept out of the channels and padded, the
+  round routes that database to 0 markers, and a round that leaves any
+  marker fails (`runs/top_eco_channels.rst`);
+- plain hand-off SDC for each mode and corner, which reads without the
+  sign-off command and gives the sign-off's worst setup and hold within
+  1 ps (0.001 ps in `release_3`);
+- flat timing's shift mode, which had left the gated registers untimed
+  because it read the kit's own clock gate arc (+25.5 ps of shift hold at SS
+  on `release_2`'s layout, +19.8 ps with the arc freed, the sign-off's
+  figure);
+- eight survivors of the sign-off command's mutant draws that only open a
+  clock gate or a load enable behind one, invert a gate's clock or hold the
+  tiles out of reset: the specification now states when each gate is open
+  and when the tiles' reset follows the core reset, and the probed bench
+  catches all eight (`make test-gate-mutants`, which CI runs on five of
+  them; `doc/verification.rst`). The sign-off command's own check still
+  counts them as survivors, since its bench builds without the probes;
 - the clock tree paths of the top's Liberty views. The timing model picks
   the earliest and latest sink by its whole latency, a tile's own tree
   included, but writes only the part up to the tile's pin (at FF a maximum
-  of 245.0 ps against 354.1 ps flat in `closure_2`). The views step now
-  replaces each such figure with the whole latency, and `release_2`'s views
-  lie within 3.6 ps of the flat arrivals (`make view-error`);
-- the chain end's hold in flat timing (-4.2 ps in `closure_1`, +12.4 ps in
-  `closure_2`). The tile's fast view reads its rising output 8.9 ps later
+  of 245.0 ps against 354.1 ps flat in `closure_2`). The views step replaces
+  each such figure with the whole latency, and `release_3`'s views lie
+  within 2.8 ps of the flat arrivals (`make view-error`);
+- the chain end's hold in flat timing (-4.2 ps in `closure_1`, +10.3 ps in
+  `release_3`). The tile's fast view reads its rising output 8.9 ps later
   than the tile's own timing, because it carries one arc per edge from the
-  slower path, so the ECO now repairs hold with the tile's early delays
-  derated to 0.87 (`runs/closure_1.rst`, `runs/top_route_6.rst`);
-- the top's router hot spot: the legalizer packed the east band against its
-  edges after the clock tree, because a widened clock gate stuck out of its
-  fence (`runs/top_route_5.rst`). Routing now reaches 0 markers after seven
-  or eight passes;
-- the slew misses of earlier top runs: the ECO sizes slew drivers on the
-  extracted wires, and no pin misses the limit at either level;
-- reproducible stages: content stamps without date lines and a GDS without
-  timestamps; the tile rebuilt byte for byte in `closure_1` and `closure_2`;
+  slower path, so the ECO repairs hold with the tile's early delays derated
+  to 0.87 (`runs/closure_1.rst`, `runs/top_route_6.rst`);
+- the top's router hot spot after the clock tree (`runs/top_route_5.rst`)
+  and the slew misses of earlier top runs;
 - the project's scan shift, four-state, floorplan, area, clock skew, flat
-  timing and register file checks, and the view comparison, each seen to
-  fail on its planted faults (`runs/release_2.rst`, section Other checks);
+  timing, register file and hand-off timing checks, and the view comparison,
+  each seen to fail on its planted faults (`runs/release_2.rst` and
+  `runs/release_3.rst`);
 - the hand-off target with its manifest, and the integration guide.
 
 Open:
 
-- the ECO round's handling of DRT-1231: `release_1` stopped when the
-  detailed router found no access point on an untouched cell's pin. Replayed
-  on that run's database, the round now routes on, but ends with 76 markers
-  that routing every net again from its guide leaves as they are, so the
-  cause lies in the round's placement and was not traced
-  (`runs/release_1.rst`). `release_2` did not meet the error;
-- the top's own views read its outputs up to 15.2 ps late for hold at FF
-  (`scan_out`; 13.6 ps on `img_valid`), because the model writes each
+- the top's own views read its outputs up to 15.5 ps late for hold at FF
+  (`scan_out`; 14.2 ps on `img_valid`), because the model writes each
   output edge's arc from its latest path, which a timer then uses for hold
   too. The integration guide gives the margin by port (`make view-error`
-  on `release_2`).
+  on `release_3`).
 
 Noticed:
 
-- The top's clock tree stage does not repeat exactly: `optimize_mirroring`
-  mirrored 6,943 to 6,946 cells from byte-identical placed databases (6,946
-  in `closure_2` and `release_2`, 6,945 in `release_1`), so the routed top
-  can differ in detail between clean builds. The tile repeats byte for
-  byte, and `release_2` repeated `closure_2` byte for byte at both levels.
-  With mirroring moved into a session of its own, three trial runs of the
-  stage gave byte-identical databases (`runs/top_cts_mirror.rst`). Release 1.0 keeps the single stage,
-  since the change would rebuild and re-sign the top.
-- The next worst top paths after the `img_ready` port run from the
-  sequencer's `swath_shift` copy (west band) to the output stage's rounding
-  registers (east band). The copy changes only at a swath start, so a copy in
-  the output stage would take it off the critical list.
+- The mirroring session repeats with the allocator's defaults only. With
+  `GLIBC_TUNABLES` mapping every table page on its own, two runs of the top's
+  mirroring stage gave two different databases, and with address
+  randomization also off (`setarch -R`) two runs agreed. The flow does not
+  set either (`runs/repeat_1.rst`).
+- The hand-off manifests of two identical builds differ in the SPEF's
+  checksum, because the SPEF carries the time it was written.
+- One survivor that is not equivalent is still missed with the probes on:
+  the write enable of coefficient entry 44 of tile 10 stuck at 1 (the top's
+  draw), since no run stops a set copy right after that entry
+  (`doc/verification.rst`).
 - The sign-off DRC check runs the deck on 203 of the top's 1,012 windows. A
-  second draw (`--seed 2`) on the same layout passed too, so 406 draws in
-  all, some of them possibly the same window.
-- Five surviving mutants at the top and six at the tile level are listed with
-  their reasons in `doc/verification.rst`.
+  second draw (`--seed 2`) passed on release 1.0's top, and was not repeated
+  on release 1.0.1's.
+- The next worst top paths after the `img_ready` port ran from the
+  sequencer's `swath_shift` copy (west band) to the output stage's rounding
+  registers (east band) in `closure_2`. The copy changes only at a swath
+  start, so a copy in the output stage would take it off the critical list.
