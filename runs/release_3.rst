@@ -153,3 +153,13 @@ Tile from synthesis to views 40 min. Top synthesis to placement 15 min,
 clock tree 4.8, routing 28.0, the two ECO rounds 35.9, finish, GDS and views
 4.4. The top's sign-off command and own scripts took 37 min (its DRC 2,193
 s).
+
+CI
+--
+
+``bash .ci/run`` in a fresh clone of the release commit 9438b6a with an
+empty ``HOME`` ended with ``11 passed, 0 failed`` after 868 s. Its steps
+include the sign-off command's lock, design, bench, coverage and mutant
+checks of both levels on the bench of the release commit, which adds the
+probes and the core-reset stimulus to the bench that ``release_3`` judged,
+and ``make test-gate-mutants`` (301 s).

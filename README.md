@@ -42,7 +42,7 @@ repeats.
   mutant draws (commits 030af15 and ea31636).
 
 The tile's layout, views and hand-off files are byte for byte those of
-release 1.0, apart from the new plain SDC files.
+release 1.0, apart from the new plain SDC files and the manifest.
 
 ## RTL freeze
 
