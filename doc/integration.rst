@@ -56,9 +56,9 @@ is a new layout. Its clock tree stage mirrored 6,945 cells where
     SIGNOFF PASS aic_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Since the run recorded nothing, the command's ``record`` check compared its
-main figures with those recorded under ``runs/``, and each lay within the
-check's tolerance (the top's setup slack is +20.5 ps against +22.2 ps
-recorded). ``make handoff-timing`` passed after each level's sign-off, and
+main figures with release 1.0's, recorded under ``runs/``, and each lay
+within the check's tolerance (the top's setup slack is +20.5 ps against
++22.2 ps recorded). The table now holds ``release_3``'s figures. ``make handoff-timing`` passed after each level's sign-off, and
 every one of the project's own checks passed in the same run. On the tile
 these checks are ``make scan-shift``, ``make four-state`` and ``make
 area-report``. On the top they are the same three, ``make flat-timing`` at

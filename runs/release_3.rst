@@ -143,8 +143,9 @@ The sign-off's ``slack``, ``placement``, ``size``, ``routing`` and ``power``
 checks ran again with ``--record`` on this build, and wrote the top's moved
 figures into ``runs/signoff.csv`` (setup slack 0.022245 to 0.020502 ns, hold
 slack 0.004041 to 0.004045 ns, cell area 2,510.28 to 2,508.37 um2, wire
-length 301,578 to 301,631 um, power 93.4271 to 93.4268 mW). The DRC draw with ``--seed 2`` that ``release_2``'s
-record reports was made on release 1.0's top and was not repeated on this one.
+length 301,578 to 301,631 um, power 93.4271 to 93.4268 mW). After release, the ``drc`` check alone ran with ``--seed 2`` on this
+build's top and passed on another draw of 203 of the 1,012 windows (1,746 s).
+Some windows of the two draws may be the same.
 
 Run time
 --------

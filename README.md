@@ -87,7 +87,7 @@ estimates.
 | Die | one rectangle of about 2:1 | 438.264 x 228.960 um | yes |
 | Placed cells | about 340,000 over all levels | 302,278 placed standard cells (the top's 15,490 and twelve tiles of 23,899); 267,565 by the sign-off count, buffers and ties aside | planned size (specification, section Sizes) |
 | Wire length | reported | top 301,631 um, tile 102,228 um | reported |
-| DRC, LVS | no marker | none outside the rules that stock blocks break, on 203 of the top's 1,012 windows and 36 of the tile's 66. The kit has no LVS deck: the command traces the metal and vias to the cells' pins at both levels, with the SRAMs as black boxes and, at the top, the tiles traced to their pins only | yes |
+| DRC, LVS | no marker | none outside the rules that stock blocks break, on 203 of the top's 1,012 windows and 36 of the tile's 66 (another 203 of the top's passed with `--seed 2`). The kit has no LVS deck: the command traces the metal and vias to the cells' pins at both levels, with the SRAMs as black boxes and, at the top, the tiles traced to their pins only | yes |
 | Coverage | 90% of lines and branches | top 100% lines, 99.6% branches; tile 100% and 100% | yes |
 | Mutants | bars of the lock | top 90% of all, 90% in control; tile 93.3% and 80% | yes |
 | Utilization | 58% tile, 52% top logic regions at start | tile 60.4%, top logic regions 64.7% routed | yes |
@@ -294,8 +294,8 @@ Noticed:
   draw), since no run stops a set copy right after that entry
   (`doc/verification.rst`).
 - The sign-off DRC check runs the deck on 203 of the top's 1,012 windows. A
-  second draw (`--seed 2`) passed on release 1.0's top, and was not repeated
-  on release 1.0.1's.
+  second draw (`--seed 2`) passed on the top of `release_3`, as one did on
+  release 1.0's, so 406 draws in all, some of them possibly the same window.
 - The next worst top paths after the `img_ready` port ran from the
   sequencer's `swath_shift` copy (west band) to the output stage's rounding
   registers (east band) in `closure_2`. The copy changes only at a swath
