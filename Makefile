@@ -15,7 +15,9 @@ PACKAGE :=
 endif
 
 SETTINGS := flow/$(LEVEL).cfg.tcl
-SDC := constraints/$(LEVEL).func.sdc
+# The changed top of release 1.1 keeps the top's constraints
+SDC_aic_top_eco1 := constraints/aic_top.func.sdc
+SDC := $(or $(SDC_$(LEVEL)),constraints/$(LEVEL).func.sdc)
 RTL := $(shell tclsh scripts/setting.tcl $(SETTINGS) 'design(rtl)')
 ifeq ($(RTL),)
 $(error no RTL list in $(SETTINGS))
@@ -151,7 +153,8 @@ lanes:
 clean-level:
 	rm -rf $(BUILD)
 
-# Clock tree, routing, finish and views
+# The change of release 1.1, then the clock tree, routing, finish and views
+-include flow/aic_top_eco1.mk
 -include flow/backend.mk
 
 # The project's own sign-off scripts

@@ -239,3 +239,79 @@ delayed credit, and the change carries each fix.
      - An assertion that no broadcast runs while ``loading`` is high
      - bench ``test=credit`` (START and core reset after a rise and a fall of
        ``room``), ``test=sets``, ``make scan-shift``, ``make four-state``
+
+Review of change 1.1
+--------------------
+
+Change 1.1 adds the read-only register ``SATURATED`` (0x008) to the top by an
+ECO on the signed-off layout of release 1.0.1. The changed top is signed off
+under its own configuration, ``aic_top_eco1``. The plan of the change was
+read against the specification and the released design. The count held in
+every case traced: back-to-back swaths, reads during a swath and right after
+``RUNNING`` falls, back-pressure on ``img_ready``, a refused ``START``,
+writes to 0x008, each reset alone and both in mid-swath, and scan shift. The
+bound of 2^26 values and the cell estimate were recomputed and hold. Each row
+below gives a finding, the fix that the change takes and the check or run
+planned to cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - The counter's clock gate breaks the clock slew limit and the skew
+       budget. An ``ICGx1`` from the wrapper, left as the ECO places it,
+       drives 26 ``SDFHx1`` clock pins (12.0 fF before wiring) with about
+       141 ps of slew at SS against the limit of 120 ps, and no step of the
+       ECO round repairs clock nets. It also delays about 45 ps more than the
+       tree's ``ICGx5`` SLVT gate with a ``BUFx12`` leaf, which can push the
+       skew over every flip-flop (66.8 ps in release 1.0.1) past 100 ps.
+       Hooked to a leaf net, it would sit below another gate and miss
+       strobes.
+     - serious
+     - The gate is an ``ICGx5`` SLVT cell on the branch buffer net that feeds
+       the register core's other gates, with ``BUFx12`` SLVT leaf buffers of
+       at most 16 sinks and 12 fF. Its nets are marked as clock nets and
+       repaired for slew.
+     - sign-off electrical and clocks checks of ``aic_top_eco1``;
+       ``make clock-skew LEVEL=aic_top_eco1`` (planned)
+   * - 24
+     - Moving the D pins of ``error[5]`` and ``read_hold[25:0]`` to new
+       cells leaves the old driver's routed wire ending on a pin of another
+       net, since only the nets of new, moved or resized cells would be
+       routed again, so the router leaves shorts. The ECO round also
+       unlocks and pads resized cells, which then move and fail the frozen
+       placement check.
+     - serious
+     - Every net whose pin list changed loses its wires and is routed again.
+       Every cell of the start database stays locked, resized cells
+       included. A cell left without a load is removed and listed as an
+       exception with its reason, and the goal on cells moved is 0.
+     - the change stage's router markers (0, or the stage fails); sign-off
+       frozen and routing checks of ``aic_top_eco1``, with the goal
+       ``cells_moved`` = 0 (planned)
+   * - 25
+     - The plan stated the counting cycle one cycle early. With a registered
+       strobe the count changes at the end of cycle ``u + 1`` for a value
+       written into the FIFO in cycle ``u``. The margin to ``RUNNING``
+       falling still holds, since the earliest take is in cycle ``u + 2``.
+     - minor
+     - The specification states the corrected cycle (section Saturated
+       count).
+     - patched bench: the ``SATURATED`` read right after the ``STATUS`` read
+       that first shows ``RUNNING`` low, and the assertion that the count
+       holds while ``RUNNING`` is low (planned)
+   * - 26
+     - A chain's length alone does not describe it. The scan shift
+       simulation checks each chain's ordered names and takes the polarity
+       from the count, and 27 new flip-flops flip the parity of the chain
+       through the east band.
+     - minor
+     - The chain's ordered list of flip-flops is rewritten with the new ones
+       at their stitched positions.
+     - ``make scan-shift LEVEL=aic_top_eco1`` on the changed top (planned)

@@ -221,6 +221,12 @@ read as 0.
      - ``KERNEL_SET``
      - RW
      - [1:0] kernel set used by the next start; legal values are 0 to 3
+   * - 0x008
+     - ``SATURATED``
+     - R
+     - [25:0] number of intensity values of the current swath, or of the last
+       one after it has ended, that were clamped to 65,535; [31:26] read as 0.
+       Added in release 1.1
    * - 0x800 to 0xBFF
      - ``BANK0``
      - RW
@@ -232,6 +238,10 @@ read as 0.
 
 All registers reset to 0 on a core reset. The banks are not reset.
 
+``SATURATED`` was added in release 1.1 by an ECO on the signed-off layout of
+release 1.0.1. Release 1.0.1 has no such register and treats 0x008 as an
+unmapped address, so a read of it sets ``ADDRESS_UNMAPPED`` and returns 0.
+
 Legal values
    A write to ``WIDTH``, ``HEIGHT``, ``SHIFT`` or ``KERNEL_SET`` compares all 32
    bits of ``reg_wdata`` with the legal values. A legal value is taken and a write
@@ -242,26 +252,42 @@ Legal values
 Errors
    Error bits stay set until the host writes 1 to them in ``ERROR``. Writing 0
    leaves a bit unchanged. A read or write of an address that the map does not
-   list (0x003, 0x008 to 0x7FF) sets ``ADDRESS_UNMAPPED``; the read returns 0 and
-   the write is dropped. A write to ``STATUS`` is dropped without error.
+   list (0x003, 0x009 to 0x7FF) sets ``ADDRESS_UNMAPPED``; the read returns 0 and
+   the write is dropped. A write to ``STATUS`` or ``SATURATED`` is dropped
+   without error.
 
 Start
    A write of 1 to ``START`` is accepted when ``RUNNING`` is 0 and both
    ``WIDTH_SET`` and ``HEIGHT_SET`` are 1. Otherwise it is refused: it is
    acknowledged as usual, ``START_REFUSED`` is set and nothing else changes. An
    accepted start takes working copies of ``WIDTH``, ``HEIGHT``, ``SHIFT`` and
-   ``KERNEL_SET`` and sets ``RUNNING`` and ``LOADING``. The swath uses only the
-   working copies, so you may program the next swath while one runs. The core
-   then copies the selected set from both banks into the tiles, which takes
-   about 800 cycles, and clears ``LOADING``. Every accepted start makes this
-   copy, so a swath always uses the current bank contents of its set. Pixels
-   are accepted from the start on, and the first intensity value follows the
-   copy.
+   ``KERNEL_SET``, sets ``RUNNING`` and ``LOADING`` and clears ``SATURATED``.
+   The swath uses only the working copies, so you may program the next swath
+   while one runs. The core then copies the selected set from both banks into
+   the tiles, which takes about 800 cycles, and clears ``LOADING``. Every
+   accepted start makes this copy, so a swath always uses the current bank
+   contents of its set. Pixels are accepted from the start on, and the first
+   intensity value follows the copy.
 
 End of a swath
    ``RUNNING`` falls in the cycle after the last intensity value of the swath is
    taken on the ``img`` stream. A read of ``STATUS`` that completes after that
    shows 0.
+
+Saturated count
+   A value counts in ``SATURATED`` when the rounding of the output stage
+   (specification, Arithmetic) gives a result above 65,535, so that
+   ``img_data`` is clamped to 65,535. A value that rounds to exactly 65,535
+   does not count. Each value is counted once, by the end of the cycle before
+   the first cycle in which it can be taken on the ``img`` stream. A read of
+   ``SATURATED`` that the core carries out while ``RUNNING`` is 0 therefore
+   includes every value of the last swath. Because requests complete in order,
+   this holds for a read that you make right after a read of ``STATUS`` that
+   shows ``RUNNING`` at 0, as long as no start is accepted in between. The
+   count is cleared by an accepted start and by a core reset, and a
+   register-port reset alone leaves it unchanged. A swath has at most
+   66,641,976 values, so the 26-bit count never wraps. The counting cycle is
+   given in the specification, section Saturated count.
 
 Kernel banks
 ------------

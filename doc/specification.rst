@@ -136,7 +136,9 @@ Output stage
    output register, and ``img_ready`` loads that register and pops the FIFO in
    the same cycle, so a value is never offered twice. A slot starts only when
    the FIFO can take every value in flight, so the tiles never stall and no
-   stall signal reaches them.
+   stall signal reaches them. From release 1.1 the stage also flags every
+   value that it clamps to 65,535, and the register core counts them in
+   ``SATURATED`` (section Saturated count).
 
 Credit loop
    The output stage sits in the east band and the sequencer in the west band,
@@ -318,6 +320,72 @@ End of a swath
    ``RUNNING`` falls in the next cycle. The input stage stops taking beats after
    the swath's ``W * H / 2``-th beat.
 
+Saturated count
+---------------
+
+``SATURATED`` (0x008) is a read-only register that counts the intensity
+values of a swath that the output stage clamped. A shift that is too small
+for the kernel set shows in the image only as flat bright areas, which the
+defect comparator cannot tell from real features. Software therefore reads
+the count after ``RUNNING`` falls and repeats the swath with a larger
+``SHIFT`` when the count is not 0.
+
+The register was added in release 1.1 by an ECO on the signed-off layout of
+release 1.0.1. Release 1.0.1 has no such register and treats 0x008 as
+unmapped, so a read sets ``ADDRESS_UNMAPPED`` and returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - bits
+     - [25:0] the count, [31:26] read as 0
+   * - reset value
+     - 0
+   * - cleared by
+     - an accepted ``START`` and a core reset. A register-port reset alone or
+       a refused ``START`` leaves the count unchanged.
+   * - write
+     - dropped without an error, as a write to ``STATUS`` is
+   * - counts
+     - each value whose ``round_shift(I, SHIFT)`` is above 65,535 and whose
+       output is therefore clamped to 65,535, exactly once
+
+A value that rounds to exactly 65,535 is not clamped and does not count. In
+terms of the rounding in section Arithmetic, a value counts when a bit of
+``I`` above the 16 kept bits is 1, or when the kept bits are all 1 and the
+rounding increments them.
+
+Width
+   A swath has at most (W - 7) x (H - 7) = 1,017 x 65,528 = 66,641,976
+   values, which is below 2^26 (67,108,864). The 26-bit count can therefore
+   never wrap, and it needs no hold at its maximum.
+
+Counting cycle
+   A clamped value that the output stage writes into the output FIFO in cycle
+   ``u`` raises a registered strobe in cycle ``u + 1``, and the count changes
+   at the end of that cycle. The value can be taken on the ``img`` stream in
+   cycle ``u + 2`` at the earliest, and ``RUNNING`` is low only from the cycle
+   after the last value of the swath is taken. A read of ``SATURATED`` that
+   the core carries out while ``RUNNING`` is low therefore includes every
+   value of that swath, and the count holds until the next accepted ``START``
+   or core reset.
+
+Clear
+   A ``START`` is accepted only while ``RUNNING`` is 0, so every value of the
+   previous swath has been counted before the clear, and none is counted
+   after it.
+
+Logic
+   The strobe is taken from the output stage's FIFO write and its saturate
+   decision, and drives a 26-bit counter in the register core. The output
+   stage and the register core both stand in the east band. The counter has a
+   clock gate of its own, opened by the strobe, by an accepted ``START`` and
+   by the core reset, as every gated register group with a reset is. The
+   strobe and the 26 counter bits are scan flip-flops on the chain of the
+   top's own ``clk`` flip-flops that passes through the east band.
+
 Register port and crossing
 --------------------------
 
@@ -393,7 +461,7 @@ Core reset alone
 Register-port reset alone
    The port forgets its request, gives no ``reg_ack`` for it, and waits for busy
    to fall before it takes the next one. The core finishes whatever it had
-   captured. Swaths are undisturbed.
+   captured. Swaths are undisturbed, and ``SATURATED`` keeps its count.
 
 Clocks, modes and scan
 ----------------------
@@ -427,8 +495,8 @@ Clock gates are ``ICGx1_ASAP7_75t_L`` instances behind ``aic_clock_gate`` in
 the RTL, with their test enable on ``scan_en``. The clock tree stage swaps
 each one for an ``ICGx5`` or ``ICGx8DC`` SLVT cell by the number of leaf
 buffers that it drives. They gate each coefficient entry, the weight, the
-tile datapath between swaths, each window entry, the staging registers and
-the configuration registers.
+tile datapath between swaths, each window entry, the staging registers, the
+configuration registers and, from release 1.1, the saturated count.
 
 Floorplan
 ---------
