@@ -44,9 +44,9 @@ from the sign-off command (``+period_ns``) and the register-port clock runs at
        settings written during a swath
    * - ``test=core_reset``
      - ``rst_n`` at its minimum in every ``clk`` cycle around a register read,
-       during the set copy right after coefficient entry 26 of tile 0 is
-       loaded, and mid-swath, a start held through the reset, and an access in
-       the first cycle after it
+       during the set copy right after coefficient entry 26 of tile 0 and
+       right after entry 44 of tile 10 are loaded, and mid-swath, a start held
+       through the reset, and an access in the first cycle after it
    * - ``test=port_reset``
      - ``reg_rst_n`` during a bank write held behind the set copy and in each
        ``reg_clk`` cycle of a read while a swath streams
@@ -71,13 +71,17 @@ of the interface description (section Streams). The full-flow swaths of
 after the START, and the swaths 1,022 and 1,024 pixels wide its term after the
 pixels. The trickling 22 x 9 swath of ``test=flow`` reaches the pixel term with
 a starved input. In the sign-off command's bench check the eleven runs took
-21.5 s of simulation together.
+24.1 s of simulation together.
 
-The core reset during the set copy is asserted 16 cycles after the START's
+The first core reset during a set copy is asserted 16 cycles after the START's
 ``reg_ack``, in place of the script's random delay for that reset. The copy
 then stops right after it has loaded coefficient entry 26 of tile 0, so the
 tile's registered load address stays at 26 with its strobe low until the next
-copy. No other reset of the runs stops a copy right after entry 26.
+copy. No other reset of the runs stops a copy right after entry 26. A later
+swath of the same run is reset 680 cycles after its START's ``reg_ack``. The
+copy loads one entry a cycle, and entry 44 of tile 10 is its load 690, 664
+loads after entry 26 of tile 0, so that copy stops right after entry 44 of
+tile 10.
 
 The credit run enters every stall one cycle after a value taken under full
 flow, so it finds the slot grid at the ports. After each release exactly five
@@ -100,7 +104,8 @@ or more than 5 with the output register, when two slot starts are less than
 and a fall of the output stage's ``room`` by one cycle and some START a rise,
 in the last-slot run unless some last slot starts in the cycle that takes
 the only value in flight, and in the core-reset run unless some set copy stops
-right after coefficient entry 26 of a tile.
+right after coefficient entry 26 of a tile and another right after entry 44
+of tile 10.
 The sign-off command builds the bench without them, because its bench may not
 reach inside the design and a netlist has none of these names.
 
@@ -156,7 +161,8 @@ Surviving mutants
      - The entry then loads whenever the tile's registered load address is 44.
        The address and data registers load together and only on the tile's own
        strobe, so the entry reloads the value that it already holds.
-     - not caught, see below
+     - caught in the core-reset run, the entry opens after the set copy stops
+       right after it
    * - ``tile_reset_pipe[0]`` stuck at 1 (tiles never see reset)
      - During any legal core reset the top holds ``bc_valid`` and tile 0's
        ``sum_in_valid`` low, so the tiles' valid bits drain within 12 cycles of
@@ -210,27 +216,29 @@ these survivors.
 
 The sign-off command still counts every one of these as a survivor, because
 it builds its bench without ``AIC_PROBES``. Its mutant check, run again after
-the change of ``test=core_reset`` (``signoff run signoff/aic_top.toml --only
-mutants -j 3`` and the same for ``signoff/aic_tile.toml``), drew the same
-survivors and gave the same counts as ``closure_2``, in 826 s for the top and
-389 s for the tile. Its bench and coverage checks on the same bench passed at
-both levels, with 595 of 595 lines and 223 of 224 branches at the top and all
-99 lines and 6 branches of the tile.
+the second copy reset was added to ``test=core_reset`` (``signoff run
+signoff/aic_top.toml --only mutants -j 3`` and the same for
+``signoff/aic_tile.toml``), drew the same survivors and gave the same counts
+as ``closure_2``, in 843 s for the top and 496 s for the tile. Its bench and
+coverage checks on the same bench passed at both levels, with 595 of 595 lines
+and 223 of 224 branches at the top and all 99 lines and 6 branches of the
+tile.
 
 Clock-gate mutants
 ------------------
 
-``make test-gate-mutants`` plants five survivors of the mutant draws in copies
+``make test-gate-mutants`` plants six survivors of the mutant draws in copies
 of the RTL, each with a sed script in ``tests/cases/``. Three only change a
-clock gate, one holds the tiles' reset released and one holds the write enable
-of coefficient entry 26 high. The target builds the probed bench with
+clock gate, one holds the tiles' reset released and two hold the write enable
+of one coefficient entry high. The target builds the probed bench with
 Verilator on each copy and on the unmodified RTL. Each mutant must fail its
 run on its own clock-gate or tile-reset assertion, and the unmodified RTL must
-pass all eleven runs. With ``GATE_JOBS=3`` the target took 3 min 30 s, 202 s
-of it for the six builds. CI runs it with ``GATE_JOBS=2``, which was not timed.
+pass all eleven runs. With ``GATE_JOBS=3`` the target took 4 min 53 s, 285 s
+of it for the seven builds, and with ``GATE_JOBS=2``, as CI runs it, 6 min
+48 s.
 
 You can set ``GATE_MUTANTS`` to run the scripts listed in
-``GATE_MORE_MUTANTS`` in place of the five. With ``GATE_MUTANTS="load_we_stuck
+``GATE_MORE_MUTANTS`` in place of the six. With ``GATE_MUTANTS="load_we_stuck
 weight_match_stuck valid_s2_reset window_entry_enable staging_stuck
 tile_entry_clock tile_reset_early"`` the target plants three more survivors of
 the tile's draw and four faults that no mutant draw has given, so that the
@@ -238,8 +246,8 @@ window-entry, staging, tile clock and tile reset checks are each seen to fail.
 It took 3 min 30 s with ``GATE_JOBS=3``. A reset pipeline that asserts early
 passes the first reset of a run, because the first four cycles of a run are
 not checked, so ``tile_reset_early`` runs ``test=core_reset``. Of all
-twelve, only the window entry that loads on every write to its row also gave a
-port error before its run stopped at the eighth error.
+thirteen, only the window entry that loads on every write to its row also gave
+a port error before its run stopped at the eighth error.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +273,11 @@ port error before its run stopped at the eighth error.
        (``gate_entry_write_stuck.sed``)
      - ``test=core_reset``
      - ``tile 0 coefficient entries open 0000000004000000 in cycle 9302,
+       expected 0000000000000000``
+   * - write enable of coefficient entry 44 of tile 10 stuck at 1
+       (``gate_entry44_write_stuck.sed``)
+     - ``test=core_reset``
+     - ``tile 10 coefficient entries open 0000100000000000 in cycle 17529,
        expected 0000000000000000``
    * - ``load_we`` stuck at 1 (``gate_load_we_stuck.sed``)
      - ``test=workload``
@@ -308,12 +321,21 @@ on a fixed 16 cycles from the START's ``reg_ack`` to the reset. If that
 latency moves, the probed run fails with ``no set copy stopped right after
 coefficient entry 26`` instead of losing the check in silence.
 
-One survivor of that kind is still missed. Entry 44 of tile 10, the top's
-survivor, would need a copy stopped right after that entry, about 690 cycles
-into the copy. The probed runs stop a copy five times, after entry 26 of tile 0
-in ``test=core_reset`` and after entries 8, 40, 37 and 20 of tiles 9, 0, 6 and
-8 in ``test=both_resets``, so that mutant still passes. It also cannot be
-planted in one tile alone by editing the shared module, so it was not run.
+The top's survivor of that kind, entry 44 of tile 10, is caught the same way
+by the later reset during a set copy in ``test=core_reset``. If that stop
+moves, the probed run fails with ``no set copy stopped right after
+coefficient entry 44 of tile 10``. Both placements hold for the run's seed
+and phase but not for every pair. Of 36 pairs of ``+seed`` (1 to 9) and
+``+phase_ps`` (0, 1000, 2500 and 3300) the copy stopped one entry early in
+four, after entry 25 of tile 0 for seeds 2 and 5 at 1,000 ps and after entry
+43 of tile 10 for seeds 6 and 7 at 3,300 ps, and those runs failed on the
+matching message. If you change the run's plusargs, check the two messages
+first.
+
+The twelve tiles are copies of one module, so ``gate_entry44_write_stuck.sed``
+adds a parameter to the tile and to its coefficient register file that names
+the stuck entry. The top's generate loop sets it to 44 in tile 10 and leaves it
+out of range in the other eleven, so only tile 10 carries the mutant.
 
 Gate-level and physical checks of the project
 ---------------------------------------------

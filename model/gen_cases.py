@@ -641,6 +641,16 @@ def case_core_reset():
     case.read(model.STATUS)
     case.write(model.ERROR, model.START_REFUSED)
     short_swath(case, 0, "after the START through reset")
+
+    # Stop a set copy right after coefficient entry 44 of tile 10
+    # Bit 0 of the mask selects the bench's delay for that entry.
+    pixels = random_pixels(rng, 20, 9)
+    case.program(20, 9, case.fitting_shift(pixels, 0), 0)
+    case.start(pixels, "dropped late in the set copy")
+    case.special(SP_CORE_RESET_SWATH, 0, 0, 1, "core reset after entry 44 of tile 10")
+    case.dropped()
+    case.read(model.STATUS)
+    short_swath(case, 0, "after the late copy reset")
     case.end()
     return case
 

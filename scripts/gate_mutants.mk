@@ -2,7 +2,8 @@
 
 GATE_DIR := build/gate_mutants
 GATE_JOBS ?= 4
-GATE_MUTANTS ?= valid_s0_stuck valid_s3_stuck window_entry_clock tile_reset_stuck entry_write_stuck
+GATE_MUTANTS ?= valid_s0_stuck valid_s3_stuck window_entry_clock tile_reset_stuck entry_write_stuck \
+  entry44_write_stuck
 GATE_MORE_MUTANTS := load_we_stuck weight_match_stuck valid_s2_reset window_entry_enable staging_stuck \
   tile_entry_clock tile_reset_early
 GATE_VARIANTS := unmodified $(GATE_MUTANTS)
@@ -20,6 +21,8 @@ GATE_EXPECT_window_entry_clock := ERROR clock gate: window entry \([0-9], [0-9]\
 GATE_EXPECT_tile_reset_stuck := ERROR tile reset: rst_n of tiles 11 to 0 is [01]+ in cycle [0-9]+, expected all low
 GATE_EXPECT_entry_write_stuck := ERROR clock gate: tile [0-9]+ coefficient entries open 0000000004000000
 GATE_RUN_entry_write_stuck := +test=core_reset +seed=7 +phase_ps=2500
+GATE_EXPECT_entry44_write_stuck := ERROR clock gate: tile 10 coefficient entries open 0000100000000000
+GATE_RUN_entry44_write_stuck := +test=core_reset +seed=7 +phase_ps=2500
 GATE_EXPECT_load_we_stuck := ERROR clock gate: tile [0-9]+ (coefficient entries|weight) open
 GATE_EXPECT_weight_match_stuck := ERROR clock gate: tile [0-9]+ weight open
 GATE_EXPECT_valid_s2_reset := ERROR clock gate: tile [0-9]+ S3 lane sums open

@@ -74,6 +74,10 @@ module aic_top_tb;
   // Cycles from a START's acknowledge to a core reset during the set copy
   localparam int COPY_RESET_DELAY = 16;
 
+  // The set copy loads one entry a cycle, the 390 of bank 0 first, so entry 44
+  // of tile 10 is load 690 of the copy, 664 after entry 26 of tile 0
+  localparam int LATE_COPY_RESET_DELAY = COPY_RESET_DELAY + 664;
+
   localparam longint REG_TIMEOUT = 1000;
   localparam longint STALL_LIMIT = 5000;
 
@@ -609,6 +613,7 @@ module aic_top_tb;
   longint swath_end_cycle = 0;
   int last_slot_runs = 0;
   int copy_reset_runs = 0;
+  int late_copy_resets = 0;
 
 `ifdef AIC_PROBES
   logic probe_room = 1'b0;
@@ -712,10 +717,14 @@ module aic_top_tb;
   longint tile_loads = 0;
   longint window_loads = 0;
 
-  // A copy that stops right after this entry leaves the tile's registered
-  // load address on it with the strobe low, which the set copy never does.
+  // A copy that stops right after one of these entries leaves the tile's
+  // registered load address on it with the strobe low, which the set copy
+  // never does.
   localparam int STOP_ENTRY = 26;
+  localparam int LATE_STOP_TILE = 10;
+  localparam int LATE_STOP_ENTRY = 44;
   int stop_hits = 0;
+  int late_stop_hits = 0;
 
   function automatic string gate_state(input logic enable);
     if (enable === 1'b1) return "open";
@@ -838,6 +847,7 @@ module aic_top_tb;
         progress($sformatf("tile %0d: loads stop after coefficient entry %0d in cycle %0d", k, address_previous,
                            clk_cycle - 1));
         if (address_previous == 7'(STOP_ENTRY)) stop_hits++;
+        if (k == LATE_STOP_TILE && address_previous == 7'(LATE_STOP_ENTRY)) late_stop_hits++;
       end
 
       valid_history = {valid_history[TERM_STAGE-2:0], valid};
@@ -1035,6 +1045,13 @@ module aic_top_tb;
       progress($sformatf("%0d of %0d core resets during the set copy stopped it right after coefficient entry %0d",
                          stop_hits, copy_reset_runs, STOP_ENTRY));
     end
+    if (late_copy_resets > 0 && late_stop_hits == 0) begin
+      fail($sformatf("no set copy stopped right after coefficient entry %0d of tile %0d", LATE_STOP_ENTRY,
+                     LATE_STOP_TILE));
+    end else if (late_copy_resets > 0) begin
+      progress($sformatf("%0d of %0d late core resets during the set copy stopped it right after coefficient entry %0d of tile %0d",
+                         late_stop_hits, late_copy_resets, LATE_STOP_ENTRY, LATE_STOP_TILE));
+    end
 
     // Require the tiles seen in reset
     if (tile_reset_cycles == 0) begin
@@ -1137,12 +1154,15 @@ module aic_top_tb;
   // A reset before the first value comes COPY_RESET_DELAY cycles after the
   // START's acknowledge in place of the script's delay. There it stops the set
   // copy right after coefficient entry 26 of tile 0, which the probes require.
-  task automatic core_reset_swath(input int outputs, input int extra);
+  // A late one waits LATE_COPY_RESET_DELAY cycles and stops it right after
+  // entry 44 of tile 10.
+  task automatic core_reset_swath(input int outputs, input int extra, input bit late);
     longint limit;
     limit = clk_cycle + 4 * STALL_LIMIT;
     while (out_armed && out_index < outputs && clk_cycle < limit) @(posedge clk);
-    repeat (outputs == 0 ? COPY_RESET_DELAY : extra) @(posedge clk);
-    if (outputs == 0) copy_reset_runs++;
+    repeat (outputs != 0 ? extra : late ? LATE_COPY_RESET_DELAY : COPY_RESET_DELAY) @(posedge clk);
+    if (outputs == 0 && !late) copy_reset_runs++;
+    if (outputs == 0 && late) late_copy_resets++;
     progress($sformatf("core reset after %0d values of swath %0d", out_index, out_swath));
     #0.1;
     reset_pulse(1'b1, 1'b0);
@@ -1482,7 +1502,7 @@ module aic_top_tb;
           case (int'(address))
             SP_MEASURE: measure_read(data[11:0]);
             SP_CORE_READ_SWEEP: core_read_sweep(data, int'(expected), int'(mask));
-            SP_CORE_RESET_SWATH: core_reset_swath(int'(data), int'(expected));
+            SP_CORE_RESET_SWATH: core_reset_swath(int'(data), int'(expected), mask[0]);
             SP_START_THROUGH_RESET: start_through_reset();
             SP_PORT_RESET_HELD_WRITE: port_reset_held_write(data, expected[11:0], int'(mask));
             SP_READ_EITHER: begin
