@@ -50,7 +50,7 @@ diff --git a/design.json b/design.json
    ],
    "inc": [],
    "clocks": [
-@@ -51,7 +51,7 @@
+@@ -51,13 +51,13 @@
    "bench": {
      "top": "aic_top_tb",
      "files": [
@@ -59,7 +59,26 @@ diff --git a/design.json b/design.json
      ],
      "inc": [],
      "data": [
-@@ -74,7 +74,7 @@
+       "tests/cases"
+     ],
+-    "seconds": 33,
++    "seconds": 36,
+     "timescale": "1ns/1ps",
+     "plusargs": [
+       "+test=workload +seed=1 +phase_ps=0",
+@@ -65,16 +65,17 @@
+       "+test=arith +seed=3 +phase_ps=3500",
+       "+test=sets +seed=4 +phase_ps=2100",
+       "+test=flow +seed=5 +phase_ps=300",
+-      "+test=registers +seed=6 +phase_ps=1700",
++      "+test=registers +case=registers_eco1 +seed=6 +phase_ps=1700",
+       "+test=core_reset +seed=7 +phase_ps=2500",
+       "+test=port_reset +seed=8 +phase_ps=900",
+       "+test=both_resets +seed=9 +phase_ps=3100",
+       "+test=credit +seed=10 +phase_ps=1300",
+-      "+test=last_slot +seed=11 +phase_ps=2300"
++      "+test=last_slot +seed=11 +phase_ps=2300",
++      "+test=saturated +seed=12 +phase_ps=1900"
      ]
    },
    "spec": "doc/specification.rst",
@@ -68,7 +87,7 @@ diff --git a/design.json b/design.json
    "macros": [
      "fakeram_256x64",
      "fakeram_256x128",
-@@ -82,7 +82,7 @@
+@@ -82,7 +83,7 @@
    ],
    "platform": "asap7",
    "flow": {
