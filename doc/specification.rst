@@ -373,16 +373,19 @@ Counting cycle
    or core reset.
 
 Clear
-   A ``START`` is accepted only while ``RUNNING`` is 0, so every value of the
+   The count clears at the end of the cycle after a ``START`` is accepted,
+   with the start strobe that the register core sends to the sequencer. A
+   ``START`` is accepted only while ``RUNNING`` is 0, so every value of the
    previous swath has been counted before the clear, and none is counted
-   after it.
+   after it. No read of ``SATURATED`` can complete between the accept and the
+   clear, because the next request needs a full handshake.
 
 Logic
    The strobe is taken from the output stage's FIFO write and its saturate
    decision, and drives a 26-bit counter in the register core. The output
    stage and the register core both stand in the east band. The counter has a
-   clock gate of its own, opened by the strobe, by an accepted ``START`` and
-   by the core reset, as every gated register group with a reset is. The
+   clock gate of its own, opened by the strobe, by the start strobe and by
+   the core reset, as every gated register group with a reset is. The
    strobe and the 26 counter bits are scan flip-flops on the chain of the
    top's own ``clk`` flip-flops that passes through the east band.
 

@@ -62,21 +62,24 @@ diff --git a/rtl/aic_reg_core.sv b/rtl/aic_reg_core.sv
  
    // Check written values on all 32 bits
    assign width_legal = request_wdata[31:11] == '0 && !request_wdata[0] && request_wdata[10:0] >= 11'd16 && request_wdata[10:0] <= 11'd1024;
-@@ -240,6 +244,23 @@ module aic_reg_core (
+@@ -240,6 +244,26 @@ module aic_reg_core (
      end
    end
  
 +  // Count clamped values
-+  // A swath holds fewer than 2^26 values, so the count never wraps.
++  // The count clears on the registered start strobe, a cycle after the START
++  // is accepted, since start_accept arrives too late for the gate's enable.
++  // No value is written and no read completes in that cycle. A swath holds
++  // fewer than 2^26 values, so the count never wraps.
 +  aic_clock_gate u_saturated_gate (
 +    .clk(clk),
-+    .enable(saturated || start_accept || !rst_n),
++    .enable(saturated || start || !rst_n),
 +    .scan_en(scan_en),
 +    .gated_clk(saturated_clk)
 +  );
 +
 +  always_ff @(posedge saturated_clk) begin
-+    if (!rst_n || start_accept) begin
++    if (!rst_n || start) begin
 +      saturated_count <= '0;
 +    end else begin
 +      saturated_count <= saturated_count + 26'd1;
@@ -86,7 +89,7 @@ diff --git a/rtl/aic_reg_core.sv b/rtl/aic_reg_core.sv
    // Request sequence
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -320,6 +341,7 @@ module aic_reg_core (
+@@ -320,6 +344,7 @@ module aic_reg_core (
        HEIGHT: register_value = {16'd0, height};
        SHIFT: register_value = {26'd0, shift};
        KERNEL_SET: register_value = {30'd0, kernel_set};

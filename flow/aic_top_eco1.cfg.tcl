@@ -20,10 +20,18 @@ set design(rtl) [lmap file $design(rtl) {string map {rtl/ build/aic_top_eco1/src
 # Finish
 # New cells of the change stay in the east band, where the register core and
 # the output stage stand
-set change(band_unit) u_reg_core
 set change(padding) 1
+# Bins of eight rows, filled to at most 55% once the new cells are in
+set change(spread_bin) 2.16
+set change(spread_utilization) 0.55
 set change(clock_branch_pin) {u_reg_core/u_read_gate.u_icg/CLK}
+# Repair keeps wide margins on the new nets, because they are timed on
+# estimates and the first routed round read 8 ps more slew and 4 ps less hold
+# than its estimates
+set change(slew_margin) 30
 set change(setup_margin) 15
-set change(hold_margin) 4
+set change(hold_margin) 8
+set change(hold_buffer) BUFx2_ASAP7_75t_L
+set change(hold_rounds) 4
 
 # Views

@@ -18,7 +18,7 @@ module aic_top_eco1_patch (
 
   // Register core
   input  logic        core_rst_n,
-  input  logic        start_next,
+  input  logic        start_n,
   input  logic [11:0] request_addr_n,
   input  logic [25:0] read_old,
   input  logic        error_old,
@@ -43,9 +43,8 @@ module aic_top_eco1_patch (
     saturated <= output_rst_n && !valid_2_n && saturate;
   end
 
-  // Count strobes, cleared by a core reset or an accepted START
-  // start_next is the START strobe's D net, start_accept gated by the reset.
-  assign clear = !core_rst_n || start_next;
+  // Count strobes, cleared by a core reset or the START strobe
+  assign clear = !core_rst_n || !start_n;
 
   ICGx1_ASAP7_75t_L u_icg (
     .CLK(clk_branch),
