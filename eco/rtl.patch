@@ -44,16 +44,17 @@ diff --git a/rtl/aic_reg_core.sv b/rtl/aic_reg_core.sv
  
    state_t       state;
    logic         request_sync;
-@@ -89,6 +91,8 @@ module aic_reg_core (
+@@ -89,6 +91,9 @@ module aic_reg_core (
    logic         read_load;
    logic         read_clk;
    logic [2:0]   staging_clk;
 +  logic         saturated_clk;
 +  logic [25:0]  saturated_count;
++  logic [31:0]  saturated_value;
    logic [95:0]  staging;
  
    // Synchronize the request level
-@@ -123,7 +127,7 @@ module aic_reg_core (
+@@ -123,7 +128,7 @@ module aic_reg_core (
    assign register_access = state == ACCESS && !is_bank;
    assign register_write = register_access && request_write;
    assign register_read = register_access && !request_write;
@@ -62,7 +63,7 @@ diff --git a/rtl/aic_reg_core.sv b/rtl/aic_reg_core.sv
  
    // Check written values on all 32 bits
    assign width_legal = request_wdata[31:11] == '0 && !request_wdata[0] && request_wdata[10:0] >= 11'd16 && request_wdata[10:0] <= 11'd1024;
-@@ -240,6 +244,26 @@ module aic_reg_core (
+@@ -240,6 +245,26 @@ module aic_reg_core (
      end
    end
  
@@ -89,14 +90,20 @@ diff --git a/rtl/aic_reg_core.sv b/rtl/aic_reg_core.sv
    // Request sequence
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -320,6 +344,7 @@ module aic_reg_core (
-       HEIGHT: register_value = {16'd0, height};
-       SHIFT: register_value = {26'd0, shift};
-       KERNEL_SET: register_value = {30'd0, kernel_set};
-+      SATURATED: register_value = {6'd0, saturated_count};
-       default: register_value = '0;
-     endcase
+@@ -334,8 +359,12 @@ module aic_reg_core (
+     .gated_clk(read_clk)
+   );
+ 
++  // Add the count after the bank select, where the layout's change adds it
++  // A bank access never has the address 0x008, so the count is 0 there.
++  assign saturated_value = request_addr == SATURATED ? {6'd0, saturated_count} : '0;
++
+   always_ff @(posedge read_clk) begin
+-    read_hold <= state == BANK_WAIT ? bank_value[32*part +: 32] : register_value;
++    read_hold <= (state == BANK_WAIT ? bank_value[32*part +: 32] : register_value) | saturated_value;
    end
+ 
+ endmodule
 diff --git a/rtl/aic_top.sv b/rtl/aic_top.sv
 --- a/rtl/aic_top.sv
 +++ b/rtl/aic_top.sv

@@ -25,12 +25,13 @@ set change(padding) 1
 set change(spread_bin) 2.16
 set change(spread_utilization) 0.55
 set change(clock_branch_pin) {u_reg_core/u_read_gate.u_icg/CLK}
-# Repair keeps wide margins on the new nets, because they are timed on
-# estimates and the first routed round read 8 ps more slew and 4 ps less hold
-# than its estimates
+# The first round repairs on estimated wires with wide margins, and later
+# rounds on the extracted wires, until every new path meets hold by 3 ps
+set change(rounds) 3
 set change(slew_margin) 30
 set change(setup_margin) 15
 set change(hold_margin) 8
+set change(routed_hold_margin) 3
 set change(hold_buffer) BUFx2_ASAP7_75t_L
 set change(hold_rounds) 4
 

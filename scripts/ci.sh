@@ -51,6 +51,13 @@ signoff_check run signoff/aic_tile.toml --only lock,design,bench,coverage,mutant
   >"$out/aic_tile.function.log" 2>&1 &
 tile_function=$!
 
+# Apply the patches of release 1.1 and start the changed top's function checks
+check aic_top_eco1.sources make LEVEL=aic_top_eco1 change-sources
+echo "== aic_top_eco1.function started in the background"
+signoff_check run signoff/aic_top_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/aic_top_eco1.function" \
+  >"$out/aic_top_eco1.function.log" 2>&1 &
+changed_function=$!
+
 # Model self-test and the tile's unit bench
 check model_self_test python3 model/aic_model.py --self-test
 check tile_unit_bench env JOBS=1 bash tests/tile/run.sh
@@ -75,6 +82,8 @@ wait $top_function
 record aic_top.function $? "$start_all"
 wait $tile_function
 record aic_tile.function $? "$start_all"
+wait $changed_function
+record aic_top_eco1.function $? "$start_all"
 
 [ -z "$failures" ] || echo "failed:$failures"
 echo "$passed passed, $failed failed"
