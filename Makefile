@@ -162,8 +162,10 @@ clean-level:
 
 # Both levels from RTL to GDS and their hand-off views, the sign-off command
 # on each, then the project's own scripts. The tile's sign-off runs while the
-# top is built, and the top's own scripts while its sign-off runs. Every step
-# runs, and the target fails if any of them failed.
+# top is built, and the top's own scripts while its sign-off runs. The changed
+# top of release 1.1 follows, made by its ECO on the top's final database and
+# signed off the same way. Every step runs, and the target fails if any of
+# them failed.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
 # RECORD=1 writes each level's figures into runs/signoff.csv, after a change
@@ -172,6 +174,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
 OWN_CHECKS_aic_tile := scan-shift four-state area-report
 OWN_CHECKS_aic_top := scan-shift four-state area-report flat-timing clock-skew rf-report view-error
+OWN_CHECKS_aic_top_eco1 := $(OWN_CHECKS_aic_top)
 .PHONY: signoff-level own-checks
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -186,6 +189,13 @@ signoff:
 	  checks=$$!; \
 	  $(MAKE) --no-print-directory LEVEL=aic_top signoff-level; \
 	  wait $$checks; cat $(SIGNOFF_OUT)/aic_top.checks.log; \
+	fi
+	$(MAKE) LEVEL=aic_top_eco1 change-handoff || touch $(SIGNOFF_OUT)/aic_top_eco1.handoff.failed
+	@if [ ! -f $(SIGNOFF_OUT)/aic_top_eco1.handoff.failed ]; then \
+	  $(MAKE) --no-print-directory LEVEL=aic_top_eco1 own-checks > $(SIGNOFF_OUT)/aic_top_eco1.checks.log 2>&1 & \
+	  checks=$$!; \
+	  $(MAKE) --no-print-directory LEVEL=aic_top_eco1 signoff-level; \
+	  wait $$checks; cat $(SIGNOFF_OUT)/aic_top_eco1.checks.log; \
 	fi
 	@failed=$$(cd $(SIGNOFF_OUT) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \

@@ -7,6 +7,7 @@ AREA_SPEF ?=
 AREA_SDC ?=
 AREA_SECTIONS_aic_top := "Utilization" "Logic regions" "Channels" "SLVT share"
 AREA_SECTIONS_aic_tile := $(AREA_SECTIONS_aic_top) "Coefficient register file"
+AREA_SECTIONS_aic_top_eco1 := $(AREA_SECTIONS_aic_top)
 
 .PHONY: area-report test-area-report
 

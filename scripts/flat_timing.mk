@@ -8,6 +8,10 @@ FLAT_TILE_NETLIST ?= build/aic_tile/6_final.v
 FLAT_TILE_SPEF ?= build/aic_tile/6_final.spef
 FLAT_TILE_REPORT ?= build/aic_tile/reports/6_final.rpt
 
+# The changed top is timed with LEVEL=aic_top_eco1, and the top with any other
+# level
+FLAT_LEVEL := $(if $(filter aic_top_eco1,$(LEVEL)),aic_top_eco1,aic_top)
+
 # The placed top stands in for the routed one until the top is routed
 ifeq ($(FLAT_STAGE),placed)
 FLAT_RUN ?= build/flat/placed
@@ -16,10 +20,10 @@ FLAT_TOP_SPEF ?= build/flat/placed/aic_top.spef
 FLAT_REPORTS ?= build/flat/placed/reports
 FLAT_NOTE ?= the top is placed without a clock tree, and its wires are estimated from the placement
 else
-FLAT_RUN ?= build/flat/final
-FLAT_TOP_NETLIST ?= build/aic_top/6_final.v
-FLAT_TOP_SPEF ?= build/aic_top/6_final.spef
-FLAT_REPORTS ?= build/aic_top/reports
+FLAT_RUN ?= build/flat/$(if $(filter aic_top,$(FLAT_LEVEL)),final,$(FLAT_LEVEL))
+FLAT_TOP_NETLIST ?= build/$(FLAT_LEVEL)/6_final.v
+FLAT_TOP_SPEF ?= build/$(FLAT_LEVEL)/6_final.spef
+FLAT_REPORTS ?= build/$(FLAT_LEVEL)/reports
 FLAT_NOTE ?=
 endif
 

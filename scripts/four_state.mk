@@ -2,8 +2,11 @@
 
 FOUR_STATE_NETLIST = $(or $(NETLIST),build/$(LEVEL)/6_final.v)
 FOUR_STATE_TILE = $(or $(TILE_NETLIST),build/aic_tile/6_final.v)
-FOUR_STATE = $(PYTHON) scripts/four_state.py --level $(LEVEL) \
-  $(if $(filter aic_top,$(LEVEL)),--tile-netlist $(FOUR_STATE_TILE))
+
+# Run a level as its design, which for the changed top is still aic_top
+FOUR_STATE_DESIGN = $(shell tclsh scripts/setting.tcl $(SETTINGS) 'design(top)')
+FOUR_STATE = $(PYTHON) scripts/four_state.py --level $(FOUR_STATE_DESIGN) \
+  $(if $(filter aic_top,$(FOUR_STATE_DESIGN)),--tile-netlist $(FOUR_STATE_TILE))
 
 .PHONY: four-state test-four-state
 

@@ -10,7 +10,11 @@ set spef $::env(SPEF)
 set macro_libs $::env(MACRO_LIBS)
 set liberty_dir $::env(LIBERTY_DIR)
 set out $::env(OUT)
-set sdc constraints/$level.$mode.sdc
+
+# Take the constraints of the design
+# The changed top aic_top_eco1 is still the design aic_top, with its
+# constraints.
+set sdc constraints/$design(top).$mode.sdc
 foreach path [concat [list $database $spef $sdc] $macro_libs] {
   if {![file readable $path]} {
     error "handoff_sdc: cannot read $path"
@@ -107,7 +111,7 @@ if {[llength $derates]} {
 }
 
 # State the units and the analysis type, which write_sdc leaves out
-set header "current_design $level\n"
+set header "current_design $design(top)\n"
 if {[string first $header $body] < 0} {
   error "handoff_sdc: write_sdc gave no current_design line"
 }

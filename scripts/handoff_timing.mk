@@ -13,8 +13,12 @@ HANDOFF_SDC_FOLDER ?= $(HANDOFF_FOLDER)
 HANDOFF_CHECK ?= $(HANDOFF_LEVEL)/handoff_timing
 HANDOFF_LIMIT_PS ?= 1.0
 
+# The files and constraints take the design's name, which for the changed top
+# is still aic_top
+HANDOFF_DESIGN := $(shell tclsh scripts/setting.tcl $(SETTINGS) 'design(top)')
+
 HANDOFF_PAIRS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
-HANDOFF_SDCS := $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_FOLDER)/$(LEVEL).$(pair).sdc)
+HANDOFF_SDCS := $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_FOLDER)/$(HANDOFF_DESIGN).$(pair).sdc)
 HANDOFF_RESULTS := $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_CHECK)/$(pair).txt)
 HANDOFF_KIT_CORNERS = $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(shell tclsh scripts/setting.tcl flow/asap7.tcl 'kit(corner,$(corner))'))
 
@@ -29,8 +33,8 @@ handoff_macro_views = $(subst /views/,/handoff/,$(call handoff_macro_libs,$(1)))
 .PHONY: handoff-sdc handoff-timing test-handoff-timing
 
 # One session for each mode and corner on the final database
-$(HANDOFF_FOLDER)/$(LEVEL).%.sdc: scripts/handoff_sdc.tcl flow/asap7.tcl $(SETTINGS) /opt/signoff/sdc.tcl $(HANDOFF_SEQ_LIBS) \
-    constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc $(HANDOFF_LEVEL)/6_final.odb $(HANDOFF_LEVEL)/6_final.spef
+$(HANDOFF_FOLDER)/$(HANDOFF_DESIGN).%.sdc: scripts/handoff_sdc.tcl flow/asap7.tcl $(SETTINGS) /opt/signoff/sdc.tcl $(HANDOFF_SEQ_LIBS) \
+    constraints/$(HANDOFF_DESIGN).func.sdc constraints/$(HANDOFF_DESIGN).shift.sdc $(HANDOFF_LEVEL)/6_final.odb $(HANDOFF_LEVEL)/6_final.spef
 	@mkdir -p $(HANDOFF_LEVEL)/logs
 	@echo "handoff-sdc: $(notdir $@) started, log $(HANDOFF_LEVEL)/logs/handoff_sdc.$*.log"
 	@start=$$(date +%s); \
@@ -54,7 +58,7 @@ $(HANDOFF_CHECK)/%.txt: $(HANDOFF_SEQ_LIBS)
 	@start=$$(date +%s); \
 	env LEVEL=$(LEVEL) MODE=$(word 1,$(subst ., ,$*)) CORNER=$(word 2,$(subst ., ,$*)) \
 	  NETLIST=$(HANDOFF_FOLDER)/6_final.v SPEF=$(HANDOFF_FOLDER)/6_final.spef \
-	  SDC=$(HANDOFF_SDC_FOLDER)/$(LEVEL).$*.sdc LIBERTY_DIR=$(HANDOFF_LIBERTY) OUT=$@ \
+	  SDC=$(HANDOFF_SDC_FOLDER)/$(HANDOFF_DESIGN).$*.sdc LIBERTY_DIR=$(HANDOFF_LIBERTY) OUT=$@ \
 	  MACRO_LIBS="$(call handoff_macro_views,$(word 2,$(subst ., ,$*)))" \
 	  sta -threads 1 -no_init -no_splash -exit scripts/handoff_timing.tcl > $(HANDOFF_CHECK)/$*.log 2>&1; \
 	status=$$?; \
@@ -93,13 +97,13 @@ test-handoff-timing:
 	@echo "test-handoff-timing: clean hand-off passed: $$(tail -n 1 $(HANDOFF_TEST)/clean.out)"
 	@echo "test-handoff-timing: planting the faults"
 	@$(PYTHON) tests/cases/handoff_timing_fault.py port-delay --result $(HANDOFF_TEST)/clean/func.slow.txt \
-	  --sdc $(HANDOFF_FOLDER)/$(LEVEL).func.slow.sdc --out $(HANDOFF_TEST)/port_delay/$(LEVEL).func.slow.sdc --ps 10
+	  --sdc $(HANDOFF_FOLDER)/$(HANDOFF_DESIGN).func.slow.sdc --out $(HANDOFF_TEST)/port_delay/$(HANDOFF_DESIGN).func.slow.sdc --ps 10
 	@mkdir -p $(HANDOFF_TEST)/figure_moved/timing/func/FF
 	@cp $(HANDOFF_SIGNOFF)/timing/func/FF/sta.tsv $(HANDOFF_TEST)/figure_moved/timing/func/FF/
 	@$(PYTHON) tests/cases/handoff_timing_fault.py figure --report $(HANDOFF_SIGNOFF)/report.json \
 	  --name hold_slack_func_FF_ns --out $(HANDOFF_TEST)/figure_moved/report.json --ps 10
-	@cp constraints/$(LEVEL).func.sdc $(HANDOFF_TEST)/not_plain/$(LEVEL).func.slow.sdc
-	@echo "test-handoff-timing: no_report and not_plain need no planting: an empty sign-off folder, and constraints/$(LEVEL).func.sdc as the plain SDC"
+	@cp constraints/$(HANDOFF_DESIGN).func.sdc $(HANDOFF_TEST)/not_plain/$(HANDOFF_DESIGN).func.slow.sdc
+	@echo "test-handoff-timing: no_report and not_plain need no planting: an empty sign-off folder, and constraints/$(HANDOFF_DESIGN).func.sdc as the plain SDC"
 	@$(foreach case,$(HANDOFF_CASES),\
 	  echo "test-handoff-timing: $(case)"; \
 	  out=$(HANDOFF_TEST)/$(case).out; \

@@ -89,8 +89,9 @@ def read_report(folder, level):
         raise Bad(f"{path}: not JSON ({error})") from None
     if not isinstance(report, dict) or not isinstance(report.get("figures"), dict):
         raise Bad(f"{path}: no figures")
-    if report.get("top") != level:
-        raise Bad(f"{path} is the report of {report.get('top')}, not of {level}")
+    # Match the configuration's name, since the changed top's design is aic_top
+    if report.get("name") != level:
+        raise Bad(f"{path} is the report of {report.get('name')}, not of {level}")
     return path, report
 
 

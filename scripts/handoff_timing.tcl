@@ -46,7 +46,7 @@ foreach lib $macro_libs {
 
 # Read the netlist, the constraints and the parasitics
 read_verilog $netlist
-link_design $level
+link_design $design(top)
 sta::redirect_string_begin
 set failed [catch {read_sdc $sdc} message]
 set messages [sta::redirect_string_end]

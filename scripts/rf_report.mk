@@ -1,12 +1,15 @@
 # Register file and chain report of each tile
 
-RF_TOP_NETLIST ?= build/aic_top/6_final.v
-RF_TOP_SPEF ?= build/aic_top/6_final.spef
+# The changed top is reported with LEVEL=aic_top_eco1, and the top with any
+# other level
+RF_LEVEL := $(if $(filter aic_top_eco1,$(LEVEL)),aic_top_eco1,aic_top)
+RF_TOP_NETLIST ?= build/$(RF_LEVEL)/6_final.v
+RF_TOP_SPEF ?= build/$(RF_LEVEL)/6_final.spef
 RF_TILE_NETLIST ?= build/aic_tile/6_final.v
 RF_TILE_SPEF ?= build/aic_tile/6_final.spef
 RF_TILE_REPORT ?= build/aic_tile/reports/6_final.rpt
-RF_RUN ?= build/rf_report
-RF_REPORT ?= build/aic_top/reports/rf_report.rpt
+RF_RUN ?= build/rf_report$(if $(filter aic_top,$(RF_LEVEL)),,/$(RF_LEVEL))
+RF_REPORT ?= build/$(RF_LEVEL)/reports/rf_report.rpt
 
 .PHONY: rf-report test-rf-report
 

@@ -5,6 +5,7 @@ SCAN_SHIFT_NETLIST = $(or $(NETLIST),build/$(LEVEL)/6_final.v)
 SCAN_SHIFT_CHAINS = $(or $(CHAINS),build/$(LEVEL)/scan_chains.txt)
 SCAN_SHIFT_TILE = $(or $(TILE_NETLIST),build/aic_tile/6_final.v)
 SCAN_SHIFT_BLOCKS_aic_top = --tile-netlist $(SCAN_SHIFT_TILE) --tile-chains build/aic_tile/scan_chains.txt
+SCAN_SHIFT_BLOCKS_aic_top_eco1 = $(SCAN_SHIFT_BLOCKS_aic_top)
 
 .PHONY: scan-shift test-scan-shift
 

@@ -89,20 +89,24 @@ def read_chain_list(path):
     return chains
 
 
-def read_block_chains(level):
-    # Chains that run through a hardened block, as the flow's settings give them
-    script = (f"source flow/asap7.tcl\nsource flow/{level}.cfg.tcl\n"
+def read_settings(level):
+    # The design's name and the chains that run through a hardened block, as
+    # the flow's settings give them
+    script = (f"source flow/asap7.tcl\nsource flow/{level}.cfg.tcl\nputs $design(top)\n"
               "if {[info exists scan(block_chains)]} {foreach chain $scan(block_chains) {puts [join $chain { }]}}\n")
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode:
-        fail(f"cannot read scan(block_chains) of flow/{level}.cfg.tcl: {result.stderr.strip()}")
+        fail(f"cannot read design(top) and scan(block_chains) of flow/{level}.cfg.tcl: {result.stderr.strip()}")
+    lines = result.stdout.splitlines()
+    if not lines or len(lines[0].split()) != 1:
+        fail(f"cannot read design(top) of flow/{level}.cfg.tcl")
     chains = []
-    for line in result.stdout.splitlines():
+    for line in lines[1:]:
         fields = line.split()
         if len(fields) != 5:
             fail(f"cannot read block chain '{line}' of flow/{level}.cfg.tcl")
         chains.append(fields)
-    return chains
+    return lines[0].strip(), chains
 
 
 def read_netlist(path):
@@ -123,11 +127,10 @@ def read_netlist(path):
     return modules[0], ports, instances
 
 
-def expected_chains(args):
+def expected_chains(args, block_chains):
     chains = read_chain_list(args.chains)
     for chain in chains:
         chain["paths"] = [escaped(flop) for flop in chain["flops"]]
-    block_chains = read_block_chains(args.level)
     if block_chains:
         if not args.tile_chains:
             fail(f"{args.level} has chains through blocks, give --tile-chains")
@@ -369,11 +372,12 @@ def main():
         (work / stale).unlink(missing_ok=True)
 
     # Read the chain lists and the netlists
-    chains = expected_chains(args)
+    design, block_chains = read_settings(args.level)
+    chains = expected_chains(args, block_chains)
     progress(f"{len(chains)} chains expected for {args.level}, {sum(chain['listed'] for chain in chains)} flip-flops")
     module, ports, top_instances = read_netlist(args.netlist)
-    if module != args.level:
-        fail(f"{args.netlist} holds module {module}, not {args.level}")
+    if module != design:
+        fail(f"{args.netlist} holds module {module}, not {design}")
     masters = {master for master, _ in top_instances.values()}
     sources = [args.netlist]
     tile_instances = None

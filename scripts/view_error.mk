@@ -1,12 +1,15 @@
 # Error of the top's own timing views against flat timing
 
-VE_TOP_NETLIST ?= build/aic_top/6_final.v
-VE_TOP_SPEF ?= build/aic_top/6_final.spef
+# The changed top is compared with LEVEL=aic_top_eco1, and the top with any
+# other level
+VE_LEVEL := $(if $(filter aic_top_eco1,$(LEVEL)),aic_top_eco1,aic_top)
+VE_TOP_NETLIST ?= build/$(VE_LEVEL)/6_final.v
+VE_TOP_SPEF ?= build/$(VE_LEVEL)/6_final.spef
 VE_TILE_NETLIST ?= build/aic_tile/6_final.v
 VE_TILE_SPEF ?= build/aic_tile/6_final.spef
-VE_VIEWS ?= build/aic_top/views
-VE_RUN ?= build/view_error
-VE_REPORT ?= build/aic_top/reports/view_error.rpt
+VE_VIEWS ?= build/$(VE_LEVEL)/views
+VE_RUN ?= build/view_error$(if $(filter aic_top,$(VE_LEVEL)),,/$(VE_LEVEL))
+VE_REPORT ?= build/$(VE_LEVEL)/reports/view_error.rpt
 VE_NAME ?= the databases in build/
 
 .PHONY: view-error test-view-error
