@@ -14,8 +14,9 @@ set count 0
 if {[info exists ::env(CELLS)]} {
   set file [open $::env(CELLS)]
   foreach line [split [read $file] \n] {
-    if {[llength $line]} {
-      gui::highlight_inst [lindex $line 0] 0
+    set name [lindex [split [string trim $line]] 0]
+    if {$name ne ""} {
+      gui::highlight_inst $name 0
       incr count
     }
   }
@@ -37,3 +38,4 @@ if {![file exists $::env(IMAGE)]} {
   error "band image: no image written"
 }
 puts "band image: wrote $::env(IMAGE)"
+exit
