@@ -25,9 +25,8 @@ set change(padding) 1
 set change(spread_bin) 2.16
 set change(spread_utilization) 0.55
 set change(clock_branch_pin) {u_reg_core/u_read_gate.u_icg/CLK}
-# The first round repairs on estimated wires with wide margins, and later
-# rounds on the extracted wires, until every new path meets hold by 3 ps
-set change(rounds) 3
+# Repair works on estimated wires with wide margins, and the stage fails if
+# a new path misses hold by 3 ps or a new pin the slew limit once extracted
 set change(slew_margin) 30
 set change(setup_margin) 15
 set change(hold_margin) 8

@@ -658,220 +658,206 @@ proc new_slew_misses {} {
   return $misses
 }
 
-# Repair and route in rounds
-# The first round repairs on estimated wires. The new nets then read up to
-# 17 ps more slew and 13 ps less hold on their routed and extracted wires, so
-# a further round repairs on the extracted wires and routes only what it
-# changed.
-set rounds_done 0
-set routed_nets $before_nets
+# Repair on estimated wires
+# Repair judged the new nets by wire-load models at first, and after routing
+# 24 new pins read up to 137 ps of slew and one scan path -5.3 ps of hold.
+# The new nets are estimated from their placement instead.
 set changed_nets [dict create]
-for {set round 1} {$round <= $change(rounds)} {incr round} {
-  if {$round == 1} {
-    estimate_parasitics -placement
-  } else {
-    set routed_nets [dict create]
-    foreach net [$block getNets] {
-      dict set routed_nets [$net getName] [net_pins $net]
-    }
-    global_route -start_incremental
-  }
+set routed_nets $before_nets
+estimate_parasitics -placement
 
-  # Keep the start as it is during repair
-  # Only the new cells and the new nets may be sized or buffered. The
-  # resizer stops when it would buffer a start net whose loads include a
-  # held cell.
-  foreach inst [$block getInsts] {
+# Keep the start as it is during repair
+# Only the new cells and the new nets may be sized or buffered. The
+# resizer stops when it would buffer a start net whose loads include a
+# held cell.
+foreach inst [$block getInsts] {
+  if {[dict exists $before_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[dict exists $before_nets [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
+# Repair the new paths at both corners
+set_dont_use $eco(slew_dont_use)
+repair_design -slew_margin $change(slew_margin) -cap_margin $change(slew_margin)
+unset_dont_use $eco(slew_dont_use)
+set_dont_use $design(dont_use)
+repair_timing -setup -setup_margin $change(setup_margin)
+
+# Repair hold on the new paths by delay buffers ahead of their ends
+# The resizer inserts no buffer ahead of a start cell's pin while the cell
+# is held, and a new flip-flop stitched ahead of a start flip-flop's scan
+# input is such a path. Each buffer goes on the net at the end, next to the
+# pin.
+set hold_buffers 0
+set margin $change(hold_margin)
+for {set pass 1} {$pass <= $change(hold_rounds)} {incr pass} {
+  set ends [new_hold_ends $margin]
+  if {![dict size $ends]} {
+    break
+  }
+  dict for {end slack} $ends {
+    set iterm [$block findITerm $end]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [db_name $end]]
+    }
+    if {$iterm eq "NULL"} {
+      error "change: hold miss of [format %.1f $slack] ps at $end, which is not a cell pin"
+    }
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net [$net getName] -load_pins [get_pins $end] -buffer_cell $change(hold_buffer) \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name change_hold -net_name change_hold_net
     if {[dict exists $before_cells [$inst getName]]} {
       $inst setDoNotTouch 1
     }
+    incr hold_buffers
   }
-  foreach net [$block getNets] {
-    if {[dict exists $before_nets [$net getName]]} {
-      $net setDoNotTouch 1
-    }
-  }
+  note "hold pass $pass, [dict size $ends] ends under [format %.1f $margin] ps, worst [format %.1f [tcl::mathfunc::min {*}[dict values $ends]]] ps"
+}
+note [format "%d hold buffers, worst hold %.1f ps" $hold_buffers [worst_slack -min]]
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 
-  # Repair the new paths at both corners
-  set_dont_use $eco(slew_dont_use)
-  repair_design -slew_margin $change(slew_margin) -cap_margin $change(slew_margin)
-  unset_dont_use $eco(slew_dont_use)
-  set_dont_use $design(dont_use)
-  repair_timing -setup -setup_margin $change(setup_margin)
+# Legalize the new cells again, since repair sized some and added others,
+# and check that no start cell changed
+set new_insts [new_cells]
+place_new $new_insts
+set moved 0
+set resized 0
+dict for {name start_place} $before_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    if {![string match *FILLER* [lindex $start_place 2]] && ![string match DECAP* [lindex $start_place 2]]} {
+      error "change: start cell $name was removed"
+    }
+    continue
+  }
+  if {[lrange $start_place 0 1] ne [$inst getLocation]} {
+    incr moved
+  }
+  if {[lindex $start_place 2] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+if {$moved || $resized} {
+  error "change: $moved start cells moved and $resized resized"
+}
+note "[llength $new_insts] cells added, no start cell moved, resized or removed"
+check_placement -verbose
 
-  # Repair hold on the new paths by delay buffers ahead of their ends
-  # The resizer inserts no buffer ahead of a start cell's pin while the cell
-  # is held, and a new flip-flop stitched ahead of a start flip-flop's scan
-  # input is such a path. Each buffer goes on the net at the end, next to the
-  # pin.
-  set hold_buffers 0
-  set margin [expr {$round == 1 ? $change(hold_margin) : $change(routed_hold_margin)}]
-  for {set pass 1} {$pass <= $change(hold_rounds)} {incr pass} {
-    set ends [new_hold_ends $margin]
-    if {![dict size $ends]} {
-      break
+# Route again every net whose pins changed
+set routed_now [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]} {
+    dict set routed_now $name $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    dict for {end slack} $ends {
-      set iterm [$block findITerm $end]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [db_name $end]]
-      }
-      if {$iterm eq "NULL"} {
-        error "change: hold miss of [format %.1f $slack] ps at $end, which is not a cell pin"
-      }
-      set inst [$iterm getInst]
-      set net [$iterm getNet]
-      $inst setDoNotTouch 0
-      $net setDoNotTouch 0
-      lassign [$iterm getAvgXY] found x y
-      insert_buffer -net [$net getName] -load_pins [get_pins $end] -buffer_cell $change(hold_buffer) \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name change_hold -net_name change_hold_net
-      if {[dict exists $before_cells [$inst getName]]} {
-        $inst setDoNotTouch 1
-      }
-      incr hold_buffers
-    }
-    note "round $round, hold pass $pass, [dict size $ends] ends under [format %.1f $margin] ps, worst [format %.1f [tcl::mathfunc::min {*}[dict values $ends]]] ps"
   }
-  note [format "round %d, %d hold buffers, worst hold %.1f ps" $round $hold_buffers [worst_slack -min]]
-  foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-  }
-  foreach net [$block getNets] {
-    $net setDoNotTouch 0
-  }
+}
+note "[dict size $routed_now] nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_change_congestion.rpt
+filler_placement $route(fill_cells)
+global_connect
+check_placement -verbose
 
-  # Legalize the new cells again, since repair sized some and added others,
-  # and check that no start cell changed
-  set new_insts [new_cells]
-  place_new $new_insts
-  set moved 0
-  set resized 0
-  dict for {name start_place} $before_cells {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      if {![string match *FILLER* [lindex $start_place 2]] && ![string match DECAP* [lindex $start_place 2]]} {
-        error "change: start cell $name was removed"
-      }
-      continue
-    }
-    if {[lrange $start_place 0 1] ne [$inst getLocation]} {
-      incr moved
-    }
-    if {[lindex $start_place 2] ne [[$inst getMaster] getName]} {
-      incr resized
-    }
-  }
-  if {$moved || $resized} {
-    error "change: $moved start cells moved and $resized resized"
-  }
-  note "round $round, [llength $new_insts] cells added, no start cell moved, resized or removed"
-  check_placement -verbose
-
-  # Route again every net whose pins changed in this round
-  set round_nets [dict create]
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]} {
-      dict set round_nets $name $net
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  note "round $round, [dict size $round_nets] nets to route again"
-  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_change_congestion.rpt
-  filler_placement $route(fill_cells)
-  global_connect
-  check_placement -verbose
-
-  # Route, again where the router loses a pin's access
-  # As in the ECO rounds of the top, the detailed router can stop with
-  # DRT-1231 on a pin of an untouched cell, whose nets then lose their wires
-  # too.
-  set attempts 3
-  file delete -force $build/reports/5_change_drc.rpt
-  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build/reports/5_change_drc.rpt -verbose 1} message]
-    set messages [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $messages]
-    if {$attempt == $attempts || ![llength $pins]} {
-      error $message
-    }
-    foreach {line pin} $pins {
-      set inst [$block findInst [regsub {/[^/]*$} $pin ""]]
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-          if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-          }
-          dict set round_nets [$net getName] $net
-        }
-      }
-      note "DRT-1231 on $pin, its cell's nets to route again"
-    }
-  }
-  if {![design_is_routed]} {
-    error "change: some nets are not routed"
-  }
-  dict for {name net} $round_nets {
-    dict set changed_nets $name $net
-  }
-
-  # Stop on any marker that the router left
-  set markers {}
-  if {[file exists $build/reports/5_change_drc.rpt]} {
-    set file [open $build/reports/5_change_drc.rpt]
-    set text [read $file]
-    close $file
-    set markers [regexp -all -inline -line {^violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)$} $text]
-    if {[llength $markers] / 4 != [regexp -all -line {^violation type} $text]} {
-      error "change: some markers of $build/reports/5_change_drc.rpt could not be read"
-    }
-  }
-  if {[llength $markers]} {
-    write_db $build/5_change.failed.odb
-    foreach {line type sources box} [lrange $markers 0 39] {
-      puts "change: marker $type, $sources, $box"
-    }
-    error "change: the router left [expr {[llength $markers] / 4}] markers, see $build/reports/5_change_drc.rpt and $build/5_change.failed.odb"
-  }
-
-  # Time the new paths on extracted wires
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
-  write_spef $build/5_change.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_change.spef
-  }
-  set hold_ends [new_hold_ends $change(routed_hold_margin)]
-  set slew_misses [new_slew_misses]
-  note [format "round %d routed, setup %.1f ps, hold %.1f ps, %d new hold ends under %.1f ps, %d new pins over the slew limit" \
-    $round [worst_slack -max] [worst_slack -min] [dict size $hold_ends] $change(routed_hold_margin) [expr {[llength $slew_misses] / 2}]]
-  set rounds_done $round
-  if {![dict size $hold_ends] && ![llength $slew_misses] && [worst_slack -max] >= 0} {
+# Route, again where the router loses a pin's access
+# As in the ECO rounds of the top, the detailed router can stop with
+# DRT-1231 on a pin of an untouched cell, whose nets then lose their wires
+# too.
+set attempts 3
+file delete -force $build/reports/5_change_drc.rpt
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/reports/5_change_drc.rpt -verbose 1} message]
+  set messages [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $messages]
+  if {$attempt == $attempts || ![llength $pins]} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    set inst [$block findInst [regsub {/[^/]*$} $pin ""]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set routed_now [$net getName] $net
+      }
+    }
+    note "DRT-1231 on $pin, its cell's nets to route again"
+  }
 }
-if {[dict size $hold_ends] || [llength $slew_misses] || [worst_slack -max] < 0} {
+if {![design_is_routed]} {
+  error "change: some nets are not routed"
+}
+dict for {name net} $routed_now {
+  dict set changed_nets $name $net
+}
+
+# Stop on any marker that the router left
+set markers {}
+if {[file exists $build/reports/5_change_drc.rpt]} {
+  set file [open $build/reports/5_change_drc.rpt]
+  set text [read $file]
+  close $file
+  set markers [regexp -all -inline -line {^violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)$} $text]
+  if {[llength $markers] / 4 != [regexp -all -line {^violation type} $text]} {
+    error "change: some markers of $build/reports/5_change_drc.rpt could not be read"
+  }
+}
+if {[llength $markers]} {
   write_db $build/5_change.failed.odb
-  error [format "change: after %d rounds, %d hold ends and %d pins of the new paths still miss, setup %.1f ps" $rounds_done \
-    [dict size $hold_ends] [expr {[llength $slew_misses] / 2}] [worst_slack -max]]
+  foreach {line type sources box} [lrange $markers 0 39] {
+    puts "change: marker $type, $sources, $box"
+  }
+  error "change: the router left [expr {[llength $markers] / 4}] markers, see $build/reports/5_change_drc.rpt and $build/5_change.failed.odb"
 }
+
+# Write the database before extraction, which drops the router's patches
 set file [open $build/change_cells.txt w]
 foreach inst [new_cells] {
   puts $file "[$inst getName] [[$inst getMaster] getName]"
 }
 close $file
 write_db $build/5_change.odb
+
+# Time the new paths on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
+write_spef $build/5_change.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_change.spef
+}
+set hold_ends [new_hold_ends $change(routed_hold_margin)]
+set slew_misses [new_slew_misses]
+note [format "routed, setup %.1f ps, hold %.1f ps, %d new hold ends under %.1f ps, %d new pins over the slew limit" \
+  [worst_slack -max] [worst_slack -min] [dict size $hold_ends] $change(routed_hold_margin) [expr {[llength $slew_misses] / 2}]]
+if {[dict size $hold_ends] || [llength $slew_misses] || [worst_slack -max] < 0} {
+  file rename -force $build/5_change.odb $build/5_change.failed.odb
+  error [format "change: %d hold ends and %d pins of the new paths miss on the extracted wires, setup %.1f ps" \
+    [dict size $hold_ends] [expr {[llength $slew_misses] / 2}] [worst_slack -max]]
+}
 
 # Report
 note [format "after, setup %.1f ps (%.1f before), hold %.1f ps (%.1f before)" [worst_slack -max] $setup_before \
