@@ -337,6 +337,59 @@ adds a parameter to the tile and to its coefficient register file that names
 the stuck entry. The top's generate loop sets it to 44 in tile 10 and leaves it
 out of range in the other eleven, so only tile 10 carries the mutant.
 
+Bench of the changed top
+------------------------
+
+Release 1.1 adds ``SATURATED`` by an ECO, and its bench, model and stimuli
+are patches in ``eco/`` that ``make change-sources`` applies to a copy of the
+frozen files under ``build/aic_top_eco1/src/``. The patched design file names
+that copy, and the sign-off configuration ``aic_top_eco1`` runs its bench. The
+frozen bench, model and stimuli still test release 1.0.1 unchanged.
+
+The patched model counts a value when its rounded result is above 65,535, so
+that a value that rounds to exactly 65,535 does not count, and clears the
+count on an accepted START and a core reset. The patched generator marks each
+expected value that saturates (bit 16 of ``tests/cases/*.expect.hex``), so
+the bench can bound every read of ``SATURATED`` by what it has seen at the
+ports. A read may never fall within a swath, is at least the saturated values
+taken before the request and at most those plus the five that the output
+FIFO and output register can hold, is 0 after a core reset and equals the
+model's count once the swath has ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``test=registers`` (``+case=registers_eco1``)
+     - ``SATURATED`` resets to 0, a write to 0x008 is dropped without error,
+       0x003, 0x009, 0x00A, 0x100 and 0x7FF set ``ADDRESS_UNMAPPED``,
+       ``SATURATED`` read during a swath, after it and right after a START
+   * - ``test=saturated``
+     - swaths with no saturated value (24 values of exactly 65,535), with
+       some (16, 17 and 8 of 39, with values that round to exactly 65,535 or
+       tie up to 65,536) and with all (265 of 265), and a random set (10 of
+       30); the read in the request right after the ``STATUS`` read that
+       first shows ``RUNNING`` low, and later reads while it stays low; a
+       refused START and a write to 0x008 during a saturated swath; the read
+       right after each accepted START, one of them 4 cycles after a swath
+       ends; unmapped neighbours of 0x008 while a count is held; a
+       register-port reset alone while idle and in mid-swath, which keeps the
+       count, and a core reset in mid-swath, which clears it
+
+With ``AIC_PROBES`` the patched bench also checks in every cycle that the
+count does not change while ``RUNNING`` is low. At the ports the same rule
+rests on the repeated reads after ``RUNNING`` falls, which come 20 cycles or
+more after the last value, so a strobe a few cycles late passes the sign-off
+command's bench and fails only the probed one.
+
+The twelve runs took 24.5 s in the sign-off command's bench check. Its
+coverage check reached 606 of 606 lines and 228 of 229 branches, and its
+mutant draw over the patched RTL caught 27 of 30 and 18 of 20 in control. The
+one mutant drawn in the changed RTL, the strobe stuck at 1, was caught; the
+survivors are the frozen design's. Count bits 9 to 25 are never set, since the
+largest count of any run is 265, so a stuck-at-0 on them passes every run.
+
 Gate-level and physical checks of the project
 ---------------------------------------------
 
@@ -394,5 +447,9 @@ copies of saved session outputs, so their tests need no database.
 
 ``make signoff`` builds both levels from RTL to their hand-off views, runs the
 sign-off command on each and then these targets, and fails if any step
-failed. The tile gets the first three, and the top all seven. Their results
+failed. The tile gets the first three, and the top all seven. The changed top
+of release 1.1 follows the top: ``make signoff`` applies its ECO to the top's
+final database, hands it off and runs its sign-off configuration
+``aic_top_eco1`` and all seven targets on it with ``LEVEL=aic_top_eco1``,
+``scan-shift`` against the chain list that the ECO wrote again. Their results
 are in the README, section Targets and results, with the run that made them.

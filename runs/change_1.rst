@@ -1,0 +1,121 @@
+change_1 to change_5: the saturated-value count as an ECO on the routed top
+==========================================================================
+
+Release 1.1 adds ``SATURATED`` to the top by an ECO on release 1.0.1's final
+top (``build/aic_top/6_final.odb``, byte for byte ``release_3``'s). The stage
+``make LEVEL=aic_top_eco1 change`` (``flow/aic_top_eco1/change.tcl``) reads
+that database and the mapped patch logic (``flow/aic_top_eco1/patch.sv``,
+synthesized by ``make change-patch``), and writes ``5_change.odb``. Every run
+below ran the stage at six threads on that start, with the tile views of
+release 1.0.1. The runs are named here in the order they ran. The first
+three also ran the sign-off command on their result as a trial, where noted.
+
+The start, timed by the stage itself on release 1.0.1's SPEF, reads setup
++36.4 ps at SS and hold +4.0 ps at FF (the sign-off command gives +20.5 ps and
++4.0 ps on the same layout).
+
+What the stage does
+-------------------
+
+The patch logic has 201 cells: the strobe flip-flop in the output stage, the
+26 count flip-flops, the count's clock gate and 173 gates for the saturate
+decision, the counter, the 0x008 decode, the read data terms and the
+``ADDRESS_UNMAPPED`` term. The stage finds the nets that the patch reads by
+register and pin (``kept_2``, ``upper_2``, ``guard_2`` and ``valid_2`` of the
+output stage, ``request_addr``, ``start``, ``error[5]`` and the D nets of
+``read_hold[25:0]`` and ``error[5]`` in the register core, the core reset's
+lightest branch into each unit) and moves the D pins of ``read_hold[25:0]``
+and ``error[5]`` to the patch's outputs. The clock gate becomes an ``ICGx5``
+SLVT cell on ``clk_tree_branch_net_3614428``, the branch net of the register
+core's other gates, with two ``BUFx12`` SLVT leaf buffers of 13 flip-flops
+each. The new flip-flops are stitched one by one where they add the least
+wire, which put all 27 into chain 25 (1,256 flip-flops, then 1,283), and
+``scan_chains.txt`` is written again with them at their places. Every start
+cell is locked, and repair may size or buffer only new cells and new nets.
+
+Runs
+----
+
+``change_1``: the new cells were placed at the mean of the pins they connect
+to and legalized with one free site each side. They crowded within about
+11 um of the register core's read data flip-flops, where the band already
+stood at 60 to 100% in bins of eight rows (the band as a whole is under 50%).
+The detailed router went 1,292, 661, 665, 468, 342, 277, 277, 267 violations
+in its first nine passes, and the run was stopped.
+
+``change_2``: each new cell now takes the nearest bin of 2.16 um whose cells,
+the new ones and their padding included, stay under 55%
+(``change(spread_utilization)``). The router reached 0 in its fifth pass
+(987 violations after the first, 68 after the fourth). On the extracted wires
+the count's gate enable missed setup by 16.7 ps at SS: the clear came from
+the D net of the START strobe, ``start_accept`` and the core reset, which
+arrives 760 ps into the cycle behind the long reset buffer chain, and the
+gate's enable is checked against the branch clock. 34 pins were over the
+120 ps slew limit, at up to 127.6 ps, among them old cells on the core reset
+branch that the patch had loaded.
+
+``change_3``: the count clears on the registered START strobe, a cycle after
+the accept (``eco/rtl.patch``; the specification, section Saturated count,
+gives the reason that no value and no read falls in that cycle). The reset
+branch is the lightest one into each unit, and repair no longer touches any
+start net. The router reached 0, but on the extracted wires one scan path
+into a new flip-flop missed hold by 5.3 ps (``u_reg_core/running`` to
+``saturated_count[15]/SI``) and 24 new pins were over the slew limit, at up
+to 137.0 ps on a count flip-flop's QN with six loads. Repair had judged the
+new nets by wire-load models (``EST-0027``), with no wire at all. The trial
+sign-off run on this layout confirmed both (hold -5.279 ps at FF; slew
+0.137 ns) and found a third miss: ``equiv`` and ``rtl`` failed on
+``read_hold[25:0]``. The patch ORs the count into the read data after the
+bank select, which differs from the RTL only when the register core would be
+waiting for a bank read with address 0x008, a state that no request reaches
+but that a register-by-register proof considers. The RTL now adds the count
+in the same place. ``frozen``, ``routing``, ``lvs``, ``gatesim`` and
+``mutants`` passed.
+
+``change_4``: repair estimates the new nets from their placement. One round
+routed to 0 violations and met every bar on the extracted wires: setup
++36.7 ps, hold +2.9 ps, no new pin over the slew limit. The stage had written
+its database after extraction, which drops the router's patches over the
+whole top, and the trial sign-off run found 11,022 ``Min_Area`` markers on M2
+and 1,178 ``Corner_Spacing`` markers on M3 where release 1.0.1 had had none,
+and one M2 shape missing from the GDS. ``equiv``, ``rtl``, ``frozen``,
+``slack``, ``electrical``, ``gatesim``, ``ir`` and ``power`` passed. The
+stage now writes the database before it extracts, and fails if a new path
+misses hold by 3 ps or a new pin is over the slew limit on the extracted
+wires.
+
+``change_5``: the stage as committed, run by ``make``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - router passes to 0
+     - setup, SS
+     - hold, FF
+     - new pins over slew
+     - sign-off trial
+   * - ``change_1``
+     - stopped at 267 after 9
+     -
+     -
+     -
+     - not run
+   * - ``change_2``
+     - 5
+     - -16.7 ps
+     - +0.8 ps
+     - 34 (127.6 ps)
+     - not run
+   * - ``change_3``
+     - 8
+     - +38.5 ps
+     - -5.3 ps
+     - 24 (137.0 ps)
+     - ``slack``, ``electrical``, ``equiv``, ``rtl`` failed
+   * - ``change_4``
+     - 6
+     - +36.7 ps
+     - +2.9 ps
+     - 0
+     - ``routing``, ``lvs`` failed (patches dropped)

@@ -44,6 +44,45 @@ repeats.
 The tile's layout, views and hand-off files are byte for byte those of
 release 1.0, apart from the new plain SDC files and the manifest.
 
+## Release 1.1 in preparation
+
+Release 1.1 adds one read-only register to the top, `SATURATED` at 0x008,
+which counts the intensity values of the current or last swath that the
+output stage clamped to 65,535 (specification, section Saturated count).
+Release 1.0.1 reads 0x008 as unmapped. The change is made as an ECO on
+release 1.0.1's routed top, so the frozen design stays as it is:
+
+- The files of `rtl/`, `constraints/` and `flow/` that build release 1.0.1
+  are those of release 1.0.1 (`git diff v1.0.1 -- rtl constraints flow`
+  lists only the change's own new files), and `make` rebuilds its tile and
+  top as before.
+- The RTL, model, bench and design file changes are patches in `eco/`, which
+  `make change-sources` applies to a copy under `build/aic_top_eco1/src/`
+  and which fail on any hunk that does not apply exactly. `make change-synth`
+  synthesizes the patched RTL with the top's synthesis, as the reference of
+  the equivalence check.
+- `make LEVEL=aic_top_eco1 change` reads the top's final database and adds
+  the patch logic (`flow/aic_top_eco1/patch.sv`): 201 cells with a clock gate
+  built as the tree stage builds every gate, placed in the east band's free
+  bins, stitched into scan chain 25 and routed with every start cell locked
+  (`runs/change_1.rst`). `make LEVEL=aic_top_eco1 change-handoff` finishes,
+  streams and hands off the changed top under the design name `aic_top`.
+- `signoff/aic_top_eco1.toml` signs off the changed top with every check of
+  the top and a `[frozen]` table whose start is release 1.0.1's final top.
+  Its goals bound the cells added (250), removed (0), resized (0) and moved
+  (0) and the nets routed again (400), from the change plan's figures.
+
+![East band before the change](doc/images/aic_top_eco1_east_band_before.png)
+![East band after the change](doc/images/aic_top_eco1_east_band_after.png)
+
+The pictures show the east band of the top before and after the change, the
+new cells in green (`make change-images`).
+
+The release run, one `make signoff RELEASE=1` that builds the tile, the top
+and the change from a clean checkout and signs off all three, has not been
+made yet. Until it is, release 1.0.1 is the release, and the figures below
+are its own.
+
 ## RTL freeze
 
 The RTL is frozen at the commit that declares it in its message. Later RTL
@@ -127,7 +166,9 @@ bash .ci/run
 ```
 
 It runs the model's self-test, the tile's unit bench, the sign-off command's
-lock, design, bench, coverage and mutant checks at both levels, the tile's
+lock, design, bench, coverage and mutant checks at both levels and on the
+changed top of release 1.1 (after `make change-sources` has applied its
+patches), the tile's
 flow through placement with its constraint, supply and floorplan checks, the
 tile's views, the top's synthesis, the sign-off command's early
 constraint check on both levels, the planted-fault tests of the register
@@ -145,6 +186,8 @@ make handoff LEVEL=aic_tile     # GDS, LEF, Liberty and plain SDC for each corne
 make finish LEVEL=aic_top       # the same for the top, after the tile's views
 make signoff RECORD=1           # both levels from RTL, the sign-off command, own checks
 make signoff RELEASE=1          # the same under the sign-off command's release bars
+make LEVEL=aic_top_eco1 change-handoff   # release 1.1's change on the top's final database
+make change-images              # the east band before and after the change
 ```
 
 `make signoff` signs off the tile while the top is built, and runs the top's
