@@ -252,7 +252,8 @@ every case traced: back-to-back swaths, reads during a swath and right after
 writes to 0x008, each reset alone and both in mid-swath, and scan shift. The
 bound of 2^26 values and the cell estimate were recomputed and hold. Each row
 below gives a finding, the fix that the change takes and the check or run
-planned to cover it.
+that covers it, with its result on run ``change_5`` (the change on the main
+build, not yet the release run).
 
 .. list-table::
    :header-rows: 1
@@ -278,8 +279,9 @@ planned to cover it.
        the register core's other gates, with ``BUFx12`` SLVT leaf buffers of
        at most 16 sinks and 12 fF. Its nets are marked as clock nets and
        repaired for slew.
-     - sign-off electrical and clocks checks of ``aic_top_eco1``;
-       ``make clock-skew LEVEL=aic_top_eco1`` (planned)
+     - sign-off electrical and clocks checks of ``aic_top_eco1``, passed on
+       ``change_5``; ``make clock-skew LEVEL=aic_top_eco1``, skew 69.6 ps at
+       SS and 76.8 ps at FF over every flip-flop
    * - 24
      - Moving the D pins of ``error[5]`` and ``read_hold[25:0]`` to new
        cells leaves the old driver's routed wire ending on a pin of another
@@ -294,7 +296,8 @@ planned to cover it.
        exception with its reason, and the goal on cells moved is 0.
      - the change stage's router markers (0, or the stage fails); sign-off
        frozen and routing checks of ``aic_top_eco1``, with the goal
-       ``cells_moved`` = 0 (planned)
+       ``cells_moved`` = 0, all passed on ``change_5``. The goal on nets
+       routed again is missed (444 against 400)
    * - 25
      - The plan stated the counting cycle one cycle early. With a registered
        strobe the count changes at the end of cycle ``u + 1`` for a value
@@ -304,8 +307,8 @@ planned to cover it.
      - The specification states the corrected cycle (section Saturated
        count).
      - patched bench: the ``SATURATED`` read right after the ``STATUS`` read
-       that first shows ``RUNNING`` low, and the assertion that the count
-       holds while ``RUNNING`` is low (planned)
+       that first shows ``RUNNING`` low in ``test=saturated``, and the probed
+       assertion that the count holds while ``RUNNING`` is low; both pass
    * - 26
      - A chain's length alone does not describe it. The scan shift
        simulation checks each chain's ordered names and takes the polarity
@@ -314,4 +317,5 @@ planned to cover it.
      - minor
      - The chain's ordered list of flip-flops is rewritten with the new ones
        at their stitched positions.
-     - ``make scan-shift LEVEL=aic_top_eco1`` on the changed top (planned)
+     - ``make scan-shift LEVEL=aic_top_eco1`` on the changed top, 27 of 27
+       chains passed on ``change_5``

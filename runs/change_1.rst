@@ -84,7 +84,80 @@ stage now writes the database before it extracts, and fails if a new path
 misses hold by 3 ps or a new pin is over the slew limit on the extracted
 wires.
 
-``change_5``: the stage as committed, run by ``make``.
+``change_5``: the stage as committed (commit 821a5be), run by ``make
+LEVEL=aic_top_eco1 change-handoff`` in the main build, gave the same
+stage figures as ``change_4``: 211 cells added (201 of the patch, 2 leaf
+buffers, 3 hold buffers and 5 slew buffers; repair sized 17 of the new
+flip-flops to SDFHx2), 288 nets routed again, 0 markers after six passes
+(873, 350, 330, 101, 3, 0 violations), setup +36.7 ps and hold +2.9 ps. The
+stage took 20 minutes.
+
+Sign-off of ``change_5``
+------------------------
+
+``signoff run signoff/aic_top_eco1.toml -j 10`` on ``change_5`` (not under
+the release bars) passed 29 checks, ``frozen``, ``equiv``, ``rtl``,
+``routing``, ``lvs`` and ``drc`` among them, and failed two:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 102 s
+           note: clock_tree: frozen.except allows 30 changes
+   PASS  equiv        6 of 6 items passed, 89 s
+   PASS  drc          3 of 3 items passed, 1716 s
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail nets_rerouted: 444 (at most 400)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for aic_top_eco1: run once with --record, and commit it
+   SIGNOFF FAIL aic_top_eco1 (not signed off): 29 passed; failed: goals, record
+
+The 444 nets are 211 new nets and old nets whose wires changed. A comparison
+of the start's and the final DEF finds 238 old nets with new wires, all east
+of x = 400 um: the 77 or so whose pins the change moved, and about 160 that
+the detailed router moved while it cleared its first 873 violations. The goal
+stays at the plan's 400 and is a pending row. The ``record`` check needs a
+row of this configuration in ``runs/signoff.csv``, which a run with
+``--record`` writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.0.1 (``release_3``)
+     - changed top (``change_5``)
+   * - setup, SS
+     - +20.5 ps
+     - +20.6 ps
+   * - hold, FF
+     - +4.0 ps
+     - +2.9 ps
+   * - IR drop
+     - 2.059%
+     - 2.059%
+   * - power on the workload
+     - 93.43 mW
+     - 93.43 mW
+   * - port skew at FF (limit 47.15 ps)
+     - 42.4 ps
+     - 43.2 ps
+   * - cells added, removed, resized, moved
+     -
+     - 211, 0, 0, 0
+   * - nets with new wires
+     -
+     - 444
+
+The project's own checks on the changed top (``make own-checks
+LEVEL=aic_top_eco1``) passed: scan shift 27 of 27 chains, chain 25 with
+1,283 flip-flops; four-state; area (SLVT 4.1% of the cells); flat timing,
+setup +15.6 ps at SS and hold +2.9 ps at FF; clock skew over 29,262
+flip-flops, insertion 524.8 ps and skew 69.6 ps at SS (382.2 ps and 76.8 ps
+at FF); the register file report, chain end +631.4 ps setup and +10.2 ps
+hold.
+
+Not run here: the view comparison and the hand-off timing of the changed
+top against this sign-off run, and the release run, which builds the tile,
+the top and the change from a clean checkout.
 
 .. list-table::
    :header-rows: 1

@@ -46,3 +46,8 @@ top_eco_pad,aic_top,ECO round on release_1's routed top with one free site each 
 top_eco_channels,aic_top,ECO round on release_1's routed top with new cells kept out of the channels beside the bands and padded; 0 markers,eco,37.9,0.0,1.1,,0,,,top_eco_channels.rst
 repeat_3,both,second clean build of 9c836b7 beside release_3; every stage of both levels byte for byte the same,finish,20.5,0.0,4.0,,0,2508.4,15490,repeat_1.rst
 release_3,both,make signoff RELEASE=1 from a clean checkout (9c836b7); both levels SIGNOFF PASS under the release bars and every project script passes; release 1.0.1,signoff,20.5,0.0,4.0,0,0,2508.4,15490,release_3.rst
+change_1,aic_top_eco1,release 1.1 change with the new cells at the mean of their pins; the router stalled at 267 violations after 9 passes and the run was stopped,change,,,,,267,,,change_1.rst
+change_2,aic_top_eco1,new cells spread over bins of the east band at 55%; the count's gate enable missed setup behind start_accept,change,-16.7,-16.7,0.8,,0,,,change_1.rst
+change_3,aic_top_eco1,count cleared by the registered start; repair on wire-load models left a scan hold miss and 24 slew misses,change,38.5,0.0,-5.3,,0,,,change_1.rst
+change_4,aic_top_eco1,repair on placement estimates; database written after extraction without the router's patches,change,36.7,0.0,2.9,,0,,,change_1.rst
+change_5,aic_top_eco1,commit 821a5be by make on release 1.0.1's top; sign-off passed 29 checks and missed the goal on nets routed again (444 of 400) and the record row,signoff,20.6,0.0,2.9,,0,2536.9,15701,change_1.rst

@@ -78,6 +78,21 @@ release 1.0.1's routed top, so the frozen design stays as it is:
 The pictures show the east band of the top before and after the change, the
 new cells in green (`make change-images`).
 
+On the main build, run `change_5` (commit 821a5be) added 211 cells and
+routed 288 nets again to 0 router markers, and the sign-off command on the
+changed top passed 29 checks, `frozen`, `equiv` against the resynthesized
+patched RTL, `rtl`, `routing`, `lvs` and `drc` among them, with setup
++20.6 ps at SS and hold +2.9 ps at FF. It failed two:
+
+- `goals`: 444 nets have new wires against the plan's bound of 400, because
+  the detailed router also moved nets near the change. The bound stays, and
+  the miss is a row of `signoff/pending`.
+- `record`: `runs/signoff.csv` has no row for `aic_top_eco1` yet.
+
+The project's own checks passed on the changed top (scan shift, four-state,
+area, flat timing, clock skew, register file report). The figures are in
+`runs/change_1.rst`.
+
 The release run, one `make signoff RELEASE=1` that builds the tile, the top
 and the change from a clean checkout and signs off all three, has not been
 made yet. Until it is, release 1.0.1 is the release, and the figures below
@@ -294,7 +309,7 @@ Closed:
   tiles out of reset: the specification now states when each gate is open
   and when the tiles' reset follows the core reset, and the probed bench
   catches all eight (`make test-gate-mutants`, which CI runs on five of
-  them; `doc/verification.rst`). The sign-off command's own check still
+  them, and on the entry-44 survivor as a sixth; `doc/verification.rst`). The sign-off command's own check still
   counts them as survivors, since its bench builds without the probes;
 - the clock tree paths of the top's Liberty views. The timing model picks
   the earliest and latest sink by its whole latency, a tile's own tree
@@ -317,6 +332,12 @@ Closed:
 
 Open:
 
+- release 1.1: the release run from a clean checkout, the record row of
+  `aic_top_eco1`, the 1.1 hand-off and the integration guide's figures for
+  the changed top. The goal on nets routed again is missed (444 against
+  400, `signoff/pending`); holding the other nets' wires during the change's
+  detailed route is the fix to try.
+
 - the top's own views read its outputs up to 15.5 ps late for hold at FF
   (`scan_out`; 14.2 ps on `img_valid`), because the model writes each
   output edge's arc from its latest path, which a timer then uses for hold
@@ -332,10 +353,18 @@ Noticed:
   set either (`runs/repeat_1.rst`).
 - The hand-off manifests of two identical builds differ in the SPEF's
   checksum, because the SPEF carries the time it was written.
-- One survivor that is not equivalent is still missed with the probes on:
-  the write enable of coefficient entry 44 of tile 10 stuck at 1 (the top's
-  draw), since no run stops a set copy right after that entry
+- The last survivor of the top's draw that is not equivalent, the write
+  enable of coefficient entry 44 of tile 10 stuck at 1, is now caught by the
+  probed bench: `test=core_reset` stops a set copy right after that entry,
+  and `make test-gate-mutants` plants it in tile 10 alone. The stop rests
+  on a fixed latency from the START's acknowledge, and at two of 36 seed and
+  phase pairs tried it lands one entry early, which its probe reports
   (`doc/verification.rst`).
+- The changed top's port skew at FF is 43.2 ps against the limit of
+  47.15 ps (42.4 ps in release 1.0.1).
+- The patched bench never sets count bits 9 to 25 (its largest count is
+  265), and a strobe a few cycles late passes at the ports and fails only
+  the probed bench.
 - The sign-off DRC check runs the deck on 203 of the top's 1,012 windows. A
   second draw (`--seed 2`) passed on the top of `release_3`, as one did on
   release 1.0's, so 406 draws in all, some of them possibly the same window.
