@@ -153,11 +153,13 @@ LEVEL=aic_top_eco1``) passed: scan shift 27 of 27 chains, chain 25 with
 setup +15.6 ps at SS and hold +2.9 ps at FF; clock skew over 29,262
 flip-flops, insertion 524.8 ps and skew 69.6 ps at SS (382.2 ps and 76.8 ps
 at FF); the register file report, chain end +631.4 ps setup and +10.2 ps
-hold.
+hold. The view comparison gives the same largest errors as release 1.0.1
+(+19.4 ps setup on ``scan_in``, +15.5 ps hold on ``scan_out``), and
+``make handoff-timing LEVEL=aic_top_eco1`` against this sign-off run matched
+its worst setup and hold in all 12 rows within 0.001 ps.
 
-Not run here: the view comparison and the hand-off timing of the changed
-top against this sign-off run, and the release run, which builds the tile,
-the top and the change from a clean checkout.
+Not run here: the release run, which builds the tile, the top and the change
+from a clean checkout and signs off all three.
 
 .. list-table::
    :header-rows: 1

@@ -90,7 +90,8 @@ patched RTL, `rtl`, `routing`, `lvs` and `drc` among them, with setup
 - `record`: `runs/signoff.csv` has no row for `aic_top_eco1` yet.
 
 The project's own checks passed on the changed top (scan shift, four-state,
-area, flat timing, clock skew, register file report). The figures are in
+area, flat timing, clock skew, register file report, hand-off timing), and
+the view comparison gives release 1.0.1's errors. The figures are in
 `runs/change_1.rst`.
 
 The release run, one `make signoff RELEASE=1` that builds the tile, the top
