@@ -53,7 +53,7 @@ Release 1.0.1 reads 0x008 as unmapped. The change is made as an ECO on
 release 1.0.1's routed top, so the frozen design stays as it is:
 
 - The files of `rtl/`, `constraints/` and `flow/` that build release 1.0.1
-  are those of release 1.0.1 (`git diff v1.0.1 -- rtl constraints flow`
+  are those of release 1.0.1 (`git diff 9438b6a -- rtl constraints flow`
   lists only the change's own new files), and `make` rebuilds its tile and
   top as before.
 - The RTL, model, bench and design file changes are patches in `eco/`, which
