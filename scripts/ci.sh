@@ -52,9 +52,10 @@ signoff_check run signoff/aic_tile.toml --only lock,design,bench,coverage,mutant
 tile_function=$!
 
 # Apply the patches of release 1.1 and start the changed top's function checks
+# Its coverage and mutants run in make signoff, since with them CI took 21 min.
 check aic_top_eco1.sources make LEVEL=aic_top_eco1 change-sources
 echo "== aic_top_eco1.function started in the background"
-signoff_check run signoff/aic_top_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/aic_top_eco1.function" \
+signoff_check run signoff/aic_top_eco1.toml --only lock,design,bench -j 2 --out "$out/aic_top_eco1.function" \
   >"$out/aic_top_eco1.function.log" 2>&1 &
 changed_function=$!
 

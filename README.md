@@ -182,16 +182,18 @@ bash .ci/run
 ```
 
 It runs the model's self-test, the tile's unit bench, the sign-off command's
-lock, design, bench, coverage and mutant checks at both levels and on the
-changed top of release 1.1 (after `make change-sources` has applied its
-patches), the tile's
+lock, design, bench, coverage and mutant checks at both levels, its lock,
+design and bench checks on the changed top of release 1.1 (after
+`make change-sources` has applied its patches), the tile's
 flow through placement with its constraint, supply and floorplan checks, the
 tile's views, the top's synthesis, the sign-off command's early
 constraint check on both levels, the planted-fault tests of the register
 file report and the view comparison, and the clock-gate and reset mutants on
 the probed bench (`make test-gate-mutants`). It ends with a line
 `N passed, N failed`. CI does not route: the layouts are judged by
-`make signoff`.
+`make signoff`. The changed top's coverage and mutant checks run in
+`make signoff` too, because with them CI took 21 min 22 s (1,282 s, beside
+another sign-off run), over its aim of 20 minutes.
 
 ## Building
 
