@@ -192,8 +192,10 @@ file report and the view comparison, and the clock-gate and reset mutants on
 the probed bench (`make test-gate-mutants`). It ends with a line
 `N passed, N failed`. CI does not route: the layouts are judged by
 `make signoff`. The changed top's coverage and mutant checks run in
-`make signoff` too, because with them CI took 21 min 22 s (1,282 s, beside
-another sign-off run), over its aim of 20 minutes.
+`make signoff` too, because with them CI took 1,282 s, over its aim of 20
+minutes. Without them it took 1,239 s (13 passed, 0 failed). Both runs had a
+sign-off run of four threads beside them; CI of release 1.0.1 took 868 s on
+its own.
 
 ## Building
 
