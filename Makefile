@@ -163,9 +163,9 @@ clean-level:
 # Both levels from RTL to GDS and their hand-off views, the sign-off command
 # on each, then the project's own scripts. The tile's sign-off runs while the
 # top is built, and the top's own scripts while its sign-off runs. The changed
-# top of release 1.1 follows, made by its ECO on the top's final database and
-# signed off the same way. Every step runs, and the target fails if any of
-# them failed.
+# top of release 1.1 is made by its ECO on the top's final database while the
+# top is signed off, and is then signed off the same way. Every step runs, and
+# the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
 # RECORD=1 writes each level's figures into runs/signoff.csv, after a change
@@ -185,12 +185,17 @@ signoff:
 	$(MAKE) LEVEL=aic_top handoff || touch $(SIGNOFF_OUT)/aic_top.handoff.failed; \
 	wait $$tile; cat $(SIGNOFF_OUT)/aic_tile.steps.log
 	@if [ ! -f $(SIGNOFF_OUT)/aic_top.handoff.failed ]; then \
+	  { $(MAKE) --no-print-directory LEVEL=aic_top_eco1 change-handoff > $(SIGNOFF_OUT)/aic_top_eco1.handoff.log 2>&1 \
+	    || touch $(SIGNOFF_OUT)/aic_top_eco1.handoff.failed; } & \
+	  change=$$!; \
 	  $(MAKE) --no-print-directory LEVEL=aic_top own-checks > $(SIGNOFF_OUT)/aic_top.checks.log 2>&1 & \
 	  checks=$$!; \
 	  $(MAKE) --no-print-directory LEVEL=aic_top signoff-level; \
 	  wait $$checks; cat $(SIGNOFF_OUT)/aic_top.checks.log; \
+	  wait $$change; tail -n 40 $(SIGNOFF_OUT)/aic_top_eco1.handoff.log; \
+	else \
+	  touch $(SIGNOFF_OUT)/aic_top_eco1.handoff.failed; \
 	fi
-	$(MAKE) LEVEL=aic_top_eco1 change-handoff || touch $(SIGNOFF_OUT)/aic_top_eco1.handoff.failed
 	@if [ ! -f $(SIGNOFF_OUT)/aic_top_eco1.handoff.failed ]; then \
 	  $(MAKE) --no-print-directory LEVEL=aic_top_eco1 own-checks > $(SIGNOFF_OUT)/aic_top_eco1.checks.log 2>&1 & \
 	  checks=$$!; \
