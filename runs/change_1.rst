@@ -158,6 +158,75 @@ hold. The view comparison gives the same largest errors as release 1.0.1
 ``make handoff-timing LEVEL=aic_top_eco1`` against this sign-off run matched
 its worst setup and hold in all 12 rows within 0.001 ps.
 
+Nets routed again: ``change_6`` to ``change_8``
+-----------------------------------------------
+
+The stage was run again by the first part of the release run of commit
+27f62f9 (``release_4``, on a new machine), on a top database equal byte for
+byte to a build of release 1.0.1's commit 9438b6a made beside it. It gave the
+figures of ``change_5`` exactly: 211 cells, 288 nets routed again, router
+passes 873, 350, 330, 101, 3, 0, setup +36.7 ps, hold +2.9 ps. A comparison
+of the start's and the changed top's DEF (nets, their pins and their wires)
+sorts the nets as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - change to the stage
+     - new nets
+     - old nets, pins changed
+     - old nets, wires alone changed
+     - all
+     - first router pass
+   * - ``change_5``
+     - none
+     - 211
+     - 77
+     - 161
+     - 449
+     - 873
+   * - ``change_6``
+     - new flip-flops stitched as one run
+     - 216
+     - 67
+     - 189
+     - 472
+     - 1,052
+   * - ``change_7``
+     - as ``change_6``, padding of 2 sites
+     - 216
+     - 67
+     - 158
+     - 441
+     - 1,124
+   * - ``change_8``
+     - as ``change_6``, bins filled to 45%
+     - failed in repair
+     -
+     -
+     -
+     -
+
+The sign-off command counted 444 for ``change_5``, five fewer than this
+comparison. The 77 old nets whose pins change are the 26 read data inputs
+and the error input whose loads moved to new cells; 20 output stage nets
+that the patch reads (the 16 kept bits, guard, upper, the valid strobe and
+the stage's reset); 12 address nets and the error register's output; the
+core reset branch, the START strobe, the clock branch and the free leaf;
+three scan enable nets, nine scan nets that the new flip-flops broke, and one
+that gained a hold buffer. Stitching the 27 flip-flops as one
+run (``change_6_scan_run.patch``, with ``change(scan_stitch)`` set to
+``run``) left one scan net and one enable net changed, 10 fewer old nets, but
+added 5 buffers on the longer chain wires, and the router's first pass met
+more shorts; the nets that the router moved while it cleared them went from
+161 to 189 and 158 in the two runs. ``change_8`` spread the cells wider, and
+repair then tried to buffer the run's last wire in front of a start
+flip-flop, which is locked (RSZ-3006). None of the trials brings the count
+near 400, since most of the excess is the router's own clearing, which moved
+between 158 and 189 nets with the same cells; the stage stays as committed
+and the goal is a pending row.
+
 Not run here: the release run, which builds the tile, the top and the change
 from a clean checkout and signs off all three.
 

@@ -51,3 +51,6 @@ change_2,aic_top_eco1,new cells spread over bins of the east band at 55%; the co
 change_3,aic_top_eco1,count cleared by the registered start; repair on wire-load models left a scan hold miss and 24 slew misses,change,38.5,0.0,-5.3,,0,,,change_1.rst
 change_4,aic_top_eco1,repair on placement estimates; database written after extraction without the router's patches,change,36.7,0.0,2.9,,0,,,change_1.rst
 change_5,aic_top_eco1,commit 821a5be by make on release 1.0.1's top; sign-off passed 29 checks and missed the goal on nets routed again (444 of 400) and the record row,signoff,20.6,0.0,2.9,,0,2536.9,15701,change_1.rst
+change_6,aic_top_eco1,new flip-flops stitched as one run (change_6_scan_run.patch); 472 nets with new wires against 449 for change_5 by the same DEF comparison,route,37.4,0.0,4.0,,0,,,change_1.rst
+change_7,aic_top_eco1,as change_6 with a padding of 2 sites; 441 nets with new wires,route,37.0,0.0,2.9,,0,,,change_1.rst
+change_8,aic_top_eco1,as change_6 with bins filled to 45%; repair failed (RSZ-3006) on a buffer before a locked start flip-flop,place,,,,,,,,change_1.rst

@@ -26,3 +26,17 @@ aic_top,setup_slack_ns,0.020502
 aic_top,synth_cells,9948
 aic_top,timed_endpoints,16412
 aic_top,wire_length_um,301631
+aic_top_eco1,bench_cycles_per_pixel,16
+aic_top_eco1,cell_area_um2,2536.89
+aic_top_eco1,core_area_um2,97481.2
+aic_top_eco1,die_area_um2,100345
+aic_top_eco1,excepted_endpoints,1128
+aic_top_eco1,exceptions,20
+aic_top_eco1,hold_slack_ns,0.002946
+aic_top_eco1,max_delays_ns,14.943
+aic_top_eco1,period_ns,0.943
+aic_top_eco1,power_mw,93.4326
+aic_top_eco1,setup_slack_ns,0.020592
+aic_top_eco1,synth_cells,10133
+aic_top_eco1,timed_endpoints,16522
+aic_top_eco1,wire_length_um,303979
