@@ -253,7 +253,9 @@ writes to 0x008, each reset alone and both in mid-swath, and scan shift. The
 bound of 2^26 values and the cell estimate were recomputed and hold. Each row
 below gives a finding, the fix that the change takes and the check or run
 that covers it, with its result on run ``change_5`` (the change on the main
-build, not yet the release run).
+build). The release run ``release_5`` built the changed top with the same
+stage and sign-off figures and gave the same results for each row
+(``runs/release_5.rst``).
 
 .. list-table::
    :header-rows: 1

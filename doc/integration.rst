@@ -16,6 +16,86 @@ hand-off folder and the documents. The ports and their behaviour are in the
 interface description, the arithmetic and the schedule in the specification,
 and the internal floorplan in the floorplan guide.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one read-only register, ``SATURATED`` at 0x008: bits 25:0
+count the intensity values of the current swath, or of the last one once
+``RUNNING`` is low, that were clamped to 65,535; bits 31:26 read as 0. An
+accepted ``START`` and a core reset clear it, a register-port reset alone
+keeps it, and a write to it is dropped without an error. Release 1.0.1 reads
+0x008 as unmapped and sets ``ADDRESS_UNMAPPED``. The interface description,
+section Register map, and the specification, section Saturated count, give
+the rule in full. Software reads it after ``RUNNING`` falls and repeats a
+swath with a larger output shift when it is not zero.
+
+The change is an ECO on release 1.0.1's routed top. The ports, pins, pin
+order, outline, obstruction, power grid, tiles and SRAMs do not change, and
+the block keeps the design name ``aic_top``. The hand-off of release 1.1 is
+``build/aic_top_eco1/handoff/`` (``make LEVEL=aic_top_eco1 change-handoff``),
+with the same files as the top's folder described in section Hand-off views;
+its ``aic_top.lef`` equals release 1.0.1's byte for byte, so the pin tables
+below stand. Its Liberty views differ from release 1.0.1's in the area, the
+clock tree path figures, the input capacitance of 36 pins by at most
+0.67 fF, and timing arcs by at most 7.1 ps on ``img_data`` at SS and by
+48.6 ps on the setup arcs of the static inputs ``test_mode`` and ``rst_n``.
+
+The changed top is not signed off. In run ``release_5`` it passed 30 checks
+of the sign-off command under the release bars, timing, DRC, LVS,
+equivalence and the frozen-design check among them, and failed one, the
+change's own goal on the number of nets routed again (444 against a bound of
+400). Every project script passed on it.
+
+The figures in the sections below are release 1.0.1's top, from run
+``release_3``. Those that the change moves were measured on the changed top
+in ``release_5``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Release 1.1 (``release_5``)
+   * - setup at SS, sign-off; flat
+     - +20.5 ps; +14.6 ps
+     - +20.6 ps; +15.6 ps
+   * - hold at FF, sign-off; flat
+     - +4.0 ps; +4.0 ps
+     - +2.9 ps; +2.9 ps
+   * - mean arrival of ``clk`` at the top's own registers, SS, TT, FF
+     - 447.0, 353.4, 303.2 ps
+     - 447.6, 354.0, 303.9 ps
+   * - port registers' largest distance from that mean, FF
+     - 42.4 ps
+     - 43.2 ps
+   * - insertion and skew over every flip-flop, SS
+     - 521.8 ps, 66.8 ps
+     - 524.8 ps, 69.6 ps (29,262 flip-flops)
+   * - insertion and skew over every flip-flop, FF
+     - 381.1 ps, 75.2 ps
+     - 382.2 ps, 76.8 ps
+   * - Liberty ``max_clock_tree_path`` of ``clk``, rise and fall, SS
+     - 475.8, 520.0 ps
+     - 478.7, 522.9 ps
+   * - Liberty ``max_clock_tree_path`` of ``clk``, rise and fall, FF
+     - 352.8, 381.0 ps
+     - 354.5, 382.8 ps
+   * - views against flat timing, largest error, setup SS and hold FF
+     - +19.4 ps, +15.5 ps
+     - +19.4 ps, +15.5 ps
+   * - the top's own placed cells, cell area
+     - 15,490, 2,508.4 um2
+     - 15,701, 2,536.9 um2
+   * - IR drop, power on the workload (estimates)
+     - 2.059%, 93.43 mW
+     - 2.059%, 93.43 mW
+
+The ``min_clock_tree_path`` figures, the mean midpoint over every flip-flop,
+every ``reg_clk`` figure and the hand-off timing's agreement with sign-off
+(within 0.001 ps in all 12 rows) are the same in both releases. The
+per-port slacks in section Port budgets were not measured again on the
+changed top; its sign-off met every budget.
+
 Runs behind the figures
 -----------------------
 

@@ -227,8 +227,34 @@ near 400, since most of the excess is the router's own clearing, which moved
 between 158 and 189 nets with the same cells; the stage stays as committed
 and the goal is a pending row.
 
-Not run here: the release run, which builds the tile, the top and the change
-from a clean checkout and signs off all three.
+Held wires: ``change_9`` and ``change_10``
+------------------------------------------
+
+Most of the excess is the router moving other nets while it clears its
+violations, so these trials held every net that the change leaves as it is
+(``change_9_held_wires.patch``). The detailed router treats a net as fixed
+when the first path of its wire is ``FIXED``: each of the 16,680 held nets
+got a stand-in wire, one ``FIXED`` point followed by a copy of its own wire,
+and its own wire was attached again after the route. A probe on the start
+database showed the round trip byte for byte: the DEF written after giving
+the wires back equals the start's.
+
+- ``change_9``, all 16,680 nets held: router passes 787, 263, 262, 146, 106,
+  99, 80, 79, 79, and the run was stopped in the stubborn-tile passes. The
+  79 markers that stay are mostly M2 shorts where a new net reaches a pin
+  under a held wire.
+- ``change_10``, eight passes held, then the 43 held nets that the 79
+  markers name given back and the route continued: the first pass of the
+  second route read 158 violations, and the count stood at 145 for the
+  next passes until the run was stopped. An earlier run of the same
+  (``change_10`` without its pass limit reset) ended at 149 and left nets
+  unrouted.
+
+A route that holds the nets far from the change and lets the router move
+those near the new cells' pins is the next trial; it was not run here.
+
+The release run, which builds the tile, the top and the change from a clean
+checkout and signs off all three, is ``release_5`` (``release_5.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -54,3 +54,8 @@ change_5,aic_top_eco1,commit 821a5be by make on release 1.0.1's top; sign-off pa
 change_6,aic_top_eco1,new flip-flops stitched as one run (change_6_scan_run.patch); 472 nets with new wires against 449 for change_5 by the same DEF comparison,route,37.4,0.0,4.0,,0,,,change_1.rst
 change_7,aic_top_eco1,as change_6 with a padding of 2 sites; 441 nets with new wires,route,37.0,0.0,2.9,,0,,,change_1.rst
 change_8,aic_top_eco1,as change_6 with bins filled to 45%; repair failed (RSZ-3006) on a buffer before a locked start flip-flop,place,,,,,,,,change_1.rst
+change_9,aic_top_eco1,every unchanged net held fixed during the detailed route (change_9_held_wires.patch); stopped at 79 violations after 9 passes,route,,,,,79,,,change_1.rst
+change_10,aic_top_eco1,as change_9 for 8 passes then the 43 held nets named by markers given back; stopped at 145 violations,route,,,,,145,,,change_1.rst
+release_4,all,make signoff RELEASE=1 from a clean checkout (27f62f9) on a new machine; stopped in the top's sign-off; its change stage gave change_5's figures and the record row of aic_top_eco1,change,36.7,0.0,2.9,,0,,,release_5.rst
+repeat_4,both,clean build of release 1.0.1's commit 9438b6a beside release_4; tile and top byte for byte those of release_4 and release_5,finish,,,,,0,,,release_5.rst
+release_5,all,make signoff RELEASE=1 from a clean checkout (d64ed59); aic_tile and aic_top SIGNOFF PASS and aic_top_eco1 30 passed with goals failed on nets rerouted (444 of 400); every project script passes; release 1.1,signoff,20.6,0.0,2.9,0,0,2536.9,15701,release_5.rst

@@ -9,7 +9,7 @@ an ASAP7 hard macro at 1.06 GHz from twelve hardened tiles (`aic_tile`, one
 kernel each) and a top (`aic_top`) with eight line buffers, two kernel banks,
 the window register file, the sequencer and a register port.
 
-**Status: release 1.0.1. One `make signoff RELEASE=1` from a clean checkout of commit 9c836b7 (run `release_3`, `runs/release_3.rst`) gives `SIGNOFF PASS aic_tile` and `SIGNOFF PASS aic_top` under the sign-off command's release bars, and every project script passes. A second clean build of the same commit matched it byte for byte at every stage of both levels (`runs/repeat_1.rst`). Release 1.0.1 is the commit that records these runs. Against 9c836b7 it adds bench probes and one bench stimulus, which CI checks, and documents and run records.**
+**Status: release 1.1. One `make signoff RELEASE=1` from a clean checkout of commit d64ed59 (run `release_5`, `runs/release_5.rst`) builds the tile, release 1.0.1's top and the change of release 1.1, and gives `SIGNOFF PASS aic_tile` and `SIGNOFF PASS aic_top` under the sign-off command's release bars. The changed top, `aic_top_eco1`, which is the delivered top of release 1.1, passes 30 checks and fails one, `goals`, on the nets routed again by the change (444 against the change plan's 400), which `signoff/pending` lists and the release bars do not accept: it is not signed off. Every project script passes on all three. The tile and the top are byte for byte a build of release 1.0.1's commit.**
 
 ![Routed top level](doc/images/aic_top_routed.png)
 
@@ -44,29 +44,32 @@ repeats.
 The tile's layout, views and hand-off files are byte for byte those of
 release 1.0, apart from the new plain SDC files and the manifest.
 
-## Release 1.1 in preparation
+## Release 1.1
 
 Release 1.1 adds one read-only register to the top, `SATURATED` at 0x008,
 which counts the intensity values of the current or last swath that the
-output stage clamped to 65,535 (specification, section Saturated count).
-Release 1.0.1 reads 0x008 as unmapped. The change is made as an ECO on
-release 1.0.1's routed top, so the frozen design stays as it is:
+output stage clamped to 65,535 (specification, section Saturated count;
+interface description, section Register map). Release 1.0.1 reads 0x008 as
+unmapped. Ports, pins, outline, abstract, power grid, tiles and SRAMs are
+those of release 1.0.1. The change is made as an ECO on release 1.0.1's
+routed top, so the frozen design stays as it is:
 
 - The files of `rtl/`, `constraints/` and `flow/` that build release 1.0.1
   are those of release 1.0.1 (`git diff 9438b6a -- rtl constraints flow`
   lists only the change's own new files), and `make` rebuilds its tile and
-  top as before.
+  top as before: in `release_5` both equal a build of 9438b6a byte for byte.
 - The RTL, model, bench and design file changes are patches in `eco/`, which
   `make change-sources` applies to a copy under `build/aic_top_eco1/src/`
   and which fail on any hunk that does not apply exactly. `make change-synth`
   synthesizes the patched RTL with the top's synthesis, as the reference of
   the equivalence check.
 - `make LEVEL=aic_top_eco1 change` reads the top's final database and adds
-  the patch logic (`flow/aic_top_eco1/patch.sv`): 201 cells with a clock gate
-  built as the tree stage builds every gate, placed in the east band's free
-  bins, stitched into scan chain 25 and routed with every start cell locked
-  (`runs/change_1.rst`). `make LEVEL=aic_top_eco1 change-handoff` finishes,
-  streams and hands off the changed top under the design name `aic_top`.
+  the patch logic (`flow/aic_top_eco1/patch.sv`): 211 cells in all, with a
+  clock gate built as the tree stage builds every gate, placed in the east
+  band's free bins, stitched into scan chain 25 and routed with every start
+  cell locked (`runs/change_1.rst`). `make LEVEL=aic_top_eco1 change-handoff`
+  finishes, streams and hands off the changed top under the design name
+  `aic_top`.
 - `signoff/aic_top_eco1.toml` signs off the changed top with every check of
   the top and a `[frozen]` table whose start is release 1.0.1's final top.
   Its goals bound the cells added (250), removed (0), resized (0) and moved
@@ -78,26 +81,25 @@ release 1.0.1's routed top, so the frozen design stays as it is:
 The pictures show the east band of the top before and after the change, the
 new cells in green (`make change-images`).
 
-On the main build, run `change_5` (commit 821a5be) added 211 cells and
-routed 288 nets again to 0 router markers, and the sign-off command on the
-changed top passed 29 checks, `frozen`, `equiv` against the resynthesized
-patched RTL, `rtl`, `routing`, `lvs` and `drc` among them, with setup
-+20.6 ps at SS and hold +2.9 ps at FF. It failed two:
+In `release_5` the changed top passed `frozen`, `equiv` against the
+resynthesized patched RTL, `rtl`, `bench`, `coverage`, `mutants`, `routing`,
+`lvs`, `drc`, `slack`, `electrical`, `clocks` and `record` among its 30
+checks, with setup +20.6 ps at SS and hold +2.9 ps at FF. It failed `goals`:
+444 nets have new wires against the bound of 400. The change routes 288
+nets again, the new cells' and the old nets whose pins it changed, and the
+detailed router moves about 160 other nets near the change while it clears
+the violations of its first pass. The bound stays, and the miss is a row of
+`signoff/pending`. Ten trials of the stage (`change_1` to `change_10`) moved
+this count between 441 and 472 or did not route clean, among them holding
+every other net's wires fixed during the route (`runs/change_1.rst`).
 
-- `goals`: 444 nets have new wires against the plan's bound of 400, because
-  the detailed router also moved nets near the change. The bound stays, and
-  the miss is a row of `signoff/pending`.
-- `record`: `runs/signoff.csv` has no row for `aic_top_eco1` yet.
-
-The project's own checks passed on the changed top (scan shift, four-state,
-area, flat timing, clock skew, register file report, hand-off timing), and
-the view comparison gives release 1.0.1's errors. The figures are in
-`runs/change_1.rst`.
-
-The release run, one `make signoff RELEASE=1` that builds the tile, the top
-and the change from a clean checkout and signs off all three, has not been
-made yet. Until it is, release 1.0.1 is the release, and the figures below
-are its own.
+The 1.1 hand-off is the changed top's folder with the tile's:
+`build/aic_top_eco1/handoff/` (`make LEVEL=aic_top_eco1 change-handoff`)
+and `build/aic_tile/handoff/` (`make handoff LEVEL=aic_tile`), each with the
+GDS, abstract, Liberty for each corner, netlist, SPEF, plain SDC for each
+mode and corner, and a `MANIFEST`. The changed top's abstract equals release
+1.0.1's byte for byte; its Liberty views differ in the area, the clock tree
+path figures and some arcs (integration guide, section Release 1.1).
 
 ## RTL freeze
 
@@ -120,40 +122,43 @@ Review of the registered credit loop), and two directed bench runs
 
 ## Targets and results
 
-Figures come from run `release_3`, one `make signoff RELEASE=1` from a clean
-checkout of commit 9c836b7 that built both levels from RTL and signed them
-off under the release bars (`runs/release_3.rst`). Its tile is byte for byte
-that of release 1.0, so the tile's figures are unchanged. Timing is at the
-slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold,
-with 5% derates and 28 ps of setup uncertainty, on extracted wires. Figures
-that rest on the fakeram macros' abstract and typical-only model are
-estimates.
+Figures come from run `release_5`, one `make signoff RELEASE=1` from a clean
+checkout of commit d64ed59 that built the tile, release 1.0.1's top and the
+changed top of release 1.1 from RTL and ran the sign-off command under its
+release bars (`runs/release_5.rst`). The top figures are those of the
+delivered top, `aic_top_eco1`; release 1.0.1's top figures from the same run
+are in the run record. The tile is byte for byte the tile of release 1.0.1,
+so its figures are unchanged. Timing is at the slow corner (SS, 0.63 V,
+100 C) for setup and the fast corner (FF) for hold, with 5% derates and 28 ps
+of setup uncertainty, on extracted wires. Figures that rest on the fakeram
+macros' abstract and typical-only model are estimates.
 
-| Target | Specification | Measured in `release_3` | Met |
+| Target | Specification | Measured in `release_5` | Met |
 |---|---|---|---|
+| Sign-off | `SIGNOFF PASS` under the release bars | tile and release 1.0.1's top PASS; the changed top fails `goals` on nets routed again (444 of at most 400) and passes its other 30 checks | no, changed top |
 | Core clock, tile | 943 ps, setup met at SS | +17.7 ps | yes |
-| Core clock, top | 943 ps, setup met at SS | +20.5 ps by sign-off; +14.6 ps flat, both levels | yes |
-| Hold, tile and top | met at FF | tile +6.2 ps, top +4.0 ps by sign-off. Flat, both levels: +4.0 ps, chain end +10.3 ps | yes |
+| Core clock, top | 943 ps, setup met at SS | +20.6 ps by sign-off; +15.6 ps flat, both levels | yes |
+| Hold, tile and top | met at FF | tile +6.2 ps, top +2.9 ps by sign-off. Flat, both levels: +2.9 ps, chain end +10.2 ps | yes |
 | Throughput | 16 cycles a pixel | 16 | yes |
-| Clock insertion and skew, top | 600 ps, 100 ps over every flip-flop | flat over 29,235 flip-flops, insertion 521.8 ps and skew 66.8 ps at SS (381.1 ps and 75.2 ps at FF). Skew is the spread of each flip-flop's midpoint between early and late arrival; from earliest early to latest late arrival, derates included, it is 133.1 ps at SS and 119.0 ps at FF | yes |
+| Clock insertion and skew, top | 600 ps, 100 ps over every flip-flop | flat over 29,262 flip-flops, insertion 524.8 ps and skew 69.6 ps at SS (382.2 ps and 76.8 ps at FF). Skew is the spread of each flip-flop's midpoint between early and late arrival | yes |
 | Clock inside the tile | budget of 150 ps at SS (floorplan guide) | mean arrival 136.0 ps, latest 144.9 ps without derates (the tile's slow view); skew 32.1 ps by sign-off | yes |
 | Static IR drop | 2.5% top, 0.5% tile | top 2.059% (estimate), tile 0.323% | yes |
 | Power on the workload | reported | top 93.43 mW (estimate) with twelve tiles at 2.023 mW each | reported |
 | Die | one rectangle of about 2:1 | 438.264 x 228.960 um | yes |
-| Placed cells | about 340,000 over all levels | 302,278 placed standard cells (the top's 15,490 and twelve tiles of 23,899); 267,565 by the sign-off count, buffers and ties aside | planned size (specification, section Sizes) |
-| Wire length | reported | top 301,631 um, tile 102,228 um | reported |
-| DRC, LVS | no marker | none outside the rules that stock blocks break, on 203 of the top's 1,012 windows and 36 of the tile's 66 (another 203 of the top's passed with `--seed 2`). The kit has no LVS deck: the command traces the metal and vias to the cells' pins at both levels, with the SRAMs as black boxes and, at the top, the tiles traced to their pins only | yes |
+| Placed cells | about 340,000 over all levels | 302,489 placed standard cells (the top's 15,701 and twelve tiles of 23,899) | planned size (specification, section Sizes) |
+| Wire length | reported | top 303,979 um, tile 102,228 um | reported |
+| DRC, LVS | no marker | none outside the rules that stock blocks break, on 203 of the top's 1,012 windows and 36 of the tile's 66. The kit has no LVS deck: the command traces the metal and vias to the cells' pins at both levels, with the SRAMs as black boxes and, at the top, the tiles traced to their pins only | yes |
 | Coverage | 90% of lines and branches | top 100% lines, 99.6% branches; tile 100% and 100% | yes |
 | Mutants | bars of the lock | top 90% of all, 90% in control; tile 93.3% and 80% | yes |
-| Utilization | 58% tile, 52% top logic regions at start | tile 60.4%, top logic regions 64.7% routed | yes |
+| Utilization | 58% tile, 52% top logic regions at start | tile 60.4%, top logic regions 65.6% routed | yes |
 | Tile channels | at most 12 um | 9.972 to 10.044 um | yes |
 | SLVT share | at most 25% of cells | tile 1.5%, top 4.1% | yes |
-| Coefficient register file | area share and read slack reported | 32.8% of the tile's cell area; read paths +295.3 ps at SS in each of the twelve tiles, timed flat; running-sum hops +238.6 ps setup and +23.4 ps hold at worst; chain end +630.5 ps setup and +10.3 ps hold | yes |
-| Scan | every flip-flop, chains of about 2,000 at most | 27 chains, all shift with the right length, polarity and order | yes |
+| Coefficient register file | area share and read slack reported | 32.8% of the tile's cell area; read paths +295.3 ps at SS in each of the twelve tiles, timed flat; running-sum hops +238.6 ps setup and +23.4 ps hold at worst; chain end +631.4 ps setup and +10.2 ps hold | yes |
+| Scan | every flip-flop, chains of about 2,000 at most | 27 chains, all shift with the right length, polarity and order; chain 25 holds 1,283 flip-flops | yes |
 | Four-state reset | no control output unknown after reset | passed at both levels | yes |
-| Hand-off constraints | read by any timer | plain SDC for each mode and corner; a plain OpenSTA session on the hand-off gives the sign-off's worst setup and hold within 1 ps in all 24 rows of both levels | yes |
+| Hand-off constraints | read by any timer | plain SDC for each mode and corner; a plain OpenSTA session on the hand-off gives the sign-off's worst setup and hold within 1 ps in all 24 rows of the tile and the changed top | yes |
 
-The register file report of `release_3` (`make rf-report`):
+The register file report of `release_5` (`make rf-report LEVEL=aic_top_eco1`):
 
 | Tile | RF share | Read setup | Hop setup | Hop hold |
 |---|---|---|---|---|
@@ -161,19 +166,20 @@ The register file report of `release_3` (`make rf-report`):
 | 1 | 32.8% | +295.3 ps | +293.6 ps | +26.4 ps |
 | 2 | 32.8% | +295.3 ps | +255.5 ps | +54.5 ps |
 | 3 | 32.8% | +295.3 ps | +244.3 ps | +66.1 ps |
-| 4 | 32.8% | +295.3 ps | +285.7 ps | +37.3 ps |
-| 5 | 32.8% | +295.3 ps | +262.1 ps | +55.3 ps |
+| 4 | 32.8% | +295.3 ps | +285.8 ps | +37.3 ps |
+| 5 | 32.8% | +295.3 ps | +262.0 ps | +55.3 ps |
 | 6 | 32.8% | +295.3 ps | +239.5 ps | +102.0 ps |
 | 7 | 32.8% | +295.3 ps | +273.3 ps | +38.2 ps |
-| 8 | 32.8% | +295.3 ps | +249.4 ps | +55.7 ps |
+| 8 | 32.8% | +295.3 ps | +249.3 ps | +55.7 ps |
 | 9 | 32.8% | +295.3 ps | +289.7 ps | +23.4 ps |
 | 10 | 32.8% | +295.3 ps | +275.3 ps | +31.5 ps |
 | 11 | 32.8% | +295.3 ps | +238.6 ps | +60.9 ps |
-| chain end | | | +630.5 ps | +10.3 ps |
+| chain end | | | +631.4 ps | +10.2 ps |
 
 The hop into tile k starts at a register of tile k-1, and hop 0 at the top's
 chain start. The worst paths are excerpted in `runs/closure_1.rst` (tile,
-the same layout) and `runs/release_3.rst` (top).
+the same layout), `runs/release_3.rst` (release 1.0.1's top) and
+`runs/release_5.rst` (the changed top).
 
 ## Test command
 
@@ -193,9 +199,11 @@ the probed bench (`make test-gate-mutants`). It ends with a line
 `N passed, N failed`. CI does not route: the layouts are judged by
 `make signoff`. The changed top's coverage and mutant checks run in
 `make signoff` too, because with them CI took 1,282 s, over its aim of 20
-minutes. Without them it took 1,239 s (13 passed, 0 failed). Both runs had a
-sign-off run of four threads beside them; CI of release 1.0.1 took 868 s on
-its own.
+minutes, on the machine of release 1.0.1. Without them it took 1,239 s there
+(13 passed, 0 failed), both beside a sign-off run of four threads. On the
+machine of `release_5`, CI of the release commit d64ed59 in a fresh clone
+with an empty `HOME` took 586 s (13 passed, 0 failed) beside the release
+run; the changed top's coverage and mutants were not tried in CI there.
 
 ## Building
 
@@ -204,7 +212,7 @@ make place LEVEL=aic_tile       # synthesis, floorplan, power grid, placement
 make finish LEVEL=aic_tile      # clock tree, routing, ECO, GDS
 make handoff LEVEL=aic_tile     # GDS, LEF, Liberty and plain SDC for each corner, netlist, SPEF
 make finish LEVEL=aic_top       # the same for the top, after the tile's views
-make signoff RECORD=1           # both levels from RTL, the sign-off command, own checks
+make signoff RECORD=1           # tile, top and changed top from RTL, the sign-off command, own checks
 make signoff RELEASE=1          # the same under the sign-off command's release bars
 make LEVEL=aic_top_eco1 change-handoff   # release 1.1's change on the top's final database
 make change-images              # the east band before and after the change
@@ -212,7 +220,7 @@ make change-images              # the east band before and after the change
 
 `make signoff` signs off the tile while the top is built, and runs the top's
 own scripts beside the top's sign-off run. From an empty build folder it took 3 h 0 min
-(`closure_1`), 3 h 26 min (`closure_2`), 2 h 53 min (`release_2`) and 2 h 48 min (`release_3`, beside a second build) on this machine. It leaves each level's log and
+(`closure_1`), 3 h 26 min (`closure_2`), 2 h 53 min (`release_2`) and 2 h 48 min (`release_3`, beside a second build) on the machine of those runs, and 2 h 8 min with the changed top on the faster machine of `release_5`. It leaves each level's log and
 summary in `build/signoff/`, and fails if any step failed. `RECORD=1` writes
 the levels' figures into `runs/signoff.csv`, which the command's `record`
 check compares later runs with.
@@ -294,6 +302,14 @@ Closed:
   project script passing, `make handoff-timing` included, and
   `signoff/pending` is empty. Release 1.0 (`release_2`) passed the same way
   on its own top;
+- release 1.1 (`release_5`): the saturated-value count as an ECO on release
+  1.0.1's top, with its patches, change stage, sign-off configuration,
+  `[frozen]` table, goals and record row; the tile and the top PASS under the
+  release bars and equal a build of release 1.0.1's commit byte for byte;
+  the changed top passes 30 checks, `equiv` and `frozen` among them, and
+  every project script on all three; the review's four findings of the
+  change have their runs (`doc/design_review.rst`); the 1.1 hand-off and the
+  integration guide's section Release 1.1;
 - repeatable builds: mirroring runs in a session of its own, and two clean
   builds of 9c836b7 are byte for byte the same at every stage of both levels,
   views and plain SDC included (`runs/repeat_1.rst`);
@@ -337,11 +353,13 @@ Closed:
 
 Open:
 
-- release 1.1: the release run from a clean checkout, the record row of
-  `aic_top_eco1`, the 1.1 hand-off and the integration guide's figures for
-  the changed top. The goal on nets routed again is missed (444 against
-  400, `signoff/pending`); holding the other nets' wires during the change's
-  detailed route is the fix to try.
+- the changed top is not signed off: its goal on nets routed again is missed
+  (444 against 400, `signoff/pending`), so `make signoff RELEASE=1` fails on
+  it. About 160 of the nets are old nets that the detailed router moved while
+  it cleared its first pass's violations. Holding every other net fixed
+  stalled the router at 79 violations, mostly where a new net reaches a pin
+  under a held wire (`change_9`, `change_10`); holding only the nets away
+  from the new cells' pins is the next trial, and a release run after it;
 
 - the top's own views read its outputs up to 15.5 ps late for hold at FF
   (`scan_out`; 14.2 ps on `img_valid`), because the model writes each
@@ -367,6 +385,12 @@ Noticed:
   (`doc/verification.rst`).
 - The changed top's port skew at FF is 43.2 ps against the limit of
   47.15 ps (42.4 ps in release 1.0.1).
+- The changed top's worst hold end (+2.9 ps at FF) is a scan hop between two
+  old flip-flops in the east band whose wire the router moved during the
+  change; the start's worst hold was +4.0 ps.
+- The machine of `release_5` was new to the project and is faster: the same
+  `make signoff` took 2 h 8 min with the changed top where `release_3` took
+  2 h 48 min without it (beside a second build).
 - The patched bench never sets count bits 9 to 25 (its largest count is
   265), and a strobe a few cycles late passes at the ports and fails only
   the probed bench.
