@@ -250,8 +250,17 @@ the wires back equals the start's.
   (``change_10`` without its pass limit reset) ended at 149 and left nets
   unrouted.
 
-A route that holds the nets far from the change and lets the router move
-those near the new cells' pins is the next trial; it was not run here.
+``change_11`` and ``change_12`` (``change_11_near_free.patch``) held only the
+nets whose wires stay farther than a margin from every new cell, 8 um
+(3,662 nets free, 13,018 held) and 2 um (1,855 free, 14,825 held), in one
+route. Both gave ``change_5``'s router passes (873, 350, 330, 101, 3, 0),
+its stage figures and the same count by the DEF comparison: 211 new nets,
+77 with changed pins and 161 whose wires alone moved. Every net that the
+router moves therefore runs within 2 um of a new cell, and it moves them to
+reach the new cells' pins: held, they stall the route (``change_9``). The
+count follows from where the new cells stand under the band's wires, so the
+next trial is a placement of the new cells that weighs the wires already
+over each site; it was not run here.
 
 The release run, which builds the tile, the top and the change from a clean
 checkout and signs off all three, is ``release_5`` (``release_5.rst``).

@@ -59,3 +59,5 @@ change_10,aic_top_eco1,as change_9 for 8 passes then the 43 held nets named by m
 release_4,all,make signoff RELEASE=1 from a clean checkout (27f62f9) on a new machine; stopped in the top's sign-off; its change stage gave change_5's figures and the record row of aic_top_eco1,change,36.7,0.0,2.9,,0,,,release_5.rst
 repeat_4,both,clean build of release 1.0.1's commit 9438b6a beside release_4; tile and top byte for byte those of release_4 and release_5,finish,,,,,0,,,release_5.rst
 release_5,all,make signoff RELEASE=1 from a clean checkout (d64ed59); aic_tile and aic_top SIGNOFF PASS and aic_top_eco1 30 passed with goals failed on nets rerouted (444 of 400); every project script passes; release 1.1,signoff,20.6,0.0,2.9,0,0,2536.9,15701,release_5.rst
+change_11,aic_top_eco1,nets farther than 8 um from every new cell held during the route (change_11_near_free.patch); change_5's passes and 449 nets by the DEF comparison,route,36.7,0.0,2.9,,0,,,change_1.rst
+change_12,aic_top_eco1,as change_11 with a margin of 2 um; the same 449 nets,route,36.7,0.0,2.9,,0,,,change_1.rst

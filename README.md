@@ -89,9 +89,12 @@ checks, with setup +20.6 ps at SS and hold +2.9 ps at FF. It failed `goals`:
 nets again, the new cells' and the old nets whose pins it changed, and the
 detailed router moves about 160 other nets near the change while it clears
 the violations of its first pass. The bound stays, and the miss is a row of
-`signoff/pending`. Ten trials of the stage (`change_1` to `change_10`) moved
-this count between 441 and 472 or did not route clean, among them holding
-every other net's wires fixed during the route (`runs/change_1.rst`).
+`signoff/pending`. Five trials of the stage (`change_6` to `change_10`)
+moved this count between 441 and 472 by a DEF comparison that gives 449 for
+the committed stage, or did not route clean, among them holding every other
+net's wires fixed during the route; two more held all but the nets near the
+new cells and moved the same nets as the committed stage (`change_11`,
+`change_12`, `runs/change_1.rst`).
 
 The 1.1 hand-off is the changed top's folder with the tile's:
 `build/aic_top_eco1/handoff/` (`make LEVEL=aic_top_eco1 change-handoff`)
@@ -203,7 +206,8 @@ minutes, on the machine of release 1.0.1. Without them it took 1,239 s there
 (13 passed, 0 failed), both beside a sign-off run of four threads. On the
 machine of `release_5`, CI of the release commit d64ed59 in a fresh clone
 with an empty `HOME` took 586 s (13 passed, 0 failed) beside the release
-run; the changed top's coverage and mutants were not tried in CI there.
+run, and CI of 5414a32, which declares release 1.1, took 699 s (13 passed, 0
+failed); the changed top's coverage and mutants were not tried in CI there.
 
 ## Building
 
@@ -356,10 +360,13 @@ Open:
 - the changed top is not signed off: its goal on nets routed again is missed
   (444 against 400, `signoff/pending`), so `make signoff RELEASE=1` fails on
   it. About 160 of the nets are old nets that the detailed router moved while
-  it cleared its first pass's violations. Holding every other net fixed
-  stalled the router at 79 violations, mostly where a new net reaches a pin
-  under a held wire (`change_9`, `change_10`); holding only the nets away
-  from the new cells' pins is the next trial, and a release run after it;
+  it cleared its first pass's violations, all of them within 2 um of a new
+  cell. Holding every other net fixed stalled the router at 79 violations,
+  mostly where a new net reaches a pin under a held wire (`change_9`,
+  `change_10`), and holding all but the nets within 2 um of the new cells
+  gave the same 161 moved nets (`change_11`, `change_12`). A placement of
+  the new cells that weighs the wires already over each site is the next
+  trial, then a new record row and a release run;
 
 - the top's own views read its outputs up to 15.5 ps late for hold at FF
   (`scan_out`; 14.2 ps on `img_valid`), because the model writes each
