@@ -260,7 +260,16 @@ router moves therefore runs within 2 um of a new cell, and it moves them to
 reach the new cells' pins: held, they stall the route (``change_9``). The
 count follows from where the new cells stand under the band's wires, so the
 next trial is a placement of the new cells that weighs the wires already
-over each site; it was not run here.
+over each site.
+
+``change_13`` (``change_13_access_bins.patch``) let the new cells take only
+bins with no more M2 wire than the band's median (26.2 um in a bin of
+2.16 um). The cells then stood farther from their start neighbours, and
+repair stopped as in ``change_8``: it tried to buffer the wire from a new
+flip-flop to the scan input of a locked start flip-flop (RSZ-3006 on
+``u_reg_core/state[3]``). A placement that keeps the scan run's ends near
+their start neighbours, or repair that buffers such a wire at its driver, is
+what that trial needs; neither was run here.
 
 The release run, which builds the tile, the top and the change from a clean
 checkout and signs off all three, is ``release_5`` (``release_5.rst``).

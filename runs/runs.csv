@@ -61,3 +61,4 @@ repeat_4,both,clean build of release 1.0.1's commit 9438b6a beside release_4; ti
 release_5,all,make signoff RELEASE=1 from a clean checkout (d64ed59); aic_tile and aic_top SIGNOFF PASS and aic_top_eco1 30 passed with goals failed on nets rerouted (444 of 400); every project script passes; release 1.1,signoff,20.6,0.0,2.9,0,0,2536.9,15701,release_5.rst
 change_11,aic_top_eco1,nets farther than 8 um from every new cell held during the route (change_11_near_free.patch); change_5's passes and 449 nets by the DEF comparison,route,36.7,0.0,2.9,,0,,,change_1.rst
 change_12,aic_top_eco1,as change_11 with a margin of 2 um; the same 449 nets,route,36.7,0.0,2.9,,0,,,change_1.rst
+change_13,aic_top_eco1,new cells only in bins with at most the band's median M2 wire (change_13_access_bins.patch); repair failed (RSZ-3006) on a buffer before a locked start flip-flop,place,,,,,,,,change_1.rst

@@ -364,9 +364,12 @@ Open:
   cell. Holding every other net fixed stalled the router at 79 violations,
   mostly where a new net reaches a pin under a held wire (`change_9`,
   `change_10`), and holding all but the nets within 2 um of the new cells
-  gave the same 161 moved nets (`change_11`, `change_12`). A placement of
-  the new cells that weighs the wires already over each site is the next
-  trial, then a new record row and a release run;
+  gave the same 161 moved nets (`change_11`, `change_12`). Keeping the new
+  cells out of bins with much M2 wire moved them away from their scan
+  neighbours, and repair then stopped on a buffer before a locked start
+  flip-flop (`change_13`). A placement that weighs the wires over each site
+  and keeps the scan run's ends near their neighbours is the next trial,
+  then a new record row and a release run;
 
 - the top's own views read its outputs up to 15.5 ps late for hold at FF
   (`scan_out`; 14.2 ps on `img_valid`), because the model writes each
