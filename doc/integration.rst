@@ -89,6 +89,15 @@ in ``release_5``:
    * - IR drop, power on the workload (estimates)
      - 2.059%, 93.43 mW
      - 2.059%, 93.43 mW
+   * - scan chain 25: flip-flops, ``scan_out`` against ``scan_in``
+     - 1,256, true
+     - 1,283, inverted (``make scan-shift``)
+   * - flip-flops on scan chains; a full load
+     - 29,321; 1,256 cycles, 12.56 us at 100 MHz
+     - 29,348; 1,283 cycles, 12.83 us at 100 MHz
+   * - mode ``shift``, hold at FF
+     - +4.0 ps
+     - +2.9 ps
 
 The ``min_clock_tree_path`` figures, the mean midpoint over every flip-flop,
 every ``reg_clk`` figure and the hand-off timing's agreement with sign-off
