@@ -16,7 +16,8 @@ the window register file, the sequencer and a register port.
 The picture shows the routed top of `release_3` with its power-only M8 and M9
 mesh hidden: the two rows of six tiles around the spine with the broadcast
 and clock wiring, the line buffers in the west strip, the kernel banks in the
-east strip and the M7 power straps over the tiles.
+east strip and the M7 power straps over the tiles. Release 1.1 changes this
+layout only in the east band (pictures in section Release 1.1).
 
 ## Changes from release 1.0
 
