@@ -733,10 +733,11 @@ Resets
 
 Each reset is an asynchronous input, active low, that passes a two-flop
 synchronizer in its own domain on assertion and on release. Both clocks must
-run while either reset is low. The specification requires no order between
-the two, so you may assert and release each alone or together with the other.
-At power-up, hold both low with both clocks running for at least 32 cycles of
-``clk`` and 8 cycles of ``reg_clk``.
+run while either reset is low. While both resets are high, either clock may run
+slower than its rated period or stop, and the work that needs it waits. The
+specification requires no order between the two, so you may assert and release
+each alone or together with the other. At power-up, hold both low with both
+clocks running for at least 32 cycles of ``clk`` and 8 cycles of ``reg_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -753,11 +754,14 @@ At power-up, hold both low with both clocks running for at least 32 cycles of
      - the register port only
 
 The ports may still change for 6 cycles of ``clk`` after ``rst_n`` falls and
-for 4 cycles of ``reg_clk`` after ``reg_rst_n`` falls. From then until
-release, ``pix_ready``, ``img_valid`` and ``reg_ack`` are low. An access in the
-first cycle after a reset ends is legal and waits until the logic behind the
-port is ready. The kernel banks keep their contents through a core reset, and
-``WIDTH`` and ``HEIGHT`` must be written again before a start is accepted
+for 4 cycles of ``reg_clk`` after ``reg_rst_n`` falls. From then on until the
+reset is released, ``pix_ready`` and ``img_valid`` are low after ``rst_n``
+falls, and ``reg_ack`` after ``reg_rst_n`` falls. After ``rst_n`` falls,
+``reg_ack`` can still complete a request that the core finished before its
+reset, up to 4 cycles of ``clk`` and 3 cycles of ``reg_clk`` later. An access
+in the first cycle after a reset ends is legal and waits until the logic behind
+the port is ready. The kernel banks keep their contents through a core reset,
+and ``WIDTH`` and ``HEIGHT`` must be written again before a start is accepted
 (the interface description, section Resets). With ``test_mode`` high the
 synchronizers are bypassed.
 

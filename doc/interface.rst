@@ -159,8 +159,9 @@ of a row, or the last two of a row of ``4n + 2``), and the block fills window
 While ``img_ready`` is held high from the START on, value ``(x, y)`` therefore
 leaves no later than the latest of 64 cycles after the beat that completes the
 group holding pixel ``(x' + 7, y' + 7)`` (the swath's last beat for its last
-value), 16 cycles after the previous value, and 820 cycles after the
-``reg_ack`` of the START.
+value), 16 cycles after the previous value, and 820 cycles of ``clk`` after the
+rising edge of ``reg_clk`` at which the host sees the ``reg_ack`` of the START,
+with both clocks at their rated periods.
 
 Register port
 -------------
@@ -270,9 +271,9 @@ Start
    intensity value follows the copy.
 
 End of a swath
-   ``RUNNING`` falls in the cycle after the last intensity value of the swath is
-   taken on the ``img`` stream. A read of ``STATUS`` that completes after that
-   shows 0.
+   ``RUNNING`` falls in the cycle after the last intensity value of the swath
+   is taken on the ``img`` stream. A read of ``STATUS`` that you make after
+   that shows 0.
 
 Saturated count
    A value counts in ``SATURATED`` when the rounding of the output stage
@@ -297,7 +298,8 @@ part ``p`` being bits ``[32p+31:32p]``. A write of part 0, 1 or 2 goes to a
 96-bit staging register that both banks share. A write of part 3 writes the
 whole word, ``{reg_wdata, staging}``, to the addressed bank. To write a word,
 write parts 0, 1 and 2 and then part 3. A read of any part reads the bank word
-and returns that part; reads do not use the staging register.
+and returns that part; reads do not use the staging register. Each part keeps
+its value until it is written again.
 
 Set ``s`` (0 to 3) occupies words ``64s`` to ``64s + 48`` of each bank. Bank 0
 holds kernels 0 to 5 and bank 1 kernels 6 to 11.
@@ -323,7 +325,9 @@ Resets
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Each is an
 asynchronous input that passes a two-flop synchronizer in its own domain, on
 assertion as well as on release, because no scan flip-flop of the library has
-an asynchronous reset. Both clocks must run while either reset is low.
+an asynchronous reset. Both clocks must run while either reset is low. While
+both resets are high, either clock may run slower than its rated period or
+stop, and the work that needs it waits.
 
 .. list-table::
    :header-rows: 1
@@ -343,28 +347,34 @@ Core reset alone
    A swath in progress is dropped. ``pix_ready`` and ``img_valid`` are low
    during the reset and until a new swath starts. A register request that the
    host makes during the core reset waits, without ``reg_ack``, and is carried
-   out once the core is out of reset, against the reset values. A read that the
-   core finished before its reset still returns the data that it read. After
-   the reset ``WIDTH_SET`` and ``HEIGHT_SET`` are 0, so a start is refused until
-   both are written again.
+   out once the core is out of reset, against the reset values. A request that
+   is in progress when ``rst_n`` falls is carried out before the reset, after
+   it against the reset values, or both, and a read returns the data of the
+   last of these. After the reset ``WIDTH_SET`` and ``HEIGHT_SET`` are 0, so a
+   start is refused until both are written again.
 
 Register-port reset alone
-   The port drops the request in progress and gives no ``reg_ack`` for it. If
-   the core had already taken that request, the core still carries it out, so
-   a write may or may not have taken effect. After the reset the port takes no
-   new request until the core has finished any request that it holds. The core
-   and the swath go on undisturbed.
+   The port drops the request in progress. It can still acknowledge that
+   request in the first 4 cycles of ``reg_clk`` after ``reg_rst_n`` falls, so
+   make no new request in those cycles. If the core had already taken that
+   request, the core still carries it out, so a write may or may not have taken
+   effect. After the reset the port takes no new request until the core has
+   finished any request that it holds. The core and the swath go on
+   undisturbed.
 
 An access in the first cycle after a reset ends is legal. It waits until the
 logic behind the port is ready.
 
 Because each reset passes a synchronizer and the outputs come from registers,
-the ports may still change for 6 cycles of ``clk`` after ``rst_n`` falls and for
-4 cycles of ``reg_clk`` after ``reg_rst_n`` falls. From then on until the reset
-is released, ``pix_ready``, ``img_valid`` and ``reg_ack`` are low. ``pix_ready``
-falls in the cycle after the last beat of a swath is taken. The staging
-register of the banks is undefined after either reset, so rewrite parts 0 to 2
-before part 3.
+the ports may still change for 6 cycles of ``clk`` after ``rst_n`` falls and
+for 4 cycles of ``reg_clk`` after ``reg_rst_n`` falls. From then on until the
+reset is released, ``pix_ready`` and ``img_valid`` are low after ``rst_n``
+falls, and ``reg_ack`` after ``reg_rst_n`` falls. After ``rst_n`` falls,
+``reg_ack`` can still complete a request that the core finished before its
+reset, up to 4 cycles of ``clk`` and 3 cycles of ``reg_clk`` later.
+``pix_ready`` falls in the cycle after the last beat of a swath is taken. The
+staging register of the banks is undefined after either reset, so rewrite parts
+0 to 2 before part 3.
 
 Where requests meet
 -------------------

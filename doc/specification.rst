@@ -454,17 +454,19 @@ Minimum lengths
    synchronizer), so the port then waits for it to fall.
 
 Core reset alone
-   The swath is dropped, the line-buffer pointers, the window, the FIFO and
-   the tiles' pipelines are cleared, and all registers of the map return to 0.
-   The banks keep their contents. A request that arrives during the reset waits
-   and is carried out against the reset values. A read that the core finished
-   before its reset still returns its data, because the read-data hold register
-   has no reset.
+   The swath is dropped, the line-buffer pointers, the window, the FIFO and the
+   tiles' pipelines are cleared, and all registers of the map return to 0. The
+   banks keep their contents. A request that arrives during the reset waits and
+   is carried out against the reset values. A request that is in progress when
+   ``rst_n`` falls is carried out before the reset, after it against the reset
+   values, or both, and a read returns the data of the last of these.
 
 Register-port reset alone
-   The port forgets its request, gives no ``reg_ack`` for it, and waits for busy
-   to fall before it takes the next one. The core finishes whatever it had
-   captured. Swaths are undisturbed, and ``SATURATED`` keeps its count.
+   The port drops the request in progress. It can still acknowledge that
+   request in the first 4 cycles of ``reg_clk`` after ``reg_rst_n`` falls, so
+   make no new request in those cycles. The port then waits for busy to fall
+   before it takes the next one. The core finishes whatever it had captured.
+   Swaths are undisturbed, and ``SATURATED`` keeps its count.
 
 Clocks, modes and scan
 ----------------------
