@@ -30,7 +30,7 @@ STAGE := $(PYTHON) scripts/stage.py
 RUN_ENV := LEVEL=$(LEVEL) BUILD_DIR=$(BUILD) OVERRIDES=$(OVERRIDES) PACKAGE=$(PACKAGE)
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: all synth floorplan pdn global_place place_legal place views placed-image check-floorplan test-check-floorplan ci-tile lanes clean-level signoff
+.PHONY: all synth floorplan pdn global_place place_legal place views placed-image check-floorplan check-floorplan-final test-check-floorplan ci-tile lanes clean-level signoff
 
 all: place
 
@@ -121,15 +121,27 @@ placed-image:
 check-floorplan:
 	env $(RUN_ENV) DB=$(DB) $(OPENROAD) scripts/check_floorplan.tcl
 
-# The floorplan check must fail on each planted fault
-FAULTS_aic_tile := pin_side:pin.sides broken_chain:chain.scan_in.1
-FAULTS_aic_top := logic_in_spine:1.logic.cells.outside block_chain:chains.through.blocks
+# The floorplan check on the level's final database, one of its own checks in
+# make signoff
+check-floorplan-final:
+	@test -f $(BUILD)/6_final.odb || { echo "check-floorplan-final: no $(BUILD)/6_final.odb"; exit 1; }
+	env $(RUN_ENV) DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The floorplan check must fail on each planted fault. The changed top's
+# faults are planted in its final database, since it has no placement stages.
+FAULTS_aic_tile := pin_side:pin.sides high_wire:layers.above.the.limits broken_chain:chain.scan_in.1
+FAULTS_aic_top := pin_side:pin.sides high_wire:layers.above.the.limits logic_in_spine:1.logic.cells.outside block_chain:chains.through.blocks
+FAULTS_aic_top_eco1 := $(FAULTS_aic_top)
 FAULTS := $(FAULTS_$(LEVEL))
+FAULT_DB_aic_top_eco1 := $(BUILD)/6_final.odb
+FAULT_DB := $(or $(FAULT_DB_$(LEVEL)),$(BUILD)/3_1_global_place.odb)
 test-check-floorplan:
+	@test -n "$(FAULTS)" || { echo "test-check-floorplan: no planted faults for $(LEVEL)"; exit 1; }
+	@test -f $(FAULT_DB) || { echo "test-check-floorplan: no $(FAULT_DB)"; exit 1; }
 	@mkdir -p $(BUILD)/faults
 	@for item in $(FAULTS); do \
 	  fault=$${item%%:*}; expected=$${item#*:}; log=$(BUILD)/faults/$$fault.log; \
-	  env $(RUN_ENV) DB=$(BUILD)/3_1_global_place.odb FAULT=$$fault openroad -threads 1 -no_init -exit tests/cases/floorplan_faults.tcl > $$log 2>&1 \
+	  env $(RUN_ENV) DB=$(FAULT_DB) FAULT=$$fault openroad -threads 1 -no_init -exit tests/cases/floorplan_faults.tcl > $$log 2>&1 \
 	    || { echo "test-check-floorplan: could not plant $$fault, see $$log"; exit 1; }; \
 	  if env $(RUN_ENV) DB=$(BUILD)/faults/$$fault.odb openroad -threads 1 -no_init -exit scripts/check_floorplan.tcl >> $$log 2>&1; then \
 	    echo "test-check-floorplan: the check passed the fault $$fault"; exit 1; fi; \
@@ -172,8 +184,8 @@ SIGNOFF_JOBS ?= 8
 # that moves them. RELEASE=1 applies the sign-off command's release bars, under
 # which nothing may be open; the release run uses it.
 SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
-OWN_CHECKS_aic_tile := scan-shift four-state area-report
-OWN_CHECKS_aic_top := scan-shift four-state area-report flat-timing clock-skew rf-report view-error
+OWN_CHECKS_aic_tile := check-floorplan-final scan-shift four-state area-report
+OWN_CHECKS_aic_top := test-check-floorplan check-floorplan-final scan-shift four-state area-report flat-timing clock-skew rf-report view-error
 OWN_CHECKS_aic_top_eco1 := $(OWN_CHECKS_aic_top)
 .PHONY: signoff-level own-checks
 signoff:

@@ -44,6 +44,12 @@ proc box_area {box} {
   return [expr {[microns [$box dx]] * [microns [$box dy]]}]
 }
 
+# Fill and decap cells, which a final database holds in every free site,
+# carry no logic: utilization and the logic regions leave them out
+proc is_fill {master} {
+  return [expr {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]}]
+}
+
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
@@ -99,6 +105,7 @@ foreach region [$block getRegions] {
   }
 }
 set cell_area 0.0
+set fill 0
 set in_keepout {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -106,7 +113,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {![llength $fence_boxes]} {
+  if {[is_fill $master]} {
+    incr fill
+  } elseif {![llength $fence_boxes]} {
     set cell_area [expr {$cell_area + $area}]
   } elseif {[$inst getGroup] ne "NULL" && [$master getType] ne "CORE_WELLTAP"} {
     set cell_area [expr {$cell_area + $area}]
@@ -151,6 +160,9 @@ if {[string match *1_floorplan.odb $database]} {
   set high $ceiling
 }
 set message [format "utilization %.1f%% %s, %.0f um2, allowed %.1f to %.1f%%" $utilization $what $free_area $low $high]
+if {$fill} {
+  append message ", $fill fill and decap cells left out"
+}
 if {$utilization < $low || $utilization > $high} {
   fail $message
 } else {
@@ -171,7 +183,7 @@ if {[llength $fence_boxes]} {
   set outside 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced] || [$master getType] eq "CORE_WELLTAP"} {
+    if {[$master isBlock] || ![$inst isPlaced] || [$master getType] eq "CORE_WELLTAP" || [is_fill $master]} {
       continue
     }
     lassign [cell_box $inst] left bottom right top
@@ -272,6 +284,33 @@ if {[llength $wrong]} {
   pass "$checked pin shapes on their edges"
 }
 
+# Return the routing layers of a net's wire, its vias' layers included
+proc wire_layers {wire} {
+  global decoder
+  if {![info exists decoder]} {
+    set decoder [odb::dbWireDecoder]
+  }
+  set layers [dict create]
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      dict set layers [$decoder getLayer] 1
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+      dict set layers [$via getBottomLayer] 1
+      dict set layers [$via getTopLayer] 1
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      set via [$decoder getVia]
+      dict set layers [$via getBottomLayer] 1
+      dict set layers [$via getTopLayer] 1
+    }
+  }
+  return [dict keys $layers]
+}
+
 # Routing layers against the locked limits
 set limits [open signoff/$level.limits.toml]
 set text [read $limits]
@@ -311,9 +350,9 @@ if {![regexp {top_layer\s*=\s*"(M\d)"} $text -> top_layer] || ![regexp {top_supp
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit} {
-          lappend high "wire of [$net getName] on [[$shape getTechLayer] getName]"
+      foreach layer [wire_layers $wire] {
+        if {[$layer getRoutingLevel] > $limit} {
+          lappend high "wire of [$net getName] on [$layer getName]"
           break
         }
       }

@@ -6,9 +6,11 @@ set fault $::env(FAULT)
 read_db $::env(DB)
 set block [ord::get_db_block]
 
-# Move an east pin to the north edge
+# Move an east pin to the north edge: an output bit of the tile's sum, or of
+# the top's intensity stream
 if {$fault eq "pin_side"} {
-  set bterm [$block findBTerm {sum_out[5]}]
+  set port [dict get {aic_tile {sum_out[5]} aic_top {img_data[5]} aic_top_eco1 {img_data[5]}} $::env(LEVEL)]
+  set bterm [$block findBTerm $port]
   set bpin [lindex [$bterm getBPins] 0]
   set box [lindex [$bpin getBoxes] 0]
   set layer [$box getTechLayer]
@@ -16,6 +18,25 @@ if {$fault eq "pin_side"} {
   odb::dbBox_destroy $box
   set x [expr {[$die xMin] + [$die dx] / 3}]
   odb::dbBox_create $bpin $layer $x [expr {[$die yMax] - 74}] [expr {$x + 18}] [$die yMax]
+}
+
+# Give a signal net a wire one layer above the level's top signal layer
+if {$fault eq "high_wire"} {
+  set layer [[ord::get_db_tech] findLayer [dict get {aic_tile M6 aic_top M8 aic_top_eco1 M8} $::env(LEVEL)]]
+  set net [[$block findBTerm rst_n] getNet]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath $layer ROUTED
+  set die [$block getDieArea]
+  set y [expr {[$die yMin] + [$die dy] / 2}]
+  $encoder addPoint [expr {[$die xMin] + [$die dx] / 4}] $y
+  $encoder addPoint [expr {[$die xMin] + [$die dx] / 2}] $y
+  $encoder end
 }
 
 # Cut the second chain after its tenth flip-flop
