@@ -33,5 +33,11 @@ set change(hold_margin) 8
 set change(routed_hold_margin) 3
 set change(hold_buffer) BUFx2_ASAP7_75t_L
 set change(hold_rounds) 4
+# After repair each new cell moves, within 1.5 um of its legal place, to the
+# free place where the fewest wires that the change keeps run over its pins
+# on M1 and M2 (pin boxes grown by 0.02 um), since the detailed router moves
+# such wires to reach the pins and each counts as a net routed again
+set change(access_reach) 1.5
+set change(access_grow) 0.02
 
 # Views

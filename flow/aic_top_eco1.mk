@@ -47,7 +47,7 @@ change: change-patch
 	$(MAKE) LEVEL=aic_top finish
 	@$(STAGE) --name aic_top_eco1/change --stamp $(CHANGE)/5_change.stamp --log $(CHANGE)/logs/5_change.log \
 	  --report $(CHANGE)/reports/5_change.rpt --outputs $(CHANGE)/5_change.odb $(CHANGE)/scan_chains.txt $(CHANGE)/change_cells.txt \
-	  --inputs flow/aic_top_eco1/change.tcl flow/backend.tcl flow/fences.tcl flow/report.tcl $(SESSION) $(CHANGE_SETTINGS) \
+	  --inputs flow/aic_top_eco1/change.tcl flow/aic_top_eco1/access.tcl flow/backend.tcl flow/fences.tcl flow/report.tcl $(SESSION) $(CHANGE_SETTINGS) \
 	    $(CHANGE)/patch.json $(CHANGE)/synth.v $(CHANGE_START).odb $(CHANGE_START).spef build/aic_top/scan_chains.txt \
 	  --settings flow/aic_top_eco1.cfg.tcl:Finish --values THREADS=$(BACKEND_THREADS) \
 	  -- env LEVEL=aic_top_eco1 BUILD_DIR=$(CHANGE) START=$(CHANGE_START) START_CHAINS=build/aic_top/scan_chains.txt $(BACKEND) flow/aic_top_eco1/change.tcl

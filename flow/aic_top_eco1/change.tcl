@@ -734,6 +734,19 @@ foreach net [$block getNets] {
 # and check that no start cell changed
 set new_insts [new_cells]
 place_new $new_insts
+
+# Move the new cells to nearby places where the wires that the change keeps
+# leave their pins free, and legalize them there
+source flow/aic_top_eco1/access.tcl
+set kept_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {SIGNAL CLOCK} && [dict exists $routed_nets $name] && [dict get $routed_nets $name] eq [net_pins $net]} {
+    lappend kept_nets $net
+  }
+}
+access_search $new_insts $kept_nets
+place_new $new_insts
 set moved 0
 set resized 0
 dict for {name start_place} $before_cells {
