@@ -405,6 +405,18 @@ copies of saved session outputs, so their tests need no database.
    * - Target
      - Check
      - Planted faults (test target)
+   * - ``check-floorplan-final``
+     - on the final database: utilization over the logic regions (fill and
+       decap cells left out), no cell in a macro keep-out, only buffers,
+       inverters, ties and taps outside the logic regions, macro
+       orientations, each pin on its edge and the clock pin's place, pins
+       and wires within the top signal and supply layers, every chain traced
+       from its scan input to its scan output, chains through the tiles, and
+       every flip-flop on a chain
+     - tile: a pin on the wrong edge, a wire above the top signal layer, a
+       cut chain; top: a pin on the wrong edge, a wire above the top signal
+       layer, a fenced flip-flop in the spine, a tile's scan input unwired
+       (``test-check-floorplan``)
    * - ``scan-shift``
      - shifts a random pattern through every chain in Verilator (scan_en and
        test_mode at 1) and checks each chain's length, polarity and order
@@ -447,9 +459,12 @@ copies of saved session outputs, so their tests need no database.
 
 ``make signoff`` builds both levels from RTL to their hand-off views, runs the
 sign-off command on each and then these targets, and fails if any step
-failed. The tile gets the first three, and the top all seven. The changed top
-of release 1.1 follows the top: ``make signoff`` applies its ECO to the top's
-final database, hands it off and runs its sign-off configuration
-``aic_top_eco1`` and all seven targets on it with ``LEVEL=aic_top_eco1``,
-``scan-shift`` against the chain list that the ECO wrote again. Their results
+failed. The tile gets the first four, and the top all eight, with
+``test-check-floorplan`` ahead of them. The changed top of release 1.1
+follows the top: ``make signoff`` applies its ECO to the top's final
+database, hands it off and runs its sign-off configuration ``aic_top_eco1``
+and the same nine targets on it with ``LEVEL=aic_top_eco1``,
+``scan-shift`` against the chain list that the ECO wrote again and
+``test-check-floorplan`` with its faults planted in the changed top's final
+database. Their results
 are in the README, section Targets and results, with the run that made them.

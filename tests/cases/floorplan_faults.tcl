@@ -64,6 +64,8 @@ if {$fault eq "logic_in_spine"} {
   set lower [$block findInst {g_tile\[9\].u_tile}]
   set x [[$upper getBBox] xMin]
   set y [expr {([[$lower getBBox] yMax] + [[$upper getBBox] yMin]) / 2}]
+  # A final database may hold the cell locked
+  $flop setPlacementStatus PLACED
   $flop setLocation $x [expr {$y - $y % 270}]
 }
 
