@@ -271,6 +271,42 @@ flip-flop to the scan input of a locked start flip-flop (RSZ-3006 on
 their start neighbours, or repair that buffers such a wire at its driver, is
 what that trial needs; neither was run here.
 
+Pin access: ``change_14``
+-------------------------
+
+``change_14`` keeps the stage as it was up to repair and the second
+legalization, and then moves each new cell, within 1.5 um of its legal
+place, to the free place where the fewest kept nets run over its pins
+(``flow/aic_top_eco1/access.tcl``). A kept net is one whose pins the change
+leaves as they are. Its wires are decoded from the database: segments on M1
+and M2 at their width, and vias whose lower layer is M1 or M2. A pin's cost
+is the number of such nets whose shapes meet its M1 or M2 pin boxes, grown
+by 0.02 um. The cells with the highest cost choose first. A free place keeps
+two sites from every neighbour, lies inside the band's fence and takes its
+row's orientation. The cells are then legalized again with every start cell
+locked. The stage's own lines::
+
+    change: pin access: 50870 kept M1 and M2 shapes, 140 of 211 new cells moved, kept nets over new pins 529 before, 206 after
+    change: 211 cells added, no start cell moved, resized or removed
+    change: 288 nets to route again
+    change: routed, setup 34.6 ps, hold 4.0 ps, 0 new hold ends under 3.0 ps, 0 new pins over the slew limit
+
+The router's passes went 768, 153, 144, 15, 0, against ``change_5``'s 873,
+350, 330, 101, 3, 0. The DEF comparison with the start gives 211 new nets,
+77 with changed pins and 89 whose wires alone moved, 377 in all (449 for
+``change_5``). The stage was made the committed one (commit ea02c67, with
+``change(access_reach)`` and ``change(access_grow)`` in the changed top's
+settings). ``make LEVEL=aic_top_eco1 change-handoff`` then wrote a
+``5_change.odb`` equal byte for byte to the trial's. The sign-off command on
+it counted 373 nets routed again (at most 400), and ``goals`` passed all of
+its bounds. Its pending row then failed as 'nothing fails under the pending
+row', and the row was removed. In that first run, ``levels`` failed and the
+power figure read 69.2 mW, because no run of the tile's own stood under
+``build/signoff`` on this machine yet. That run's figures were not
+committed. The tile was signed off first, and the changed top's figures
+were then recorded with ``--record --only routing,power,slack``
+(``runs/signoff.csv``).
+
 The release run, which builds the tile, the top and the change from a clean
 checkout and signs off all three, is ``release_5`` (``release_5.rst``).
 

@@ -32,11 +32,11 @@ aic_top_eco1,core_area_um2,97481.2
 aic_top_eco1,die_area_um2,100345
 aic_top_eco1,excepted_endpoints,1128
 aic_top_eco1,exceptions,20
-aic_top_eco1,hold_slack_ns,0.002946
+aic_top_eco1,hold_slack_ns,0.004045
 aic_top_eco1,max_delays_ns,14.943
 aic_top_eco1,period_ns,0.943
-aic_top_eco1,power_mw,93.4326
-aic_top_eco1,setup_slack_ns,0.020592
+aic_top_eco1,power_mw,93.4337
+aic_top_eco1,setup_slack_ns,0.018487
 aic_top_eco1,synth_cells,10133
 aic_top_eco1,timed_endpoints,16522
-aic_top_eco1,wire_length_um,303979
+aic_top_eco1,wire_length_um,304130
