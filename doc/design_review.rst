@@ -255,7 +255,9 @@ below gives a finding, the fix that the change takes and the check or run
 that covers it, with its result on run ``change_5`` (the change on the main
 build). The release run ``release_5`` built the changed top with the same
 stage and sign-off figures and gave the same results for each row
-(``runs/release_5.rst``).
+(``runs/release_5.rst``). The release run ``release_7`` built it with the
+stage's pin-access step, and every row's check passed there too
+(``runs/release_7.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +301,9 @@ stage and sign-off figures and gave the same results for each row
      - the change stage's router markers (0, or the stage fails); sign-off
        frozen and routing checks of ``aic_top_eco1``, with the goal
        ``cells_moved`` = 0, all passed on ``change_5``. The goal on nets
-       routed again is missed (444 against 400)
+       routed again, missed there (444 against 400), passed in
+       ``release_7`` (373), once the stage placed the new cells where the
+       kept wires leave their pins free (``change_14``)
    * - 25
      - The plan stated the counting cycle one cycle early. With a registered
        strobe the count changes at the end of cycle ``u + 1`` for a value

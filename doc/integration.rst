@@ -16,8 +16,8 @@ hand-off folder and the documents. The ports and their behaviour are in the
 interface description, the arithmetic and the schedule in the specification,
 and the internal floorplan in the floorplan guide.
 
-Release 1.1
------------
+Release 1.1 and 1.1.1
+---------------------
 
 Release 1.1 adds one read-only register, ``SATURATED`` at 0x008: bits 25:0
 count the intensity values of the current swath, or of the last one once
@@ -31,55 +31,57 @@ swath with a larger output shift when it is not zero.
 
 The change is an ECO on release 1.0.1's routed top. The ports, pins, pin
 order, outline, obstruction, power grid, tiles and SRAMs do not change, and
-the block keeps the design name ``aic_top``. The hand-off of release 1.1 is
+the block keeps the design name ``aic_top``. Release 1.1.1 has the same
+function and places the change's cells again, where the wires around them
+leave their pins free. The hand-off of release 1.1.1 is
 ``build/aic_top_eco1/handoff/`` (``make LEVEL=aic_top_eco1 change-handoff``),
 with the same files as the top's folder described in section Hand-off views;
 its ``aic_top.lef`` equals release 1.0.1's byte for byte, so the pin tables
 below stand. Its Liberty views differ from release 1.0.1's in the area, the
-clock tree path figures, the input capacitance of 36 pins by at most
-0.67 fF, and timing arcs by at most 7.1 ps on ``img_data`` at SS and by
-48.6 ps on the setup arcs of the static inputs ``test_mode`` and ``rst_n``.
+clock tree path figures, the pin capacitance of 18 pins by at most
+0.46 fF, and timing arcs by at most 7.6 ps on ``img_data`` at SS and by
+47.6 ps on the setup arcs of the static inputs ``test_mode`` and
+``rst_n``.
 
-The changed top is not signed off. In run ``release_5`` it passed 30 checks
-of the sign-off command under the release bars, timing, DRC, LVS,
-equivalence and the frozen-design check among them, and failed one, the
-change's own goal on the number of nets routed again (444 against a bound of
-400). Every project script passed on it.
+The changed top of release 1.1.1 is signed off: in run ``release_7`` it
+passed all 31 checks of the sign-off command under the release bars, timing,
+DRC, LVS, equivalence, the frozen-design check and the change's goals among
+them, and every project script passed on it.
 
 The figures in the sections below are release 1.0.1's top, from run
 ``release_3``. Those that the change moves were measured on the changed top
-in ``release_5``:
+in ``release_7``:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0.1
-     - Release 1.1 (``release_5``)
+     - Release 1.1.1 (``release_7``)
    * - setup at SS, sign-off; flat
      - +20.5 ps; +14.6 ps
-     - +20.6 ps; +15.6 ps
+     - +18.5 ps; +12.2 ps
    * - hold at FF, sign-off; flat
      - +4.0 ps; +4.0 ps
-     - +2.9 ps; +2.9 ps
+     - +4.0 ps; +4.0 ps
    * - mean arrival of ``clk`` at the top's own registers, SS, TT, FF
      - 447.0, 353.4, 303.2 ps
-     - 447.6, 354.0, 303.9 ps
+     - 447.7, 354.1, 304.0 ps
    * - port registers' largest distance from that mean, FF
      - 42.4 ps
-     - 43.2 ps
+     - 43.8 ps
    * - insertion and skew over every flip-flop, SS
      - 521.8 ps, 66.8 ps
-     - 524.8 ps, 69.6 ps (29,262 flip-flops)
+     - 523.9 ps, 68.9 ps (29,262 flip-flops)
    * - insertion and skew over every flip-flop, FF
      - 381.1 ps, 75.2 ps
-     - 382.2 ps, 76.8 ps
+     - 381.6 ps, 76.2 ps
    * - Liberty ``max_clock_tree_path`` of ``clk``, rise and fall, SS
      - 475.8, 520.0 ps
-     - 478.7, 522.9 ps
+     - 477.9, 522.2 ps
    * - Liberty ``max_clock_tree_path`` of ``clk``, rise and fall, FF
      - 352.8, 381.0 ps
-     - 354.5, 382.8 ps
+     - 353.8, 382.1 ps
    * - views against flat timing, largest error, setup SS and hold FF
      - +19.4 ps, +15.5 ps
      - +19.4 ps, +15.5 ps
@@ -88,7 +90,7 @@ in ``release_5``:
      - 15,701, 2,536.9 um2
    * - IR drop, power on the workload (estimates)
      - 2.059%, 93.43 mW
-     - 2.059%, 93.43 mW
+     - 2.054%, 93.43 mW
    * - scan chain 25: flip-flops, ``scan_out`` against ``scan_in``
      - 1,256, true
      - 1,283, inverted (``make scan-shift``)
@@ -97,7 +99,7 @@ in ``release_5``:
      - 29,348; 1,283 cycles, 12.83 us at 100 MHz
    * - mode ``shift``, hold at FF
      - +4.0 ps
-     - +2.9 ps
+     - +4.0 ps
 
 The ``min_clock_tree_path`` figures, the mean midpoint over every flip-flop,
 every ``reg_clk`` figure and the hand-off timing's agreement with sign-off

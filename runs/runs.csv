@@ -64,3 +64,4 @@ change_12,aic_top_eco1,as change_11 with a margin of 2 um; the same 449 nets,rou
 change_13,aic_top_eco1,new cells only in bins with at most the band's median M2 wire (change_13_access_bins.patch); repair failed (RSZ-3006) on a buffer before a locked start flip-flop,place,,,,,,,,change_1.rst
 release_6,all,make signoff RELEASE=1 from a clean checkout (7f9b537); stopped after 1 h 17 min in the top's ECO stage when change_14 changed the change stage,eco,,,,,,,,release_7.rst
 change_14,aic_top_eco1,new cells moved within 1.5 um to places where kept wires leave their pins free (access.tcl); router 768 to 0 in 5 passes; 377 nets by the DEF comparison and 373 by sign-off (at most 400),route,34.6,0.0,4.0,,0,,,change_1.rst
+release_7,all,make signoff RELEASE=1 from a clean checkout (74ea443); aic_tile aic_top and aic_top_eco1 SIGNOFF PASS under the release bars (nets rerouted 373 of 400); every project script passes with the floorplan check on each final database; release 1.1.1,signoff,18.5,0.0,4.0,0,0,2536.9,15701,release_7.rst

@@ -9,7 +9,7 @@ an ASAP7 hard macro at 1.06 GHz from twelve hardened tiles (`aic_tile`, one
 kernel each) and a top (`aic_top`) with eight line buffers, two kernel banks,
 the window register file, the sequencer and a register port.
 
-**Status: release 1.1. One `make signoff RELEASE=1` from a clean checkout of commit d64ed59 (run `release_5`, `runs/release_5.rst`) builds the tile, release 1.0.1's top and the change of release 1.1, and gives `SIGNOFF PASS aic_tile` and `SIGNOFF PASS aic_top` under the sign-off command's release bars. The changed top, `aic_top_eco1`, which is the delivered top of release 1.1, passes 30 checks and fails one, `goals`, on the nets routed again by the change (444 against the change plan's 400), which `signoff/pending` lists and the release bars do not accept: it is not signed off. Every project script passes on all three. The tile and the top are byte for byte a build of release 1.0.1's commit.**
+**Status: release 1.1.1. One `make signoff RELEASE=1` from a clean checkout of commit 74ea443 (run `release_7`, `runs/release_7.rst`) builds the tile, release 1.0.1's top and the changed top of release 1.1.1, and gives `SIGNOFF PASS aic_tile`, `SIGNOFF PASS aic_top` and `SIGNOFF PASS aic_top_eco1` under the sign-off command's release bars. Every project script passes on all three, the floorplan check on each final database among them, and `signoff/pending` is empty. The changed top, `aic_top_eco1`, is the delivered top. The tile and the top are byte for byte a build of release 1.0.1's commit.**
 
 ![Routed top level](doc/images/aic_top_routed.png)
 
@@ -45,6 +45,21 @@ repeats.
 The tile's layout, views and hand-off files are byte for byte those of
 release 1.0, apart from the new plain SDC files and the manifest.
 
+## Changes from release 1.1
+
+Release 1.1.1 has the function, ports, abstract and tile of release 1.1.
+
+- The change stage places the new cells where the wires that it keeps leave
+  their pins free (below), so the changed top routes 373 nets again, within
+  the change plan's 400, and is signed off (commit ea02c67).
+- `make signoff` runs the floorplan check on the final database of every
+  level, and its planted-fault test on both tops (commit 7f9b537).
+- The interface description, the specification and the integration guide
+  state seven interface rules that were false or missing: `reg_ack` around
+  a core reset, a request in progress at a reset of either kind, `STATUS`
+  after a swath, the start latency, clocks that run slower or stop while
+  both resets are high, and the bank staging register (commit f33410b).
+
 ## Release 1.1
 
 Release 1.1 adds one read-only register to the top, `SATURATED` at 0x008,
@@ -58,7 +73,8 @@ routed top, so the frozen design stays as it is:
 - The files of `rtl/`, `constraints/` and `flow/` that build release 1.0.1
   are those of release 1.0.1 (`git diff 9438b6a -- rtl constraints flow`
   lists only the change's own new files), and `make` rebuilds its tile and
-  top as before: in `release_5` both equal a build of 9438b6a byte for byte.
+  top as before: in `release_5` and `release_7` both equal a build of
+  9438b6a byte for byte.
 - The RTL, model, bench and design file changes are patches in `eco/`, which
   `make change-sources` applies to a copy under `build/aic_top_eco1/src/`
   and which fail on any hunk that does not apply exactly. `make change-synth`
@@ -68,7 +84,11 @@ routed top, so the frozen design stays as it is:
   the patch logic (`flow/aic_top_eco1/patch.sv`): 211 cells in all, with a
   clock gate built as the tree stage builds every gate, placed in the east
   band's free bins, stitched into scan chain 25 and routed with every start
-  cell locked (`runs/change_1.rst`). `make LEVEL=aic_top_eco1 change-handoff`
+  cell locked (`runs/change_1.rst`). After repair each new cell moves,
+  within 1.5 um, to the free place where the fewest kept nets run over its
+  pins on M1 and M2 (`flow/aic_top_eco1/access.tcl`): in release 1.1 the
+  detailed router moved 161 such nets to reach the pins, in release 1.1.1
+  89. `make LEVEL=aic_top_eco1 change-handoff`
   finishes, streams and hands off the changed top under the design name
   `aic_top`.
 - `signoff/aic_top_eco1.toml` signs off the changed top with every check of
@@ -82,28 +102,23 @@ routed top, so the frozen design stays as it is:
 The pictures show the east band of the top before and after the change, the
 new cells in green (`make change-images`).
 
-In `release_5` the changed top passed `frozen`, `equiv` against the
-resynthesized patched RTL, `rtl`, `bench`, `coverage`, `mutants`, `routing`,
-`lvs`, `drc`, `slack`, `electrical`, `clocks` and `record` among its 30
-checks, with setup +20.6 ps at SS and hold +2.9 ps at FF. It failed `goals`:
-444 nets have new wires against the bound of 400. The change routes 288
-nets again, the new cells' and the old nets whose pins it changed, and the
-detailed router moves about 160 other nets near the change while it clears
-the violations of its first pass. The bound stays, and the miss is a row of
-`signoff/pending`. Five trials of the stage (`change_6` to `change_10`)
-moved this count between 441 and 472 by a DEF comparison that gives 449 for
-the committed stage, or did not route clean, among them holding every other
-net's wires fixed during the route; two more held all but the nets near the
-new cells and moved the same nets as the committed stage (`change_11`,
-`change_12`, `runs/change_1.rst`).
+In `release_7` the changed top passed all 31 checks of the sign-off command
+under the release bars, `frozen`, `equiv` against the resynthesized patched
+RTL, `goals`, `record` and `levels` among them, with setup +18.5 ps at SS and
+hold +4.0 ps at FF. The goals give 211 cells added (at most 250), none
+removed, resized or moved, and 373 nets routed again (at most 400): 288
+whose pins the change sets and the router's moves near the new cells.
+Release 1.1 (`release_5`) placed the same cells without the pin-access step,
+routed 444 nets again and failed that goal; trials `change_6` to `change_13`
+and `change_14`, which found the cause, are in `runs/change_1.rst`.
 
-The 1.1 hand-off is the changed top's folder with the tile's:
+The 1.1.1 hand-off is the changed top's folder with the tile's:
 `build/aic_top_eco1/handoff/` (`make LEVEL=aic_top_eco1 change-handoff`)
 and `build/aic_tile/handoff/` (`make handoff LEVEL=aic_tile`), each with the
 GDS, abstract, Liberty for each corner, netlist, SPEF, plain SDC for each
 mode and corner, and a `MANIFEST`. The changed top's abstract equals release
 1.0.1's byte for byte; its Liberty views differ in the area, the clock tree
-path figures and some arcs (integration guide, section Release 1.1).
+path figures and some arcs (integration guide, section Release 1.1 and 1.1.1).
 
 ## RTL freeze
 
@@ -126,10 +141,10 @@ Review of the registered credit loop), and two directed bench runs
 
 ## Targets and results
 
-Figures come from run `release_5`, one `make signoff RELEASE=1` from a clean
-checkout of commit d64ed59 that built the tile, release 1.0.1's top and the
-changed top of release 1.1 from RTL and ran the sign-off command under its
-release bars (`runs/release_5.rst`). The top figures are those of the
+Figures come from run `release_7`, one `make signoff RELEASE=1` from a clean
+checkout of commit 74ea443 that built the tile, release 1.0.1's top and the
+changed top of release 1.1.1 from RTL and ran the sign-off command under its
+release bars (`runs/release_7.rst`). The top figures are those of the
 delivered top, `aic_top_eco1`; release 1.0.1's top figures from the same run
 are in the run record. The tile is byte for byte the tile of release 1.0.1,
 so its figures are unchanged. Timing is at the slow corner (SS, 0.63 V,
@@ -137,32 +152,33 @@ so its figures are unchanged. Timing is at the slow corner (SS, 0.63 V,
 of setup uncertainty, on extracted wires. Figures that rest on the fakeram
 macros' abstract and typical-only model are estimates.
 
-| Target | Specification | Measured in `release_5` | Met |
+| Target | Specification | Measured in `release_7` | Met |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` under the release bars | tile and release 1.0.1's top PASS; the changed top fails `goals` on nets routed again (444 of at most 400) and passes its other 30 checks | no, changed top |
+| Sign-off | `SIGNOFF PASS` under the release bars | `SIGNOFF PASS` for the tile (28 checks), release 1.0.1's top (30) and the changed top (31); the changed top routes 373 nets again (at most 400) | yes |
 | Core clock, tile | 943 ps, setup met at SS | +17.7 ps | yes |
-| Core clock, top | 943 ps, setup met at SS | +20.6 ps by sign-off; +15.6 ps flat, both levels | yes |
-| Hold, tile and top | met at FF | tile +6.2 ps, top +2.9 ps by sign-off. Flat, both levels: +2.9 ps, chain end +10.2 ps | yes |
+| Core clock, top | 943 ps, setup met at SS | +18.5 ps by sign-off; +12.2 ps flat, both levels | yes |
+| Hold, tile and top | met at FF | tile +6.2 ps, top +4.0 ps by sign-off. Flat, both levels: +4.0 ps, chain end +10.3 ps | yes |
 | Throughput | 16 cycles a pixel | 16 | yes |
-| Clock insertion and skew, top | 600 ps, 100 ps over every flip-flop | flat over 29,262 flip-flops, insertion 524.8 ps and skew 69.6 ps at SS (382.2 ps and 76.8 ps at FF). Skew is the spread of each flip-flop's midpoint between early and late arrival | yes |
+| Clock insertion and skew, top | 600 ps, 100 ps over every flip-flop | flat over 29,262 flip-flops, insertion 523.9 ps and skew 68.9 ps at SS (381.6 ps and 76.2 ps at FF). Skew is the spread of each flip-flop's midpoint between early and late arrival | yes |
 | Clock inside the tile | budget of 150 ps at SS (floorplan guide) | mean arrival 136.0 ps, latest 144.9 ps without derates (the tile's slow view); skew 32.1 ps by sign-off | yes |
-| Static IR drop | 2.5% top, 0.5% tile | top 2.059% (estimate), tile 0.323% | yes |
+| Static IR drop | 2.5% top, 0.5% tile | top 2.054% (estimate), tile 0.323% | yes |
 | Power on the workload | reported | top 93.43 mW (estimate) with twelve tiles at 2.023 mW each | reported |
 | Die | one rectangle of about 2:1 | 438.264 x 228.960 um | yes |
 | Placed cells | about 340,000 over all levels | 302,489 placed standard cells (the top's 15,701 and twelve tiles of 23,899) | planned size (specification, section Sizes) |
-| Wire length | reported | top 303,979 um, tile 102,228 um | reported |
+| Wire length | reported | top 304,130 um, tile 102,228 um | reported |
 | DRC, LVS | no marker | none outside the rules that stock blocks break, on 203 of the top's 1,012 windows and 36 of the tile's 66. The kit has no LVS deck: the command traces the metal and vias to the cells' pins at both levels, with the SRAMs as black boxes and, at the top, the tiles traced to their pins only | yes |
 | Coverage | 90% of lines and branches | top 100% lines, 99.6% branches; tile 100% and 100% | yes |
 | Mutants | bars of the lock | top 90% of all, 90% in control; tile 93.3% and 80% | yes |
 | Utilization | 58% tile, 52% top logic regions at start | tile 60.4%, top logic regions 65.6% routed | yes |
+| Floorplan targets on the final databases | keep-outs, pin sides, macro orientation, routing layers, chains (`make check-floorplan-final`) | passed on all three: no cell in the top's 22 macro keep-outs; only buffers, inverters and ties (2,850) outside the top's logic regions; 191 top and 223 tile pin shapes on their edges, `clk` within 20 um of the south-west corner; 22 macros in their orientations; wires within M7 (top) and M5 (tile); every flip-flop on a traced chain. The check's utilization, with taps and without fill: tile 61.0%, top 64.7%, changed top 65.6%. Its planted faults were caught on the tile (3, in CI) and both tops (4 each) | yes |
 | Tile channels | at most 12 um | 9.972 to 10.044 um | yes |
 | SLVT share | at most 25% of cells | tile 1.5%, top 4.1% | yes |
-| Coefficient register file | area share and read slack reported | 32.8% of the tile's cell area; read paths +295.3 ps at SS in each of the twelve tiles, timed flat; running-sum hops +238.6 ps setup and +23.4 ps hold at worst; chain end +631.4 ps setup and +10.2 ps hold | yes |
+| Coefficient register file | area share and read slack reported | 32.8% of the tile's cell area; read paths +295.3 ps at SS in each of the twelve tiles, timed flat; running-sum hops +238.6 ps setup and +23.4 ps hold at worst; chain end +631.3 ps setup and +10.3 ps hold | yes |
 | Scan | every flip-flop, chains of about 2,000 at most | 27 chains, all shift with the right length, polarity and order; chain 25 holds 1,283 flip-flops | yes |
 | Four-state reset | no control output unknown after reset | passed at both levels | yes |
 | Hand-off constraints | read by any timer | plain SDC for each mode and corner; a plain OpenSTA session on the hand-off gives the sign-off's worst setup and hold within 1 ps in all 24 rows of the tile and the changed top | yes |
 
-The register file report of `release_5` (`make rf-report LEVEL=aic_top_eco1`):
+The register file report of `release_7` (`make rf-report LEVEL=aic_top_eco1`):
 
 | Tile | RF share | Read setup | Hop setup | Hop hold |
 |---|---|---|---|---|
@@ -178,12 +194,12 @@ The register file report of `release_5` (`make rf-report LEVEL=aic_top_eco1`):
 | 9 | 32.8% | +295.3 ps | +289.7 ps | +23.4 ps |
 | 10 | 32.8% | +295.3 ps | +275.3 ps | +31.5 ps |
 | 11 | 32.8% | +295.3 ps | +238.6 ps | +60.9 ps |
-| chain end | | | +631.4 ps | +10.2 ps |
+| chain end | | | +631.3 ps | +10.3 ps |
 
 The hop into tile k starts at a register of tile k-1, and hop 0 at the top's
 chain start. The worst paths are excerpted in `runs/closure_1.rst` (tile,
 the same layout), `runs/release_3.rst` (release 1.0.1's top) and
-`runs/release_5.rst` (the changed top).
+`runs/release_7.rst` (the changed top).
 
 ## Test command
 
@@ -209,6 +225,8 @@ machine of `release_5`, CI of the release commit d64ed59 in a fresh clone
 with an empty `HOME` took 586 s (13 passed, 0 failed) beside the release
 run, and CI of 5414a32, which declares release 1.1, took 699 s (13 passed, 0
 failed); the changed top's coverage and mutants were not tried in CI there.
+CI of 74ea443, the commit of `release_7`, took 979 s (13 passed, 0 failed)
+beside that run's tile build and sign-off.
 
 ## Building
 
@@ -225,7 +243,7 @@ make change-images              # the east band before and after the change
 
 `make signoff` signs off the tile while the top is built, and runs the top's
 own scripts beside the top's sign-off run. From an empty build folder it took 3 h 0 min
-(`closure_1`), 3 h 26 min (`closure_2`), 2 h 53 min (`release_2`) and 2 h 48 min (`release_3`, beside a second build) on the machine of those runs, and 2 h 8 min with the changed top on the faster machine of `release_5`. It leaves each level's log and
+(`closure_1`), 3 h 26 min (`closure_2`), 2 h 53 min (`release_2`) and 2 h 48 min (`release_3`, beside a second build) on the machine of those runs, and 2 h 8 min with the changed top on the faster machine of `release_5`, where `release_7` took 3 h 3 min with CI beside its first part. It leaves each level's log and
 summary in `build/signoff/`, and fails if any step failed. `RECORD=1` writes
 the levels' figures into `runs/signoff.csv`, which the command's `record`
 check compares later runs with.
@@ -257,6 +275,7 @@ each has a test target that must fail on a planted fault:
 
 | Target | Check |
 |---|---|
+| `check-floorplan-final` | on the final database: utilization, macro keep-outs, logic cells outside the logic regions, macro orientation, pin sides and the clock pin's place, routing layers of pins and wires, scan chains traced (`test-check-floorplan` plants a pin on the wrong edge, a wire above the top signal layer and, at the top, a flip-flop in the spine and an unwired tile scan input; the tile's faults run in CI, the top's and the changed top's in `make signoff`) |
 | `scan-shift` | a pattern through every scan chain, with length, polarity and order |
 | `four-state` | every control output known after the resets, from all X |
 | `area-report` | utilization, channel widths, SLVT share, the coefficient register file's area and read slack |
@@ -314,7 +333,17 @@ Closed:
   the changed top passes 30 checks, `equiv` and `frozen` among them, and
   every project script on all three; the review's four findings of the
   change have their runs (`doc/design_review.rst`); the 1.1 hand-off and the
-  integration guide's section Release 1.1;
+  integration guide's section Release 1.1 and 1.1.1;
+- release 1.1.1 (`release_7`): the change stage's pin-access step brings
+  the nets routed again from 444 to 373 (at most 400), and the changed top
+  gives `SIGNOFF PASS` under the release bars with its record row renewed;
+  `signoff/pending` is empty;
+- the floorplan check on every level's final database in `make signoff`,
+  with its planted faults on both tops, a pin on the wrong edge among them;
+  it passed on all three levels of `release_7`;
+- seven interface rules corrected in the interface description, the
+  specification and the integration guide (section Changes from release
+  1.1);
 - repeatable builds: mirroring runs in a session of its own, and two clean
   builds of 9c836b7 are byte for byte the same at every stage of both levels,
   views and plain SDC included (`runs/repeat_1.rst`);
@@ -358,20 +387,6 @@ Closed:
 
 Open:
 
-- the changed top is not signed off: its goal on nets routed again is missed
-  (444 against 400, `signoff/pending`), so `make signoff RELEASE=1` fails on
-  it. About 160 of the nets are old nets that the detailed router moved while
-  it cleared its first pass's violations, all of them within 2 um of a new
-  cell. Holding every other net fixed stalled the router at 79 violations,
-  mostly where a new net reaches a pin under a held wire (`change_9`,
-  `change_10`), and holding all but the nets within 2 um of the new cells
-  gave the same 161 moved nets (`change_11`, `change_12`). Keeping the new
-  cells out of bins with much M2 wire moved them away from their scan
-  neighbours, and repair then stopped on a buffer before a locked start
-  flip-flop (`change_13`). A placement that weighs the wires over each site
-  and keeps the scan run's ends near their neighbours is the next trial,
-  then a new record row and a release run;
-
 - the top's own views read its outputs up to 15.5 ps late for hold at FF
   (`scan_out`; 14.2 ps on `img_valid`), because the model writes each
   output edge's arc from its latest path, which a timer then uses for hold
@@ -394,11 +409,18 @@ Noticed:
   on a fixed latency from the START's acknowledge, and at two of 36 seed and
   phase pairs tried it lands one entry early, which its probe reports
   (`doc/verification.rst`).
-- The changed top's port skew at FF is 43.2 ps against the limit of
-  47.15 ps (42.4 ps in release 1.0.1).
-- The changed top's worst hold end (+2.9 ps at FF) is a scan hop between two
-  old flip-flops in the east band whose wire the router moved during the
-  change; the start's worst hold was +4.0 ps.
+- The changed top's port skew at FF is 43.8 ps against the limit of
+  47.15 ps (42.4 ps in release 1.0.1, 43.2 ps in release 1.1).
+- The sign-off command counts each tile copy's power from the tile's own
+  run under `build/signoff`. A run of the changed top made before the tile's
+  read 69.2 mW instead of 93.4 mW and failed `levels`, so the record row was
+  taken after the tile's run (`runs/change_1.rst`).
+- On a routed database the floorplan script had stopped at its wire-layer
+  rule, which called a method that `dbWire` does not have, and it counted
+  fill cells as logic (the tile read 100.0%). Both were found when the check
+  first ran on the final databases, and both are fixed: the wires are
+  decoded, and fill and decap cells are left out of utilization and of the
+  logic-region rule but still count in the keep-outs.
 - The machine of `release_5` was new to the project and is faster: the same
   `make signoff` took 2 h 8 min with the changed top where `release_3` took
   2 h 48 min without it (beside a second build).
